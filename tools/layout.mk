@@ -142,6 +142,8 @@ $(1)-abstract: $(1)-final
 	for corner in slow typical fast; do \
 	  libs="$$$$($(call layout_flow,$(1)) print-$$$$(echo $$$$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')"; \
 	  ABSTRACT_LIBS="$$$$libs" ABSTRACT_CORNER=$$$$corner \
+	  ABSTRACT_SUPPLY_SEGMENT="$$$$($(call layout_flow,$(1)) print-ABSTRACT_SUPPLY_SEGMENT | sed -n 's/^ABSTRACT_SUPPLY_SEGMENT: //p')" \
+	  PDN_PIN_LAYER="$$$$($(call layout_flow,$(1)) print-PDN_PIN_LAYER | sed -n 's/^PDN_PIN_LAYER: //p')" \
 	  ABSTRACT_ODB=$(CURDIR)/build/$(1)/final/final.odb \
 	  ABSTRACT_SPEF=$(CURDIR)/build/$(1)/final/final.spef \
 	  ABSTRACT_SDC=$(call layout_sdc,$(1)) \
