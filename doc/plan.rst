@@ -634,11 +634,11 @@ Power grid and IR drop
      - grid
      - supply pins
    * - lane
-     - M1 and M2 rails, M5 straps over the whole lane, dropping to the SRAMs'
-       M4 supply pins
+     - M1 and M2 rails, M5 strap pairs every 10.8 um over the whole lane,
+       dropping to the SRAMs' M4 supply pins
      - M5 straps
    * - composer
-     - as the lane, with M6 straps added
+     - as the lane with M5 strap pairs every 5.4 um, and M6 straps added
      - M6 straps
    * - top
      - M1 and M2 rails in the strips and channels, M6 straps over the lanes, M7
@@ -653,6 +653,19 @@ specification's 4 mW per ``fakeram_256x128``, 5 mW per ``fakeram7_64x256`` and
 2.5 mW per ``fakeram_256x64`` (estimates), 143.5 mW in all. These are added to
 the SRAM power in the Liberty (about 3 mW for a ``fakeram_256x128``), and the
 drop is overestimated.
+
+The composer's M5 straps are twice as dense as the lane's. At the lane's
+pitch, rows that end at an SRAM or at the east edge were fed from one side
+only, up to 10 um from a strap, and the worst cell dropped 1.002%.
+
+The top's analysis treats a partition as one load, which it draws through the
+middle of each supply pin shape of the partition's view. A lane's view with
+each M5 strap as a single shape put the whole lane (57.6 mW) into 17 points
+at half height, and the drop there was 8.4% of VDD, most of it along 3 um of
+the 0.12 um strap to the nearest M6 strap of the top. In the lane the current
+enters each strap from the rails along its whole length, so the lane's view
+gives each strap as one shape for each 1.08 um of VDD rail pitch. The metal
+is unchanged, and the lane's own drop is judged in the lane.
 
 Delimiter change
 ----------------

@@ -45,6 +45,8 @@ export MACRO_ROWS_HALO_Y = 2.0
 export TAPCELL_TCL = $(HAMAL_SCRIPTS)/tapcell.tcl
 export TAP_DISTANCE = 25
 export POST_PDN_TCL = $(HAMAL_SCRIPTS)/check_floorplan.tcl
+export PDN_STRAP_PITCH = 10.8
+export PDN_STRAP_OFFSET = 5.4
 
 # PLACE
 export PLACE_DENSITY = 0.60

@@ -6,6 +6,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # FLOORPLAN
 export PDN_TCL = $(HAMAL_SCRIPTS)/pdn_partition.tcl
 export PDN_PIN_LAYER = M6
+# Rows that end at an SRAM or at the east edge were fed from one side only,
+# up to 10 um away, and dropped 1.0% there. Straps at half the pitch put one
+# within 2.7 um of every row end.
+export PDN_STRAP_PITCH = 5.4
+export PDN_STRAP_OFFSET = 2.7
 # About 1,100 map inputs share the west edge. At two tracks apart they took
 # half of it and overflowed the vertical layers behind them, so they keep
 # three tracks apart and fill most of the edge.

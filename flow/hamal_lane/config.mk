@@ -6,6 +6,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 # FLOORPLAN
 export PDN_TCL = $(HAMAL_SCRIPTS)/pdn_partition.tcl
 export PDN_PIN_LAYER = M5
+# The top's drop analysis draws a block's current at the middle of each of its
+# supply pin shapes. The lane's current enters its M5 straps from the rails
+# along their whole length, so its view gives each strap as one shape for each
+# VDD rail pitch.
+export ABSTRACT_SUPPLY_SEGMENT = 1.08
 
 # PLACE
 # The logic strip is about a fifth full; a lower target density spreads it

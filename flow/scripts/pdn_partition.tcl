@@ -10,7 +10,8 @@ set pin_layer $::env(PDN_PIN_LAYER)
 define_pdn_grid -name core -voltage_domains CORE -pins $pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 \
+  -pitch $::env(PDN_STRAP_PITCH) -offset $::env(PDN_STRAP_OFFSET)
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 if {$pin_layer eq "M6"} {
