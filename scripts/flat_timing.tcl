@@ -32,10 +32,13 @@ proc parasitics {level corner} {
 # A partition's exceptions name its own cells, and the top's constraints cannot
 # reach them. Each partition SDC is therefore run in a separate interpreter that
 # records its exceptions, which are then applied inside every instance.
-# Clocks, port delays, drivers, loads and case analysis are the top's, and an
-# exception on a partition port gives way to the real path at the top.
-proc read_exceptions {sdc} {
+# Clocks, port delays, drivers, loads and case analysis are the top's. An
+# exception on a partition port joins the top's exception of the same kind that
+# ends or starts at that pin, with the two budgets added, and otherwise gives
+# way to the real path at the top.
+proc read_exceptions {sdc {lenient 0}} {
   set reader [interp create]
+  $reader eval [list set lenient $lenient]
   $reader eval {
     set exceptions {}
     proc object {kind arguments} {
@@ -47,6 +50,7 @@ proc read_exceptions {sdc} {
       list ::object $kind [concat {*}$arguments]
     }
     proc get_ports {args} { object ports $args }
+    proc get_pins {args} { object pins $args }
     proc get_cells {args} { object cells $args }
     proc get_clocks {args} { object clocks $args }
     proc get_lib_cells {args} { object lib_cells $args }
@@ -62,7 +66,11 @@ proc read_exceptions {sdc} {
                      set_max_transition set_max_capacitance set_max_fanout source} {
       proc $command {args} {}
     }
-    proc unknown {args} { error "cannot apply [lindex $args 0] inside a partition" }
+    if {$lenient} {
+      proc unknown {args} {}
+    } else {
+      proc unknown {args} { error "cannot apply [lindex $args 0] inside a partition" }
+    }
   }
   set file [open $sdc]
   set text [read $file]
@@ -73,7 +81,74 @@ proc read_exceptions {sdc} {
   return $exceptions
 }
 
-proc apply_exceptions {exceptions instance} {
+# An exception's value, options and objects by the side they stand on
+proc split_exception {arguments} {
+  set value {}
+  set options {}
+  set objects {}
+  set side {}
+  foreach argument $arguments {
+    if {[lindex $argument 0] eq "::object"} {
+      lappend objects $side [lrange $argument 1 2]
+    } elseif {$argument in {-from -to -through}} {
+      set side $argument
+    } elseif {[string is double -strict $argument]} {
+      set value $argument
+    } else {
+      lappend options $argument
+    }
+  }
+  return [list $value [lsort $options] $objects]
+}
+
+proc compose_boundary {command arguments instance top_exceptions} {
+  lassign [split_exception $arguments] value options objects
+  if {[llength $objects] != 2 || [lindex $objects 1 0] ne "ports" || [lindex $objects 0] ni {-from -to}} {
+    return 0
+  }
+  set port_side [lindex $objects 0]
+  set facing [expr {$port_side eq "-from" ? "-to" : "-from"}]
+  set pins [get_pins -quiet [lmap pattern [lindex $objects 1 1] { string cat $instance / $pattern }]]
+  set applied 0
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    foreach exception $top_exceptions {
+      lassign $exception top_command top_arguments
+      lassign [split_exception $top_arguments] top_value top_options top_objects
+      if {$top_command ne $command || $top_options ne $options || [llength $top_objects] != 4} {
+        continue
+      }
+      if {![dict exists $top_objects $port_side] || ![dict exists $top_objects $facing]} {
+        continue
+      }
+      lassign [dict get $top_objects $facing] near_kind near_patterns
+      lassign [dict get $top_objects $port_side] far_kind far_patterns
+      if {$near_kind ne "pins" || $far_kind ne "clocks"} {
+        continue
+      }
+      set matched 0
+      foreach pattern $near_patterns {
+        if {[string match $pattern $name]} {
+          set matched 1
+        }
+      }
+      if {!$matched} {
+        continue
+      }
+      set words $options
+      if {$value ne ""} {
+        set words [linsert $words 0 [expr {$value + $top_value}]]
+      }
+      lappend words $port_side [get_clocks $far_patterns] -through $pin
+      $command {*}$words
+      note "joined at $name: $command [lrange $words 0 end-4] $port_side $far_patterns -through $name"
+      incr applied
+    }
+  }
+  return $applied
+}
+
+proc apply_exceptions {exceptions instance {top_exceptions {}}} {
   set applied 0
   foreach exception $exceptions {
     lassign $exception command arguments
@@ -100,8 +175,12 @@ proc apply_exceptions {exceptions instance} {
         }
       }
     }
+    if {$boundary} {
+      incr applied [compose_boundary $command $arguments $instance $top_exceptions]
+      continue
+    }
     # Derates without objects are the top's, like the other global settings.
-    if {$boundary || !$objects} {
+    if {!$objects} {
       continue
     }
     $command {*}$words
@@ -192,9 +271,10 @@ if {[catch {
   read_sdc $sdc
   set_propagated_clock [all_clocks]
   note "constraints $sdc"
+  set top_exceptions [read_exceptions $sdc 1]
   foreach {partition instance} $instances {
     set sdc [need $::env(FLAT_SDC_DIR)/$partition.$mode.sdc]
-    set count [apply_exceptions [read_exceptions $sdc] $instance]
+    set count [apply_exceptions [read_exceptions $sdc] $instance $top_exceptions]
     note "exceptions in $instance: $count from $sdc"
   }
 
