@@ -55,10 +55,14 @@ place: $(addsuffix -detail-place,$(LEVELS))
 # Every level from a clean build to GDS, the partitions first, then one whole
 # sign-off run at a time, then the project's own checks. A failure of one
 # level does not stop the others, and the target fails at the end.
+# The own checks run even where a level fails its sign-off.
 signoff:
 	$(MAKE) $(addsuffix -abstract,$(PARTITIONS))
 	$(MAKE) hamal_sfm-final
-	$(MAKE) signoff-levels own-checks
+	@status=0; \
+	$(MAKE) signoff-levels || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 signoff-levels:
 	@status=0; \

@@ -17,7 +17,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch $::env(POWER_MESH_PITCH) -offset 5.4
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch $::env(POWER_MESH_PITCH) -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The stacks from the rails to M7 get the wider cut pitch too: pdngen's own
+# put their V6 cuts 34 nm apart, against the rule's 45 nm.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 # pdngen's own cut pitch breaks the via spacing rule on V8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
