@@ -35,3 +35,22 @@ hamal_lane,setup_slack_ns,0.001029
 hamal_lane,synth_cells,7200
 hamal_lane,timed_endpoints,13788
 hamal_lane,wire_length_um,152326
+hamal_sfm,bench_bytes_per_cycle,3.989
+hamal_sfm,bench_chain_cycles_per_map,1
+hamal_sfm,bench_compose_latency_cycles,12
+hamal_sfm,bench_cycles,12204
+hamal_sfm,bench_lane_cycles_1500,1504
+hamal_sfm,cell_area_um2,2628.25
+hamal_sfm,core_area_um2,151042
+hamal_sfm,die_area_um2,151042
+hamal_sfm,die_aspect_ratio,1.62837
+hamal_sfm,excepted_endpoints,228
+hamal_sfm,exceptions,34
+hamal_sfm,hold_slack_ns,0.011645
+hamal_sfm,max_delays_ns,11.489
+hamal_sfm,period_ns,0.943
+hamal_sfm,power_mw,6.49027
+hamal_sfm,setup_slack_ns,0.011204
+hamal_sfm,synth_cells,10996
+hamal_sfm,timed_endpoints,15728
+hamal_sfm,wire_length_um,335589
