@@ -49,7 +49,7 @@ hamal_sfm,exceptions,34
 hamal_sfm,hold_slack_ns,0.011645
 hamal_sfm,max_delays_ns,11.489
 hamal_sfm,period_ns,0.943
-hamal_sfm,power_mw,6.49027
+hamal_sfm,power_mw,270.902
 hamal_sfm,setup_slack_ns,0.011204
 hamal_sfm,synth_cells,10996
 hamal_sfm,timed_endpoints,15728
