@@ -627,6 +627,48 @@ def abandon_64k_case():
     return Case("abandon_64k", spec, phases, expect=expect)
 
 
+def overlap_case():
+    spec = standard_automaton(505)
+    rng = random.Random(12)
+    phases = []
+    gap = 200
+    pairs = 20
+    expect = {}
+
+    def piece(flow, start, end, last=False):
+        data = bytes(Stream(spec, rng, end - start, noise=False).data)
+        return Fragment(flow=flow, offset=start, data=data, last=last)
+
+    # The pending maps arrive one at a time, so pending entries are taken in arrival order, and
+    # the flows of neighbouring numbers alternate over the entries.
+    first_round = range(2 * pairs)
+    second_round = [2 * pairs + (number ^ 1) for number in range(2 * pairs)]
+
+    # Flows 2m and 2m + 1 hold maps pending at [16, 24) and [32, 40). The append [8, 20) of
+    # flow 2m + 1 overlaps only the pending map of flow 2m, so it joins.
+    phases.append(round_robin([piece(flow, 0, 8) for flow in first_round], gap))
+    pending = [piece(flow, 32, 40, last=True) if flow % 2 else piece(flow, 16, 24, last=True)
+               for flow in first_round]
+    phases += spaced(pending, 24)
+    phases[-len(pending)].gap = gap
+    phases.append(round_robin([piece(flow, 8, 20) for flow in first_round if flow % 2], gap))
+    phases.append(round_robin([piece(flow, 20, 32) if flow % 2 else piece(flow, 8, 16)
+                               for flow in first_round], gap))
+    for flow in first_round:
+        expect[flow] = [close(flow)]
+
+    # The same entries again with the flow numbers swapped, and each flow then sends a map that
+    # overlaps its own pending map, which abandons the flow.
+    phases.append(round_robin([piece(flow, 0, 8) for flow in second_round], gap))
+    pending = [piece(flow, 16, 24, last=True) for flow in second_round]
+    phases += spaced(pending, 24)
+    phases[-len(pending)].gap = gap
+    phases.append(round_robin([piece(flow, 20, 28) for flow in second_round], gap))
+    for flow in second_round:
+        expect[flow] = [abandoned(flow, 0, 8), close(flow, True)]
+    return Case("overlap", spec, phases, expect=expect)
+
+
 def slots_case():
     spec = standard_automaton(707)
     rng = random.Random(7)
@@ -1047,7 +1089,7 @@ def stall_case():
 
 
 CASES = [workload_case, latency_case, chain_case, rescan_case, abandon_case,
-         abandon_64k_case, slots_case, config_case, walkers_case, stall_case,
+         abandon_64k_case, overlap_case, slots_case, config_case, walkers_case, stall_case,
          every_slot_case]
 
 

@@ -1676,6 +1676,7 @@ module hamal_sfm_tb;
       "abandon": begin
         run_case("abandon");
         run_next_case("abandon_64k");
+        run_next_case("overlap");
       end
       "backpressure": run_backpressure();
       "ring": run_ring();
