@@ -669,6 +669,50 @@ def overlap_case():
     return Case("overlap", spec, phases, expect=expect)
 
 
+def drain_case():
+    spec = standard_automaton(808)
+    rng = random.Random(13)
+    phases = []
+    expect = {0: []}
+    links = 56
+    flow = 1
+    trial = 0
+
+    def piece(flow, start, end, last=False, pace=0, generation=0):
+        data = bytes(Stream(spec, rng, end - start, noise=False).data)
+        return Fragment(flow=flow, offset=start, data=data, last=last, pace=pace, generation=generation)
+
+    # Each trial ends with one lane still scanning. A chain flow waits with one-byte maps
+    # pending, and flow 0 is open. The fragments of the last phase are bound on TIDs 0 to 3 in
+    # order, so TID k takes lane k. The testbench sets hold once their first beats are in, and
+    # sends flushes while the rest arrives. The last fragment of flow 0, on the lane under test,
+    # leaves that lane while the chain runs, so its map waits in an input register. Flow 0 is
+    # used in every trial, so that a flush taken too early reaches it before that map.
+    for lane in range(4):
+        for delay in range(8):
+            chain = flow
+            blockers = list(range(flow + 1, flow + lane))
+            flow += 1 + len(blockers)
+
+            phases.append(round_robin([piece(0, 0, 8, generation=trial), piece(chain, 0, 1)], 300))
+            pending = [piece(chain, 10 + number, 11 + number, last=number == links - 1)
+                       for number in range(links)]
+            phases.append(round_robin(pending, 20))
+
+            queue = {}
+            for tid, blocker in enumerate(blockers):
+                queue[tid] = [piece(blocker, 0, 9, last=True)]
+                expect[blocker] = [close(blocker)]
+            release_tid = len(blockers) if lane else 1
+            queue[release_tid] = [piece(chain, 1, 10, pace=10 if blockers else 0)]
+            queue[lane] = [piece(0, 8, 32, last=True, pace=delay, generation=trial)]
+            phases.append(by_tid(dict(sorted(queue.items())), 200))
+            expect[chain] = [close(chain)]
+            expect[0].append(close(0))
+            trial += 1
+    return Case("drain", spec, phases, expect=expect)
+
+
 def slots_case():
     spec = standard_automaton(707)
     rng = random.Random(7)
@@ -1089,8 +1133,8 @@ def stall_case():
 
 
 CASES = [workload_case, latency_case, chain_case, rescan_case, abandon_case,
-         abandon_64k_case, overlap_case, slots_case, config_case, walkers_case, stall_case,
-         every_slot_case]
+         abandon_64k_case, overlap_case, slots_case, config_case, drain_case,
+         walkers_case, stall_case, every_slot_case]
 
 
 # OUTPUT

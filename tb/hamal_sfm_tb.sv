@@ -959,7 +959,7 @@ module hamal_sfm_tb;
   endtask
 
   // a further case on the running block, configured again only if it differs
-  task automatic run_next_case(input string name);
+  task automatic run_next_case_configured(input string name);
     logic [63:0] previous [$];
     bit same;
     for (int i = 0; i <= packet_count; i++)
@@ -971,6 +971,10 @@ module hamal_sfm_tb;
         same = 1'b0;
     if (!same)
       configure({name, " configuration"});
+  endtask
+
+  task automatic run_next_case(input string name);
+    run_next_case_configured(name);
     run_traffic({name, " traffic"});
   endtask
 
@@ -1446,6 +1450,101 @@ module hamal_sfm_tb;
     ring_write(STATION_TOP, TOP_CONTROL, 32'h0);
   endtask
 
+  // FLUSH WHILE DRAINING
+  // Flush requests are sent back to back until one is taken. Requests still
+  // on the ring behind it find the block quiesced, which is harmless.
+  task automatic flush_until_taken(input string phase);
+    int sent;
+    int returned_count;
+    int word;
+    int waited;
+    bit taken;
+    logic [63:0] packet;
+    logic [63:0] returned;
+    sent = 0;
+    returned_count = 0;
+    word = 4;
+    taken = 1'b0;
+    packet = '0;
+    for (waited = 0; waited < 4000 && !(taken && word == 4 && returned_count == sent); waited++) begin
+      @(negedge ring_clk);
+      while (ring_returned.size() > 0) begin
+        returned = ring_returned.pop_front();
+        returned_count++;
+        if (returned[15:12] != STATION_TOP || returned[11:10] != OP_WRITE)
+          fail($sformatf("%s: flush request came back as %016h", phase, returned));
+        else if (returned[9:8] == STATUS_DONE)
+          taken = 1'b1;
+        else if (returned[9:8] != STATUS_BUSY)
+          fail($sformatf("%s: flush request returned %016h", phase, returned));
+      end
+      if (word < 4) begin
+        ring_in_valid = 1'b1;
+        ring_in_data = packet[16*word +: 16];
+        word++;
+      end else if (!taken && ring_in_ready === 1'b1) begin
+        packet = make_packet(STATION_TOP, OP_WRITE, 8'(sent), TOP_CONTROL, 32'h3);
+        sent++;
+        ring_in_valid = 1'b1;
+        ring_in_data = packet[15:0];
+        word = 1;
+      end else begin
+        ring_in_valid = 1'b0;
+      end
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    if (!taken)
+      fail($sformatf("%s: no flush was taken after %0d requests", phase, sent));
+  endtask
+
+  // Each trial binds its last fragments, sets hold, and sends the remaining
+  // beats while flush requests keep arriving. A flush may be taken only
+  // once every lane and composer input is empty, so every flow of the case
+  // still closes as the case expects and the flush finds nothing open.
+  task automatic run_drain();
+    bit first_beat [0:MAX_BEATS-1];
+    bit tid_busy [4];
+    int start;
+    int pause;
+    int next_start;
+    int trials;
+    run_next_case_configured("drain");
+    foreach (tid_busy[t])
+      tid_busy[t] = 1'b0;
+    for (int i = 1; i <= beat_count; i++) begin
+      int tid;
+      tid = beat_mem[i][130:129];
+      first_beat[i] = !tid_busy[tid];
+      tid_busy[tid] = !beat_mem[i][128];
+    end
+    load_expectations();
+    trials = 0;
+    start = 1;
+    while (start <= beat_count) begin
+      pause = start;
+      while (pause <= beat_count && first_beat[pause])
+        pause++;
+      next_start = pause;
+      while (next_start <= beat_count && !(first_beat[next_start] && !first_beat[next_start - 1]))
+        next_start++;
+      drive_beats(start, pause - 1, 1'b0);
+      ring_write(STATION_TOP, TOP_CONTROL, 32'h1);
+      fork
+        drive_beats(pause, next_start - 1, 1'b0);
+      join_none
+      flush_until_taken($sformatf("drain trial %0d", trials));
+      while (ingress_busy)
+        @(negedge core_clk);
+      wait_status(2, "quiesced after a flush");
+      ring_write(STATION_TOP, TOP_CONTROL, 32'h0);
+      trials++;
+      start = next_start;
+    end
+    $display("[%0t] drain: %0d trials", $time, trials);
+    wait_records(20000, "drain traffic");
+  endtask
+
   // CORE RESET
   task automatic run_reset_core();
     load_case("rescan");
@@ -1632,6 +1731,7 @@ module hamal_sfm_tb;
     void'($value$plusargs("ring_gap=%d", ring_gap));
     case (test_name)
       "ring": watchdog_us = 120;
+      "config": watchdog_us = 120;
       "abandon": watchdog_us = 80;
       default: watchdog_us = 60;
     endcase
@@ -1691,6 +1791,7 @@ module hamal_sfm_tb;
         run_case("config");
         check_class_map();
         run_traffic("config traffic after the class map readback");
+        run_drain();
       end
       "case": begin
         string name;
