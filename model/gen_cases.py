@@ -674,7 +674,6 @@ def drain_case():
     rng = random.Random(13)
     phases = []
     expect = {0: []}
-    links = 56
     flow = 1
     trial = 0
 
@@ -689,12 +688,12 @@ def drain_case():
     # leaves that lane while the chain runs, so its map waits in an input register. Flow 0 is
     # used in every trial, so that a flush taken too early reaches it before that map.
     for lane in range(4):
-        for delay in range(8):
+        for delay, links in [(delay, links) for links in (56, 57) for delay in range(0, 12, 2)]:
             chain = flow
             blockers = list(range(flow + 1, flow + lane))
             flow += 1 + len(blockers)
 
-            phases.append(round_robin([piece(0, 0, 8, generation=trial), piece(chain, 0, 1)], 300))
+            phases.append(round_robin([piece(0, 0, 8, generation=trial), piece(chain, 0, 1)], 240))
             pending = [piece(chain, 10 + number, 11 + number, last=number == links - 1)
                        for number in range(links)]
             phases.append(round_robin(pending, 20))
@@ -706,7 +705,7 @@ def drain_case():
             release_tid = len(blockers) if lane else 1
             queue[release_tid] = [piece(chain, 1, 10, pace=10 if blockers else 0)]
             queue[lane] = [piece(0, 8, 32, last=True, pace=delay, generation=trial)]
-            phases.append(by_tid(dict(sorted(queue.items())), 200))
+            phases.append(by_tid(dict(sorted(queue.items())), 40))
             expect[chain] = [close(chain)]
             expect[0].append(close(0))
             trial += 1
