@@ -107,7 +107,6 @@ flow's own reports. Area is the die area.
      - 0
      - not run
      - 151,045
-
    * - top-signoff-2
      - top
      - sign-off, IR drop 8.37%
@@ -117,6 +116,42 @@ flow's own reports. Area is the die area.
      - 0
      - not finished
      - 151,045
+   * - make-signoff-1
+     - lane
+     - SIGNOFF PASS
+     - +1.0
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 23,291
+   * - make-signoff-1
+     - composer
+     - SIGNOFF PASS (strap pitch 5.4 um, drop 0.56%)
+     - +5.1
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 26,706
+   * - make-signoff-1
+     - top
+     - sign-off, V6 spacing and record failed
+     - +57.3
+     - 0
+     - +3.6
+     - 0
+     - 46,990 (V6.S)
+     - 151,042
+   * - top-signoff-3
+     - top
+     - sign-off, DRC clean; levels failed on stale partition runs
+     - +11.2
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 151,042
 
 The records:
 
@@ -128,3 +163,6 @@ The records:
 - top-signoff-1.rst
 - composer-signoff.rst
 - top-signoff-2.rst
+- ir-drop.rst
+- make-signoff-1.rst
+- mutants-2.rst
