@@ -48,17 +48,17 @@ Results
      - 0.5609% (3.93 mV)
    * - top, VDD
      - 8.37% at ``u_lane1``
-     - 0.80%
+     - 0.90%
    * - top, VSS
      - 7.97% at ``u_lane0``
-     - 1.05%
+     - 0.98%
 
-The after figures are from the whole sign-off runs of make-signoff-1. The lane
-was not laid out again, and its own drop is still 0.51%. The worst cells of
-the top are now its own clock buffers in the channel between the lane
-columns (x = 200.6 um). The partitions' drops
-and the top's add to at most 1.61% on each rail, within the 3% of the
-specification.
+The after figures are from the whole sign-off runs of make-signoff-2, on the
+layout with the wider V6 cut pitch (make-signoff-1 read 0.80% and 1.05%). The
+lane was not laid out again, and its own drop is still 0.51%. The worst cells
+of the top are now its own clock buffers in the channel between the lane
+columns (x = 200.6 um). The partitions' drops and the top's add to at most
+1.54% on each rail, within the 3% of the specification.
 
 Not checked: the top's analysis still takes the lane as an ideal conductor
 between the shapes of its view, so the sum of the two levels is the only

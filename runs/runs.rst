@@ -152,6 +152,33 @@ flow's own reports. Area is the die area.
      - 0
      - 0
      - 151,042
+   * - make-signoff-2
+     - lane
+     - SIGNOFF PASS
+     - +1.0
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 23,291
+   * - make-signoff-2
+     - composer
+     - SIGNOFF PASS
+     - +5.1
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 26,706
+   * - make-signoff-2
+     - top
+     - SIGNOFF PASS
+     - +11.2
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 151,042
 
 The records:
 
@@ -166,3 +193,4 @@ The records:
 - ir-drop.rst
 - make-signoff-1.rst
 - mutants-2.rst
+- make-signoff-2.rst

@@ -17,35 +17,36 @@ the composer at the east end, and the dispatcher and egress strips along the
 west and east edges (drawn by `scripts/layout_picture.py` from the merged
 GDS, then reduced to 640 pixels). `doc/lane_routed.png` shows one lane.
 
-**Status: not signed off.** The lane partition passes the sign-off command
-(SIGNOFF PASS hamal_lane). The composer and the top are listed below with
-their own verdicts, and `signoff/pending` lists every open item with its
-figure and cause. Each figure names the run record under `runs/` that made it.
-The composer misses only its IR drop limit, by 0.0019 points. The top passes
-slack, clocks, crossings, routing and gate-level simulation, misses its IR
-drop at the lanes' lumped supply nodes, and its DRC, LVS and mutation checks
-on the frozen RTL have not finished (the earlier top run found one LVS short,
-since fixed). Flat timing across the hierarchy misses only on the `quiesced`
-level, which the levels bound separately.
+**Status: signed off on the frozen RTL.** `make signoff`, run end to end from
+a clean checkout of commit d18177a, gives SIGNOFF PASS for `hamal_lane`,
+`hamal_composer` and `hamal_sfm`, and the project's own checks pass (run
+record `runs/make-signoff-2.rst`). `signoff/pending` is empty. Each figure below
+names the run record under `runs/` that made it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at SS, lane / composer / top | 0.943 ns, slack at least 0 | +1.0 / +3.5 / +40.2 ps | lane-signoff-1, composer-signoff, top-signoff-2 |
-| hold at FF, lane / composer / top | slack at least 0 | +10.2 / +6.9 / +11.9 ps | lane-signoff-1, composer-signoff, top-signoff-2 |
-| flat timing across the hierarchy, SS and FF | slack at least 0 | fails on the `quiesced` level only (see `signoff/pending`); otherwise +18.1 ps setup, +12.2 ps hold | flat-timing check |
-| utilization, lane / composer | 56% | 55.9% / 55.3% | signoff runs, targets check |
-| plain top channels | at most 10 um | 8.21, 8.66, 8.64 um | targets check |
+| core clock, setup at SS, lane / composer / top | 0.943 ns, slack at least 0 | +1.0 / +5.1 / +11.2 ps | make-signoff-2 |
+| hold at FF, lane / composer / top | slack at least 0 | +10.2 / +11.2 / +11.6 ps | make-signoff-2 |
+| flat timing across the hierarchy, SS and FF, both modes | slack at least 0 | +9.1 ps setup (func, SS), +11.4 ps hold (FF) | flat-timing check, make-signoff-2 |
+| utilization, lane / composer | 56% | 55.9% / 55.4% | make-signoff-2, targets check |
+| plain top channels | at most 10 um | 8.21, 8.66, 8.64 um | targets check, make-signoff-2 |
 | top outline and aspect | 1.52 to 1.68 | 495.9 x 304.6 um, 1.628 | top back end |
-| SLVT share, lane / composer / top | at most 32% | 7.4% / 11.3% / 7.2% | targets check |
-| static IR drop, lane / composer / top | 1% / 1% / 2% | 0.51% / 1.0019% (miss) / 8.37% (miss, see pending) | lane-signoff-1, composer-signoff, top-signoff-2 |
-| cells, lane (`NUM_WALKERS` = 8) / composer / top own | estimates 18,000 / 21,000 / 10,000 | 7,200 / 47,103 / 11,001 synthesized | synthesis of the frozen RTL |
+| SLVT share, lane / composer / top | at most 32% | 7.4% / 11.6% / 6.9% | targets check, make-signoff-2 |
+| static IR drop, lane / composer / top | 1% / 1% / 2% | 0.51% / 0.56% / 0.98% | make-signoff-2, ir-drop |
+| cells, lane (`NUM_WALKERS` = 8) / composer / top own | estimates 18,000 / 21,000 / 10,000 | 7,200 / 47,103 / 10,996 synthesized | synthesis of the frozen RTL |
 | throughput, workload run | at least 3.95 bytes a cycle | 3.989 | bench |
 | lane cycles for a 1,500-byte fragment | at most 1,515 | 1,504 | bench |
 | compose latency | at most 13 cycles | 12 | bench |
 | chain cycles per map | at most 1.0 | 1.0 | bench |
-| mutants caught, lane / composer / top | 85% of 30, 70% of 20 in control | 93%, 90% / 93%, 100% / 90%, 95% | bench mutation runs |
-| line and branch coverage | 90% | 100% at every level | bench coverage runs |
-| scan chains | about 400 flops at most | 8 lane chains (at most 365 flops), 30 composer (396), 10 top (329); all 72 shift through at the top | scan-shift check |
+| mutants caught, lane / composer / top | 85% of 30, 70% of 20 in control | 93%, 90% / 93%, 100% / 93%, 95% | make-signoff-2 |
+| line and branch coverage | 90% | 100% at every level | make-signoff-2 |
+| scan chains | about 400 flops at most | 8 lane chains (at most 365 flops), 30 composer (396), 10 top (329); all 72 shift through at the top | scan-shift check, make-signoff-2 |
+
+Known weaknesses: the mutation runs leave survivors at every level (listed
+in `runs/mutants-2.rst`), the lane's setup slack at SS is +1.0 ps, the top's
+DRC runs on 310 of its 1,550 windows as the sign-off command samples them,
+and the top's drop analysis takes each partition as one load spread over the
+shapes of its supply pins (see `runs/ir-drop.rst`).
 
 The lane comes out at 40% of its cell estimate even with the largest allowed
 `NUM_WALKERS`, and the composer at 2.2 times its estimate; the design plan
@@ -56,7 +57,7 @@ gives the reasons. Nothing was added or cut to reach a size.
 The RTL is frozen at commit beff0be. The frozen outline is a die of
 495.936 x 304.56 um (151,045 um2, aspect 1.628), which the top's sign-off
 holds as a goal, with the lane at 179.7 x 129.6 um (55.9% utilization) and
-the composer at 91.6 x 291.6 um (55.3%). From here on an RTL change needs a
+the composer at 91.6 x 291.6 um (55.4%). From here on an RTL change needs a
 reason from a report, a review finding or a failing test.
 
 ## Building and testing
@@ -71,9 +72,9 @@ with its floorplan check and an equivalence proof of its netlist, the
 four-state reset simulation, and the early sign-off run of every level.
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command on each level, one at a time, and then the project's own
-checks (flat timing, scan shift, targets, four-state reset). Its steps have been
-run one by one for the figures above, but not yet once end to end from a
-clean checkout. `make handoff` gathers the views for chip integration.
+checks (flat timing, scan shift, targets, four-state reset), which run even
+where a level fails. It took 71 and 85 minutes with `SIGNOFF_CORES=12`.
+`make handoff` gathers the views for chip integration.
 
 The project needs the `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, KLayout, Verilator, Python 3
