@@ -1,8 +1,9 @@
 Mutation survivors after the first whole sign-off
 =================================================
 
-The whole sign-off runs of make-signoff-1 left 13 surviving mutants: four in
-the lane, two in the composer and five (all) or one (control) at the top. Each
+The whole sign-off runs of make-signoff-1 left 11 surviving mutants: four in
+the lane (two of them control), two in the composer and five at the top (one
+of them control). Each
 was traced to the behaviour it breaks, and the testbench got two new cases
 where the specification defines that behaviour:
 
@@ -39,9 +40,9 @@ on the new testbench. The bench takes about 18 s in all (13 s before).
 Remaining survivors
 -------------------
 
-None of these was given a check, because none of the following cases can be
-observed at the block's ports under the specified protocol, or within the
-bench's time budget:
+Nine survivors remain. None was given a check, because none of the following
+cases can be observed at the block's ports under the specified protocol, or
+within the bench's time budget:
 
 - composer, flow 110's in-flight count with bit 4 inverted in the carry: an
   exact re-encoding of the count, of which only zero and one are read.
