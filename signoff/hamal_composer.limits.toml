@@ -29,3 +29,8 @@ ir_drop_pct = 1.0
 
 [power]
 macro_mw = { fakeram_256x128 = 4.0, fakeram7_64x256 = 5.0, fakeram_256x64 = 2.5 }
+
+# Outline at RTL freeze (91.584 x 291.6 um), sized for 56% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 26710

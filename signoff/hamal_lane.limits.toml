@@ -29,3 +29,8 @@ ir_drop_pct = 1.0
 
 [power]
 macro_mw = { fakeram_256x128 = 4.0 }
+
+# Outline at RTL freeze (179.712 x 129.6 um), sized for 56% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 23300

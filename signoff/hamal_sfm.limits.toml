@@ -65,3 +65,8 @@ figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 1.52
 max = 1.68
+
+# Outline at RTL freeze (495.936 x 304.56 um), sized for 56% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 151100

@@ -164,8 +164,3 @@ reason = "held in ring_clk from before the request rises until the acknowledge f
 scheme = "qualified"
 from = ["u_registers.u_station.read_hold"]
 reason = "loaded in core_clk before the acknowledge rises, and read in ring_clk only after the synchronized acknowledge"
-
-# Die-area goal from the outline at RTL freeze: 495.936 x 304.56 um.
-[[goal]]
-figure = "die_area_um2"
-max = 151100
