@@ -78,6 +78,29 @@ own-checks:
 	done; \
 	exit $$status
 
+# DELIMITER REVISION
+# The revision's RTL, model, testbench and cases are the base ones with the
+# patches in eco/ applied, in name order, to a copy. The copy is made again
+# whenever a base file or a patch changes.
+ECO_SOURCES = build/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_BASE_FILES = $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*')
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SOURCES)/applied
+
+$(ECO_SOURCES)/applied: $(ECO_PATCHES) $(ECO_BASE_FILES)
+	rm -rf $(ECO_SOURCES)
+	mkdir -p $(ECO_SOURCES)
+	cp -r rtl tb model tests $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
+	done
+	if grep -q '^+++ b/model/gen_cases.py' $(ECO_PATCHES) /dev/null; then \
+	  cd $(ECO_SOURCES) && $(PYTHON) model/gen_cases.py; \
+	fi
+	touch $@
+
 # HAND-OFF VIEWS
 # Every level's routed views, gathered for chip integration by revision.
 REVISION ?= base

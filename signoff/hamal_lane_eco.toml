@@ -1,0 +1,96 @@
+include = "signoff/hamal_lane_eco.limits.toml"
+design = "designs/hamal_lane_eco.json"
+
+[files]
+synth = "build/hamal_lane_eco/synth/synth.v"
+def = "build/hamal_lane_eco/final/final.def"
+gds = "build/hamal_lane_eco/final/final.gds"
+
+# The change is an ECO on the routed base lane. Its new flops join existing
+# core_clk leaves, so they are new sinks of an unchanged tree.
+[frozen]
+start = "build/hamal_lane/final/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_registers.delimiter_*", "u_class_stage.delimiter_hit*"]
+reason = "the delimiter register and the hit flops are the change's new registers, placed in free sites on existing core_clk leaf nets"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hamal_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hamal_lane.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after the first global placement"
+
+# Partition port budgets: the other side of each port and the top wire take 70% of the period.
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [0.0, 5.6]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.66]
+output_ns = [0.0, 0.66]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[power]
+workload = "test=workload +ring_ns=8"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "raw resets from outside, each sampled by its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["quiesced"]
+reason = "core_clk level from the top, read only in ring_clk through two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_station.request", "u_registers.u_station.acknowledge", "u_registers.u_station.core_alive"]
+reason = "levels of the ring station's four-phase handshake, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_station.request_address", "u_registers.u_station.request_data", "u_registers.u_station.request_write"]
+reason = "held in ring_clk from before the request rises until the acknowledge falls, and copied in core_clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_station.read_hold"]
+reason = "loaded in core_clk before the acknowledge rises, and read in ring_clk only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["lane_id"]
+reason = "tied at the top, so it never changes"
+
+# Cells that the change may touch in the lane, counted over every kind of edit.
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_moved + cells_resized + cells_removed"
+max = 400
