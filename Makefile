@@ -11,11 +11,11 @@ include tools/layout.mk
 include tools/checks.mk
 include tools/checks_signoff.mk
 
-.PHONY: test model-test bench-check ci-flow early-check floorplan-check cases synth equivalence place \
-  signoff signoff-levels own-checks handoff clean
+.PHONY: test model-test bench-check eco-bench-check ci-flow early-check floorplan-check cases synth equivalence place \
+  signoff signoff-levels own-checks eco-signoff-levels handoff clean
 
 # CONTINUOUS INTEGRATION
-test: model-test bench-check ci-flow early-check
+test: model-test bench-check eco-bench-check ci-flow early-check
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -28,6 +28,13 @@ bench-check:
 	  echo "== $$level: $(CI_CHECKS)"; \
 	  $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$$level.ci || exit 1; \
 	done
+
+# The delimiter revision's lane on its patched copy: lock, design and bench.
+ECO_CI_CHECKS ?= lock,design,bench
+
+eco-bench-check: eco-sources
+	$(SIGNOFF) run signoff/hamal_lane_eco.toml --only $(ECO_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/hamal_lane_eco.ci
+	cd $(ECO_SOURCES) && $(PYTHON) -m pytest -q tests
 
 ci-flow: $(MAIN_PARTITION)-placed-def floorplan-check equivalence-$(MAIN_PARTITION) xcheck
 
@@ -52,21 +59,35 @@ equivalence: $(addprefix equivalence-,$(LEVELS))
 place: $(addsuffix -detail-place,$(LEVELS))
 
 # SIGN-OFF
-# Every level from a clean build to GDS, the partitions first, then one whole
-# sign-off run at a time, then the project's own checks. A failure of one
-# level does not stop the others, and the target fails at the end.
-# The own checks run even where a level fails its sign-off.
+# Every level of both revisions from a clean build to GDS, the partitions
+# first, then one whole sign-off run at a time, then the project's own
+# checks. The delimiter revision's lane is the ECO on the base lane's routed
+# database, and its top is the base top with the new lane views. A failure of
+# one level does not stop the others, and the target fails at the end. The
+# own checks run even where a level fails its sign-off.
+ECO_LEVELS_SIGNOFF = hamal_lane_eco hamal_composer_eco hamal_sfm_eco
+
 signoff:
 	$(MAKE) $(addsuffix -abstract,$(PARTITIONS))
 	$(MAKE) hamal_sfm-final
+	$(MAKE) eco-sources synth-hamal_lane_eco hamal_sfm_eco-final
 	@status=0; \
 	$(MAKE) signoff-levels || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-signoff-levels || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 signoff-levels:
 	@status=0; \
 	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
+	done; \
+	exit $$status
+
+eco-signoff-levels:
+	@status=0; \
+	for level in $(ECO_LEVELS_SIGNOFF); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
 	done; \
 	exit $$status

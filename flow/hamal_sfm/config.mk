@@ -3,12 +3,15 @@ export MACRO_MASTERS =
 
 # partition views from their own runs
 PARTITIONS = hamal_lane hamal_composer
-PARTITION_VIEWS = $(HAMAL_ROOT)/build/$(1)/flow/abstract
+# PARTITION_BUILD_<name> names another build of a partition, such as the
+# delimiter revision's lane.
+PARTITION_BUILD = $(or $(PARTITION_BUILD_$(1)),$(HAMAL_ROOT)/build/$(1))
+PARTITION_VIEWS = $(call PARTITION_BUILD,$(1))/flow/abstract
 export BLOCK_LEFS = $(foreach b,$(PARTITIONS),$(call PARTITION_VIEWS,$(b))/$(b).lef)
 export BLOCK_SLOW_LIBS = $(foreach b,$(PARTITIONS),$(call PARTITION_VIEWS,$(b))/$(b)_slow.lib)
 export BLOCK_FAST_LIBS = $(foreach b,$(PARTITIONS),$(call PARTITION_VIEWS,$(b))/$(b)_fast.lib)
 export BLOCK_TYPICAL_LIBS = $(foreach b,$(PARTITIONS),$(call PARTITION_VIEWS,$(b))/$(b)_typical.lib)
-export ADDITIONAL_GDS = $(foreach b,$(PARTITIONS),$(HAMAL_ROOT)/build/$(b)/final/final.gds)
+export ADDITIONAL_GDS = $(foreach b,$(PARTITIONS),$(call PARTITION_BUILD,$(b))/final/final.gds)
 
 include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 

@@ -85,11 +85,11 @@ def chain_plan(config):
 
 
 def expected_chains(level, build, flow):
-    """Chains of one level in port order: (owner, clock, first, count, flops)."""
+    """Chains of one level in port order: (owner, clock, first, count, flops, module)."""
     groups = []
     for module, instance in PARTITIONS.get(level, []):
-        for owner, clock, _, count, flops in expected_chains(module, build, flow):
-            groups.append((f"{instance} {clock}", clock, None, count, flops))
+        for owner, clock, _, count, flops, _ in expected_chains(module, build, flow):
+            groups.append((f"{instance} {clock}", clock, None, count, flops, module))
     counts, unknown = flops_by_clock(Path(build) / level / "final" / "final.v", level)
     if unknown:
         raise SystemExit(f"{level}: no clock port found for {len(unknown)} scan flops ({unknown[0]} ...)")
@@ -98,13 +98,27 @@ def expected_chains(level, build, flow):
         if clock not in dict(plan):
             raise SystemExit(f"{level}: {counts[clock]} scan flops on {clock}, which has no chains")
     for clock, count in plan:
-        groups.append((f"{level} {clock}", clock, None, count, counts.get(clock, 0)))
+        groups.append((f"{level} {clock}", clock, None, count, counts.get(clock, 0), level))
     first = 0
     ordered = []
-    for owner, clock, _, count, flops in groups:
-        ordered.append((owner, clock, first, count, flops))
+    for owner, clock, _, count, flops, module in groups:
+        ordered.append((owner, clock, first, count, flops, module))
         first += count
     return ordered
+
+
+def read_lengths(items):
+    """LEVEL=FILE pairs: a level's chain lengths after an ECO, one 'chain length' line each."""
+    lengths = {}
+    for item in items:
+        level, _, path = item.partition("=")
+        if not path or not Path(path).is_file():
+            raise SystemExit(f"no chain lengths in {item}")
+        rows = [line.split() for line in Path(path).read_text().splitlines() if line.strip()]
+        if any(len(row) != 2 or not row[0].isdigit() or not row[1].isdigit() for row in rows):
+            raise SystemExit(f"unreadable chain lengths in {path}")
+        lengths[level] = [int(length) for _, length in sorted((int(c), l) for c, l in rows)]
+    return lengths
 
 
 # RESULTS
@@ -117,7 +131,10 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--flow", default="flow")
     parser.add_argument("--report")
+    parser.add_argument("--lengths", action="append", default=[],
+                        help="LEVEL=FILE: that level's chains have exactly these lengths")
     args = parser.parse_args()
+    lengths = read_lengths(args.lengths)
 
     ports = scan_ports(Path(args.build) / args.level / "final" / "final.v", args.level)
     if args.count:
@@ -144,19 +161,29 @@ def main():
         lines.append(f"FAIL the simulation did not pass {ports} chains")
         failures += 1
 
-    # Chains of one clock share its flops in bands of equal size.
+    # Chains of one clock share its flops in bands of equal size, unless an
+    # ECO's table gives each chain's length.
     lines.append(f"{'chain':>5}  {'length':>6}  {'expected':>9}  group")
-    for owner, clock, first, count, flops in groups:
-        shortest, longest = flops // count, -(-flops // count)
-        lengths = [measured.get(index) for index in range(first, first + count)]
-        for index, length in zip(range(first, first + count), lengths):
+    offsets = {}
+    for owner, clock, first, count, flops, module in groups:
+        offset = offsets.get(owner.split()[0], 0)
+        offsets[owner.split()[0]] = offset + count
+        table = lengths.get(module)
+        if table is not None and len(table) < offset + count:
+            raise SystemExit(f"the chain lengths of {module} have {len(table)} rows")
+        lengths_measured = [measured.get(index) for index in range(first, first + count)]
+        for step, (index, length) in enumerate(zip(range(first, first + count), lengths_measured)):
+            if table is not None:
+                shortest = longest = table[offset + step]
+            else:
+                shortest, longest = flops // count, -(-flops // count)
             fault = length is None or not shortest <= length <= longest
             failures += fault
             expected = f"{shortest}" if shortest == longest else f"{shortest}-{longest}"
             lines.append(f"{index:>5}  {'none' if length is None else length:>6}  {expected:>9}  {owner}"
                          + ("  FAIL" if fault else ""))
-        if None not in lengths and sum(lengths) != flops:
-            lines.append(f"FAIL {owner}: {sum(lengths)} flops on its chains, {flops} in the netlist")
+        if None not in lengths_measured and sum(lengths_measured) != flops:
+            lines.append(f"FAIL {owner}: {sum(lengths_measured)} flops on its chains, {flops} in the netlist")
             failures += 1
 
     lines.append(f"{'FAIL' if failures else 'PASS'} {args.level}: {ports} chains, {failures} faults")
