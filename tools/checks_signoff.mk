@@ -72,6 +72,8 @@ flat-timing:
 SCAN_BUILD ?= build
 SCAN_LEVELS ?= $(CHECKS_LEVELS)
 SCAN_SEED ?= 1
+# LEVEL=FILE: exact chain lengths of a level after an ECO
+SCAN_LENGTHS ?=
 SCAN_DIR = $(CHECKS_DIR)/scan_shift
 # dff.v declares the DFFHQN models a second time.
 scan_models = $(filter-out %/dff.v,$(sort $(wildcard $(CHECKS_PLATFORM)/verilog/stdcell/*.v)))
@@ -99,7 +101,7 @@ scan-shift:
 	    $(scan_models) $(scan_srams) $$netlists tests/scan/scan_shift_tb.sv > $(SCAN_DIR)/$$level/files.f; \
 	  timeout 1800 $(CHECKS_SIM) sim -f $(SCAN_DIR)/$$level/files.f --top scan_shift_tb --seed $(SCAN_SEED) \
 	    --threads $(CHECKS_THREADS) > $(SCAN_DIR)/$$level/sim.log 2>&1 || status=1; \
-	  $(CHECKS_PYTHON) tests/scan/chains.py --level $$level --build $(SCAN_BUILD) \
+	  $(CHECKS_PYTHON) tests/scan/chains.py --level $$level --build $(SCAN_BUILD) $(addprefix --lengths ,$(SCAN_LENGTHS)) \
 	    --log $(SCAN_DIR)/$$level/sim.log --report $(SCAN_DIR)/$$level.rpt || status=1; \
 	done; \
 	exit $$status
@@ -117,3 +119,50 @@ check-targets:
 	mkdir -p $(CHECKS_DIR)
 	$(CHECKS_PYTHON) scripts/check_targets.py --build $(TARGETS_BUILD) --signoff $(TARGETS_SIGNOFF) \
 	  --lef $(targets_lefs) --report $(CHECKS_DIR)/targets.rpt
+
+# DELIMITER REVISION
+# The revision's levels are gathered as links in one folder, so that the flat
+# timing and scan checks read them as they read the base. The composer is the
+# base one.
+ECO_LEVELS = build/eco/levels
+LOOP_RESERVE = 60
+loop_libs = $(call flat_cells,SS) $(call flat_sequential,SS) $(flat_srams)
+
+.PHONY: eco-levels walker-loop frozen-grid eco-own-checks
+
+eco-levels:
+	rm -rf $(ECO_LEVELS)
+	mkdir -p $(addprefix $(ECO_LEVELS)/,hamal_lane hamal_composer hamal_sfm)
+	ln -s ../../../hamal_lane_eco/final $(ECO_LEVELS)/hamal_lane/final
+	ln -s ../../../hamal_composer/final $(ECO_LEVELS)/hamal_composer/final
+	ln -s ../../../hamal_sfm_eco/final $(ECO_LEVELS)/hamal_sfm/final
+
+walker-loop:
+	mkdir -p $(CHECKS_DIR)
+	for role in base changed; do \
+	  case $$role in base) build=build/hamal_lane;; changed) build=build/hamal_lane_eco;; esac; \
+	  LOOP_ROLE=$$role LOOP_DEF=$$build/final/final.def LOOP_SPEF=$$build/final/final.spef \
+	  LOOP_LEFS="$(flat_lefs)" LOOP_LIBS="$(loop_libs)" LOOP_SDC=constraints/hamal_lane.func.sdc \
+	  LOOP_RESERVE=$(LOOP_RESERVE) LOOP_REPORT=$(CHECKS_DIR)/walker_loop.rpt SDC_HELPERS=/opt/signoff/sdc.tcl \
+	    $(CHECKS_PNR) -no_splash -no_init -threads $(CHECKS_THREADS) -exit scripts/walker_loop.tcl \
+	    > $(CHECKS_DIR)/walker_loop.$$role.log 2>&1 || exit 1; \
+	done
+	cat $(CHECKS_DIR)/walker_loop.rpt
+	grep -q '^PASS' $(CHECKS_DIR)/walker_loop.rpt
+
+frozen-grid:
+	mkdir -p $(CHECKS_DIR)
+	$(CHECKS_PYTHON) scripts/check_frozen_grid.py --base build/hamal_lane/final/final.def \
+	  --changed build/hamal_lane_eco/final/final.def --report $(CHECKS_DIR)/frozen_grid.rpt
+
+# Each runs even where another fails, and the target fails at the end.
+eco-own-checks: eco-levels
+	@status=0; \
+	$(MAKE) flat-timing FLAT_BUILD=$(ECO_LEVELS) CHECKS_DIR=build/checks/eco || status=1; \
+	$(MAKE) scan-shift SCAN_BUILD=$(ECO_LEVELS) CHECKS_DIR=build/checks/eco \
+	  SCAN_LENGTHS=hamal_lane=build/hamal_lane_eco/final/chains.txt || status=1; \
+	$(MAKE) xcheck XCHECK_RTL_DIR=build/eco/src/rtl XCHECK_DIR=build/xcheck-eco || status=1; \
+	$(MAKE) frozen-grid CHECKS_DIR=build/checks/eco || status=1; \
+	$(MAKE) walker-loop CHECKS_DIR=build/checks/eco || status=1; \
+	$(MAKE) eqcheck-hamal_lane_eco EQ_NETLIST_hamal_lane_eco=build/hamal_lane_eco/final/final.v EQ_STITCHED=1 || status=1; \
+	exit $$status

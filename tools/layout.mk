@@ -92,13 +92,13 @@ $(CURDIR)/build/hamal_composer/flow/abstract/hamal_composer.lef:
 define layout_level
 $(call layout_results,$(1))/1_2_yosys.v: $(call layout_netlist,$(1))
 	mkdir -p $$(@D)
-	rm -f $$(@D)/1_synth.* $$(@D)/[2-6]_*
-	cp $$< $$@
+	cmp -s $$< $$@ || { rm -f $$(@D)/1_synth.* $$(@D)/[2-6]_*; cp $$< $$@; }
+	touch $$@
 
 $(call layout_results,$(1))/1_2_yosys.sdc: $(call layout_sdc,$(1))
 	mkdir -p $$(@D)
-	rm -f $$(@D)/1_synth.* $$(@D)/[2-6]_*
-	cp $$< $$@
+	cmp -s $$< $$@ || { rm -f $$(@D)/1_synth.* $$(@D)/[2-6]_*; cp $$< $$@; }
+	touch $$@
 
 .PHONY: $(1)-floorplan $(1)-place $(1)-detail-place $(1)-placed-def $(1)-cts $(1)-route $(1)-final $(1)-abstract $(1)-clean-layout
 $(1)-floorplan: $(call layout_build,$(1))/floorplan/outline.mk \
@@ -158,3 +158,95 @@ $(1)-clean-layout:
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+
+# DELIMITER REVISION
+# The revision's lane is the base lane's routed database with the ECO script
+# applied. Its views are written as the base lane's are, and the revision's
+# top is the base top's database with these views and its GDS merged again.
+ECO_LANE = build/hamal_lane_eco
+ECO_TOP = build/hamal_sfm_eco
+ECO_HOLD_MARGIN ?= 15
+ECO_FLOW_VARIABLES = SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
+  SCAN_CHAINS HOLD_DELAY_CELLS FILL_CELLS RCX_RULES DONT_USE_CELLS PLATFORM_DIR HAMAL_SCRIPTS SDC_HELPERS
+ECO_POINT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE INVBUF,\
+  $(firstword $(sort $(wildcard $(LAYOUT_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))))
+
+eco_lane_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/hamal_lane/config.mk \
+  WORK_HOME=$(CURDIR)/$(ECO_LANE)/flow \
+  NUM_CORES=$(LAYOUT_THREADS) \
+  OPENROAD_EXE=$(LAYOUT_PNR)
+
+.PHONY: hamal_lane_eco-final hamal_lane_eco-abstract hamal_sfm_eco-final
+
+$(ECO_LANE)/eco/points.tcl: build/hamal_lane/final/final.v eco/delimiter_points.py
+	mkdir -p $(@D)
+	$(LAYOUT_PYTHON) eco/delimiter_points.py --netlist $< --liberty $(ECO_POINT_LIBS) --out $@
+
+$(ECO_LANE)/final/final.odb: $(ECO_LANE)/eco/points.tcl eco/delimiter.tcl build/hamal_lane/final/final.odb \
+    build/hamal_lane/final/final.spef constraints/hamal_lane.func.sdc
+	rm -rf $(ECO_LANE)/final $(ECO_LANE)/flow
+	mkdir -p $(ECO_LANE)/final
+	$(call layout_flow,hamal_lane) $(addprefix print-,$(ECO_FLOW_VARIABLES)) \
+	  | sed -n 's/^\([A-Z_]*\): \(.*\)$$/export \1="\2"/p' > $(ECO_LANE)/eco/flow.env
+	. ./$(ECO_LANE)/eco/flow.env && \
+	ECO_SLOW_LIBS="$$SLOW_LIB_FILES" ECO_FAST_LIBS="$$FAST_LIB_FILES" \
+	ECO_START_ODB=$(CURDIR)/build/hamal_lane/final/final.odb \
+	ECO_START_SPEF=$(CURDIR)/build/hamal_lane/final/final.spef \
+	ECO_SDC=$(CURDIR)/constraints/hamal_lane.func.sdc \
+	ECO_POINTS=$(CURDIR)/$(ECO_LANE)/eco/points.tcl \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_THREADS=$(LAYOUT_THREADS) \
+	ECO_OUT=$(CURDIR)/$(ECO_LANE)/final \
+	  $(LAYOUT_PNR) -exit -no_init -threads $(LAYOUT_THREADS) eco/delimiter.tcl \
+	  > $(ECO_LANE)/eco/eco.log 2>&1 || { tail -n 30 $(ECO_LANE)/eco/eco.log; exit 1; }
+	grep -E '^ECO chains|DRT-0199' $(ECO_LANE)/eco/eco.log | tail -n 3
+	cat $(ECO_LANE)/final/summary.txt | head -n 4
+
+# The flow streams the GDS from the DEF, as for the base lane.
+$(ECO_LANE)/final/final.gds: $(ECO_LANE)/final/final.odb
+	mkdir -p $(ECO_LANE)/flow/results/asap7/hamal_lane/base $(ECO_LANE)/flow/logs/asap7/hamal_lane/base
+	cp $(ECO_LANE)/final/final.def $(ECO_LANE)/flow/results/asap7/hamal_lane/base/6_final.def
+	$(eco_lane_flow) do-gds
+	cp $(ECO_LANE)/flow/results/asap7/hamal_lane/base/6_final.gds $@
+	$(LAYOUT_PYTHON) scripts/layout_picture.py $(ECO_LANE)/final/final.def $(ECO_LANE)/final/final.png \
+	  --lef $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_LEFS)
+
+hamal_lane_eco-final: $(ECO_LANE)/final/final.gds
+
+hamal_lane_eco-abstract: $(ECO_LANE)/flow/abstract/hamal_lane_fast.lib
+
+$(ECO_LANE)/flow/abstract/hamal_lane_fast.lib: $(ECO_LANE)/final/final.gds
+	mkdir -p $(ECO_LANE)/flow/abstract
+	for corner in slow typical fast; do \
+	  libs="$$($(call layout_flow,hamal_lane) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')"; \
+	  ABSTRACT_LIBS="$$libs" ABSTRACT_CORNER=$$corner \
+	  ABSTRACT_SUPPLY_SEGMENT="$$($(call layout_flow,hamal_lane) print-ABSTRACT_SUPPLY_SEGMENT | sed -n 's/^ABSTRACT_SUPPLY_SEGMENT: //p')" \
+	  PDN_PIN_LAYER="$$($(call layout_flow,hamal_lane) print-PDN_PIN_LAYER | sed -n 's/^PDN_PIN_LAYER: //p')" \
+	  ABSTRACT_ODB=$(CURDIR)/$(ECO_LANE)/final/final.odb \
+	  ABSTRACT_SPEF=$(CURDIR)/$(ECO_LANE)/final/final.spef \
+	  ABSTRACT_SDC=$(call layout_sdc,hamal_lane) \
+	  ABSTRACT_DIR=$(CURDIR)/$(ECO_LANE)/flow/abstract \
+	  SDC_HELPERS=/opt/signoff/sdc.tcl PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+	    $(LAYOUT_PNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/scripts/write_abstract.tcl \
+	    > $(ECO_LANE)/flow/abstract/$$corner.log 2>&1 || exit 1; \
+	done
+
+# The top keeps its database, netlist and parasitics; only the lanes' GDS in
+# the merge is new.
+hamal_sfm_eco-final: $(ECO_TOP)/final/final.gds
+
+$(ECO_TOP)/final/final.gds: $(ECO_LANE)/final/final.gds $(ECO_LANE)/flow/abstract/hamal_lane_fast.lib \
+    build/hamal_sfm/final/final.def
+	rm -rf $(ECO_TOP)
+	mkdir -p $(ECO_TOP)/final $(ECO_TOP)/flow/results/asap7/hamal_sfm/base $(ECO_TOP)/flow/logs/asap7/hamal_sfm/base
+	for kind in odb def v sdc spef; do \
+	  cp build/hamal_sfm/final/final.$$kind $(ECO_TOP)/final/ || exit 1; \
+	done
+	cp build/hamal_sfm/final/power_feeds.txt $(ECO_TOP)/final/
+	cp build/hamal_sfm/final/final.def $(ECO_TOP)/flow/results/asap7/hamal_sfm/base/6_final.def
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/hamal_sfm/config.mk WORK_HOME=$(CURDIR)/$(ECO_TOP)/flow \
+	  NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=$(LAYOUT_PNR) \
+	  PARTITION_BUILD_hamal_lane=$(CURDIR)/$(ECO_LANE) do-gds
+	cp $(ECO_TOP)/flow/results/asap7/hamal_sfm/base/6_final.gds $@
+	$(call layout_top_pictures,hamal_sfm_eco)

@@ -22,6 +22,13 @@ RTL_hamal_lane = $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
 RTL_hamal_composer = $(COMMON_RTL) $(sort $(wildcard rtl/composer/*.sv))
 RTL_hamal_sfm = $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv rtl/composer/*.sv rtl/top/*.sv))
 
+# The delimiter revision's lane is synthesized from the patched copy.
+TOP_hamal_lane_eco := hamal_lane
+RTL_hamal_lane_eco = $(addprefix build/eco/src/,$(RTL_hamal_lane))
+level_top = $(or $(TOP_$(1)),$(1))
+
+build/eco/src/rtl/%: build/eco/src/applied ;
+
 # The top keeps the partitions as hardened blocks.
 BLACKBOXES_hamal_sfm := hamal_lane hamal_composer
 
@@ -41,15 +48,19 @@ CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(
 EQ_STITCHED ?= 0
 
 define level_rules
-build/$(1)/synth/synth.v: tools/synth.tcl constraints/$(1).func.sdc $$(RTL_$(1))
-	rm -rf $$(@D)/stages $$(@D)/rtl $$@
+# A netlist whose inputs have the same content as at its last run is kept,
+# with a new date, so that a fresh checkout does not redo the layout.
+build/$(1)/synth/synth.v: tools/synth.tcl constraints/$(call level_top,$(1)).func.sdc $$(RTL_$(1))
+	if [ -f $$@ ] && sha256sum $$^ | cmp -s - $$@.inputs; then touch $$@; exit 0; fi; \
+	rm -rf $$(@D)/stages $$(@D)/rtl $$@ $$@.inputs
 	mkdir -p $$(@D)
 	cp --parents $$(RTL_$(1)) $$(@D)
 	printf '%s\n' $$(addprefix $$(@D)/,$$(RTL_$(1))) > $$(@D)/files.f
-	SYNTH_THREADS=$(TOOL_THREADS) $(GATESYN) tools/synth.tcl $(1) $$(@D) $$(@D)/files.f constraints/$(1).func.sdc $$(BLACKBOXES_$(1)) > $$(@D)/synth.log 2>&1 \
+	SYNTH_THREADS=$(TOOL_THREADS) $(GATESYN) tools/synth.tcl $(call level_top,$(1)) $$(@D) $$(@D)/files.f constraints/$(call level_top,$(1)).func.sdc $$(BLACKBOXES_$(1)) > $$(@D)/synth.log 2>&1 \
 	  || { tail -n 30 $$(@D)/synth.log; exit 1; }
 	grep -E '^Note: \[(FLOW-040|PROOF-001)\]' $$(@D)/synth.log
 	cat $$(@D)/synth_vt.txt
+	sha256sum $$^ > $$@.inputs
 
 synth-$(1): build/$(1)/synth/synth.v
 
@@ -58,12 +69,12 @@ EQ_NETLIST_$(1) ?= build/$(1)/synth/synth.v
 build/$(1)/eqcheck/eqcheck.ok: $$(EQ_NETLIST_$(1)) build/$(1)/synth/synth.v tools/eqcheck/job.py
 	rm -rf build/$(1)/eqcheck
 	mkdir -p build/$(1)/eqcheck/in
-	$(GATESYN) ref --top $(1) $$(addprefix --blackbox ,$$(BLACKBOXES_$(1))) $$(addprefix --lib ,$$(CELL_LIBS) $$(SRAM_LIBS)) \
+	$(GATESYN) ref --top $(call level_top,$(1)) $$(addprefix --blackbox ,$$(BLACKBOXES_$(1))) $$(addprefix --lib ,$$(CELL_LIBS) $$(SRAM_LIBS)) \
 	  $$(if $$(filter 1,$$(EQ_STITCHED)),--remove-port scan_out) \
 	  --findings build/$(1)/eqcheck/in/ref.findings -o build/$(1)/eqcheck/in/ref.v $$$$(cat build/$(1)/synth/files.f) > build/$(1)/eqcheck/ref.log 2>&1 \
 	  || { tail -n 30 build/$(1)/eqcheck/ref.log; exit 1; }
 	cp -r build/$(1)/synth/stages build/$(1)/eqcheck/in/stages
-	$(PYTHON) tools/eqcheck/job.py --top $(1) --work build/$(1)/eqcheck --netlist $$(EQ_NETLIST_$(1)) \
+	$(PYTHON) tools/eqcheck/job.py --top $(call level_top,$(1)) --work build/$(1)/eqcheck --netlist $$(EQ_NETLIST_$(1)) \
 	  --clock core_clk --clock ring_clk --threads $(TOOL_THREADS) \
 	  $$(if $$(filter 1,$$(EQ_STITCHED)),--drop-output scan_out) $$(addprefix --liberty ,$$(CELL_LIBS) $$(SRAM_LIBS))
 	cd -P build/$(1)/eqcheck && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
@@ -77,4 +88,4 @@ equivalence-$(1): eqcheck-$(1)
 .PHONY: synth-$(1) eqcheck-$(1) equivalence-$(1)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+$(foreach level,$(LEVELS) hamal_lane_eco,$(eval $(call level_rules,$(level))))
