@@ -139,12 +139,15 @@ set write_skip [add_cell INVx1_ASAP7_75t_R eco_delimiter_write_n [list A $write]
 set read_skip [add_cell OR2x2_ASAP7_75t_R eco_delimiter_read_n [list A $hit_address_n B $read_n]]
 
 # DELIMITER register: class in bits 4:0, enable in bit 8. The flops are
-# created first so that their QN nets exist for the feedback.
-proc add_flop {name} {
+# created first so that their QN nets exist for the feedback. They take the
+# register names that synthesis of the changed RTL gives, with the brackets
+# escaped as in the base database, so that the netlist, the DEF and the
+# parasitics all read them as one name.
+proc add_flop {name net_name} {
   set master [$::db findMaster SDFHx1_ASAP7_75t_R]
-  set inst [odb::dbInst_create $::block $master $name]
+  set inst [odb::dbInst_create $::block $master [string map {[ \\[ ] \\]} $name]]
   lappend ::new_instances $inst
-  set net [odb::dbNet_create $::block "${name}_n"]
+  set net [odb::dbNet_create $::block $net_name]
   [$inst findITerm QN] connect $net
   touch $net
   return $inst
@@ -156,10 +159,10 @@ proc connect_data {inst net} {
 }
 
 for {set bit 0} {$bit < 5} {incr bit} {
-  set class_flop($bit) [add_flop "u_registers.delimiter_class\[$bit\]\$_DFFE_PP_"]
+  set class_flop($bit) [add_flop "u_registers.delimiter_class\[$bit\]\$_DFFE_PP_" eco_delimiter_class_${bit}_n]
   set class_n($bit) [[$class_flop($bit) findITerm QN] getNet]
 }
-set enable_flop [add_flop "u_registers.delimiter_enable\$_DFFE_PP_"]
+set enable_flop [add_flop "u_registers.delimiter_enable\$_DFFE_PP_" eco_delimiter_enable_n]
 set enable_n [[$enable_flop findITerm QN] getNet]
 
 for {set bit 0} {$bit < 5} {incr bit} {
@@ -206,7 +209,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
   }
   set all [add_cell AND5x1_ASAP7_75t_R eco_delimiter_equal_$pair \
     [list A [lindex $equal 0] B [lindex $equal 1] C [lindex $equal 2] D [lindex $equal 3] E [lindex $equal 4]]]
-  set hit_flop($pair) [add_flop "u_class_stage.delimiter_hit\[$pair\]\$_DFF_P_"]
+  set hit_flop($pair) [add_flop "u_class_stage.delimiter_hit\[$pair\]\$_DFF_P_" eco_delimiter_hit_${pair}_n]
   connect_data $hit_flop($pair) [add_cell AND2x2_ASAP7_75t_R eco_delimiter_hit_next_$pair \
     [list A $all B $enable]]
   set hit_n($pair) [[$hit_flop($pair) findITerm QN] getNet]
