@@ -39,7 +39,9 @@
       "build/eco/src/tb/models/fakeram_256x64.v",
       "build/eco/src/tb/hamal_sfm_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/eco/src/tb"
+    ],
     "data": [
       "build/eco/src/tests/cases"
     ],
@@ -53,7 +55,7 @@
       "+test=backpressure",
       "+test=ring",
       "+test=slots",
-      "+test=reset_core",
+      "+test=reset_core +then=delimiter",
       "+test=reset_ring",
       "+test=reset_both",
       "+test=config"

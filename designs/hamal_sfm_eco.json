@@ -37,7 +37,9 @@
     "files": [
       "build/eco/src/tb/hamal_sfm_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/eco/src/tb"
+    ],
     "data": [
       "build/eco/src/tests/cases"
     ],
@@ -51,7 +53,7 @@
       "+test=backpressure",
       "+test=ring",
       "+test=slots",
-      "+test=reset_core",
+      "+test=reset_core +then=delimiter",
       "+test=reset_ring",
       "+test=reset_both",
       "+test=config"
