@@ -371,8 +371,9 @@ Lane registers (station 1 + ``lane_id``, or the lane broadcast code):
      - DELIMITER
      - config
      - reserved in the base revision, where it reads as 0 and ignores writes.
-       In the delimiter revision: bits 4:0 delimiter class, bit 8 enable,
-       cleared by a core reset
+       In the delimiter revision: bits 4:0 delimiter class, bit 8 enable.
+       Other bits read as 0. A core reset clears the enable and keeps the
+       class
    * - 0x40 + k, k = 0..63
      - CLASS[k]
      - config
@@ -381,6 +382,25 @@ Lane registers (station 1 + ``lane_id``, or the lane broadcast code):
 Table word layout: word address {state[6:0], class[4]}; bit 16*b + c of the
 128-bit word is bit b of the entry for class[3:0] = c, with bits 6:0 of an
 entry the next state and bit 7 the accept bit.
+
+Delimiter revision
+~~~~~~~~~~~~~~~~~~
+
+In the delimiter revision a byte is a delimiter when its class from the class
+map equals DELIMITER bits 4:0 and bit 8 is set. Every walker of the lane then
+takes state 0 instead of the table's next state, and the byte's accept bit is
+taken as 0. The walk goes on from state 0 with the next byte. A delimiter on a
+fragment's first byte therefore overrides all eight start states, and one on
+its last byte gives end state 0 in every column. A match taken before the
+delimiter in the same fragment stays the column's first match. The composer
+and the records do not change.
+
+The class field has no reset and is unknown after power-on until it is
+written. A core reset clears the enable and keeps the class, so the revision
+scans as the base revision until DELIMITER is written with bit 8 set. Like
+every lane configuration write, a DELIMITER write is refused with busy unless
+the top signals quiesced, so a new value applies from the first fragment
+after hold is cleared.
 
 Composer partition (``hamal_composer``)
 ---------------------------------------
