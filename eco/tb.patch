@@ -32,11 +32,16 @@ diff -ruN a/tb/hamal_sfm_tb.sv b/tb/hamal_sfm_tb.sv
      void'($value$plusargs("cases=%s", case_root));
      core_period_ns = 0.943;
      void'($value$plusargs("period_ns=%f", core_period_ns));
-@@ -1799,9 +1800,13 @@
-         void'($value$plusargs("case=%s", name));
-         run_case(name);
-       end
+@@ -1766,6 +1767,7 @@
+     end
+ 
+     case (test_name)
 +      "delimiter": run_delimiter();
+       "workload": run_workload();
+       "latency": run_latency();
+       "chain": run_chain();
+@@ -1801,7 +1803,10 @@
+       end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
 +    run_second_test();
