@@ -117,3 +117,55 @@ check-targets:
 	mkdir -p $(CHECKS_DIR)
 	$(CHECKS_PYTHON) scripts/check_targets.py --build $(TARGETS_BUILD) --signoff $(TARGETS_SIGNOFF) \
 	  --lef $(targets_lefs) --report $(CHECKS_DIR)/targets.rpt
+
+# HAND-OFF CONSTRAINTS
+# Each hand-off SDC is read alone, with the handed-off netlist (and at the top
+# the partitions' handed-off views) and the sign-off's parasitics of its
+# corner, one session a file. Its worst setup and hold slack must equal that
+# sign-off run's within HANDOFF_TOLERANCE ps, and no name may match nothing.
+# HANDOFF_SDC_DIR names another folder of SDCs, such as a copy with a line
+# removed.
+HANDOFF_TOLERANCE ?= 1.0
+HANDOFF_SDC_DIR ?= $(HANDOFF)/sdc
+handoff_check_dir = $(CHECKS_DIR)/handoff_sdc/$(REVISION)
+handoff_check_lefs = $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(addprefix $(CHECKS_PLATFORM)/lef/,fakeram_256x128.lef fakeram7_64x256.lef fakeram_256x64.lef) \
+  $(if $(filter hamal_sfm,$(1)),$(HANDOFF)/lef/hamal_lane.lef $(HANDOFF)/lef/hamal_composer.lef)
+handoff_check_views = $(if $(filter hamal_sfm,$(1)),$(HANDOFF)/lib/hamal_lane_$(2).lib $(HANDOFF)/lib/hamal_composer_$(2).lib)
+
+define handoff_check_session
+CHECK_LEVEL=$(1) \
+CHECK_LEFS="$(call handoff_check_lefs,$(1))" \
+CHECK_LIBS="$(call handoff_cells,$(handoff_corner_$(3))) $(call handoff_check_views,$(1),$(3))" \
+CHECK_NETLIST=$(HANDOFF)/netlist/$(1).v \
+CHECK_SDC=$(HANDOFF_SDC_DIR)/$(1).$(2).$(3).sdc \
+CHECK_SPEF=$(HANDOFF_SIGNOFF_$(1))/parasitics/$(handoff_corner_$(3)).spef \
+CHECK_FACTS=$(HANDOFF_SIGNOFF_$(1))/timing/$(2)/$(handoff_corner_$(3))/sta.tsv \
+CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
+CHECK_REPORT=$(handoff_check_dir)/$(1).$(2).$(3).rpt \
+  timeout 900 $(CHECKS_PNR) -no_splash -no_init -threads $(CHECKS_THREADS) -exit scripts/check_handoff_sdc.tcl \
+  > $(handoff_check_dir)/$(1).$(2).$(3).log 2>&1 || status=1; \
+for message in $(SDC_UNMATCHED_MESSAGES); do \
+  if grep -q "$$message" $(handoff_check_dir)/$(1).$(2).$(3).log; then \
+    echo "FAIL $$message in the log: a name that matches nothing" >> $(handoff_check_dir)/$(1).$(2).$(3).rpt; status=1; \
+  fi; \
+done; \
+grep -q '^PASS' $(handoff_check_dir)/$(1).$(2).$(3).rpt || status=1;
+endef
+
+.PHONY: check-handoff-sdc
+check-handoff-sdc:
+	test -n "$(SDC_UNMATCHED_MESSAGES)"
+	test -d $(handoff_liberty)
+	rm -rf $(handoff_check_dir)
+	mkdir -p $(handoff_check_dir)
+	status=0; \
+	$(foreach level,$(CHECKS_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_check_session,$(level),$(mode),$(corner))))) \
+	for report in $(handoff_check_dir)/*.rpt; do \
+	  echo "== $$(basename $$report .rpt)"; \
+	  grep -E '^(setup|hold|unannotated|PASS|FAIL)' $$report; \
+	done > $(CHECKS_DIR)/handoff_sdc.$(REVISION).rpt; \
+	cat $(CHECKS_DIR)/handoff_sdc.$(REVISION).rpt; \
+	exit $$status

@@ -158,3 +158,44 @@ $(1)-clean-layout:
 endef
 
 $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
+
+# HAND-OFF CONSTRAINTS
+# One session a level, mode and corner, on the routed database and the
+# sign-off's parasitics of that corner. The sequential libraries are read
+# without the clock gates' condition on SE and ENA, as sign-off reads them, so
+# that the gated registers count towards the mean clock arrival in both modes.
+handoff_corner_slow = SS
+handoff_corner_typical = TT
+handoff_corner_fast = FF
+handoff_liberty = $(CURDIR)/build/handoff/liberty
+handoff_cells = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
+  $(firstword $(sort $(wildcard $(LAYOUT_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz))))) \
+  $(foreach vt,RVT LVT SLVT,$(handoff_liberty)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(addprefix $(LAYOUT_PLATFORM)/lib/NLDM/,fakeram_256x128.lib fakeram7_64x256.lib fakeram_256x64.lib)
+handoff_views = $(if $(filter hamal_sfm,$(1)),$(foreach partition,hamal_lane hamal_composer,$(HANDOFF_VIEWS_$(partition))/$(partition)_$(2).lib))
+handoff_logs = build/handoff/logs/$(REVISION)
+
+define handoff_sdc_session
+HANDOFF_LIBS="$(call handoff_cells,$(handoff_corner_$(3))) $(call handoff_views,$(1),$(3))" \
+HANDOFF_DB=$(HANDOFF_DB_$(1)) \
+HANDOFF_SPEF=$(HANDOFF_SIGNOFF_$(1))/parasitics/$(handoff_corner_$(3)).spef \
+HANDOFF_SDC=constraints/$(1).$(2).sdc \
+HANDOFF_OUT=$(HANDOFF)/sdc/$(1).$(2).$(3).sdc \
+SDC_HELPERS=/opt/signoff/sdc.tcl \
+  $(LAYOUT_PNR) -exit -no_init -threads $(LAYOUT_THREADS) scripts/handoff_sdc.tcl \
+  > $(handoff_logs)/$(1).$(2).$(3).log 2>&1 || { tail -n 20 $(handoff_logs)/$(1).$(2).$(3).log; exit 1; }
+if grep -E '$(subst $() ,|,$(SDC_UNMATCHED_MESSAGES))' $(handoff_logs)/$(1).$(2).$(3).log; then \
+  echo "$(1) $(2) $(3): a constraint matches nothing"; exit 1; fi
+
+endef
+
+.PHONY: handoff-sdc
+handoff-sdc:
+	rm -rf $(HANDOFF)/sdc $(handoff_logs) $(handoff_liberty)
+	mkdir -p $(HANDOFF)/sdc $(handoff_logs) $(handoff_liberty)
+	for library in $(wildcard $(LAYOUT_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_*VT_[SFT][SFT]_nldm_220123.lib); do \
+	  sed 's/when : "(ENA) + (!ENA \* SE)";//' $$library > $(handoff_liberty)/$$(basename $$library) || exit 1; \
+	done
+	$(foreach level,$(LAYOUT_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_sdc_session,$(level),$(mode),$(corner)))))
+	ls $(HANDOFF)/sdc
