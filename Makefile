@@ -79,21 +79,41 @@ own-checks:
 	exit $$status
 
 # HAND-OFF VIEWS
-# Every level's routed views, gathered for chip integration by revision.
+# Every level's routed views, gathered for chip integration by revision. Each
+# level is read from the folders below, which a later revision sets to its own
+# (HANDOFF_FINAL_hamal_lane=build/hamal_lane_eco/final, say). The constraints are
+# written from the sign-off's parasitics, one file a mode and corner, and then
+# read back against that sign-off run.
 REVISION ?= base
 HANDOFF = build/handoff/$(REVISION)
+HANDOFF_MODES = func shift
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_PREREQUISITES ?= $(addsuffix -abstract,$(LEVELS))
 
-handoff: $(addsuffix -abstract,$(LEVELS))
+define handoff_folders
+HANDOFF_FINAL_$(1) ?= build/$(1)/final
+HANDOFF_DB_$(1) ?= $$(HANDOFF_FINAL_$(1))/final.odb
+HANDOFF_SPEF_$(1) ?= $$(HANDOFF_FINAL_$(1))/final.spef
+HANDOFF_VIEWS_$(1) ?= build/$(1)/flow/abstract
+HANDOFF_SIGNOFF_$(1) ?= build/signoff/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_folders,$(level))))
+
+define handoff_level
+cp $(HANDOFF_FINAL_$(1))/final.gds $(HANDOFF)/gds/$(1).gds
+cp $(HANDOFF_VIEWS_$(1))/$(1).lef $(HANDOFF)/lef/
+cp $(addprefix $(HANDOFF_VIEWS_$(1))/$(1)_,$(addsuffix .lib,$(HANDOFF_CORNERS))) $(HANDOFF)/lib/
+cp $(HANDOFF_FINAL_$(1))/final.v $(HANDOFF)/netlist/$(1).v
+cp $(HANDOFF_SPEF_$(1)) $(HANDOFF)/spef/$(1).spef
+
+endef
+
+handoff: $(HANDOFF_PREREQUISITES)
 	rm -rf $(HANDOFF)
 	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc)
-	for level in $(LEVELS); do \
-	  cp build/$$level/final/final.gds $(HANDOFF)/gds/$$level.gds && \
-	  cp build/$$level/flow/abstract/$$level.lef $(HANDOFF)/lef/ && \
-	  cp build/$$level/flow/abstract/$$level\_*.lib $(HANDOFF)/lib/ && \
-	  cp build/$$level/final/final.v $(HANDOFF)/netlist/$$level.v && \
-	  cp build/$$level/final/final.spef $(HANDOFF)/spef/$$level.spef && \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/sdc/ || exit 1; \
-	done
+	$(foreach level,$(LEVELS),$(call handoff_level,$(level)))
+	$(MAKE) handoff-sdc
+	$(MAKE) check-handoff-sdc
 
 clean:
 	rm -rf build/*

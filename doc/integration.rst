@@ -213,11 +213,29 @@ default), one file per level in each folder.
      - revision
      - ``build/handoff/<revision>/spef/``
    * - SDC
-     - revision and mode (``func``, ``shift``)
+     - revision, mode (``func``, ``shift``) and corner
      - ``build/handoff/<revision>/sdc/``
 
 The partitions' views (``hamal_lane`` and ``hamal_composer``) are
-delivered beside the top's in the same folders. The power feed points on M8
+delivered beside the top's in the same folders.
+
+The SDCs in ``constraints/`` take their port budgets from a procedure of the
+sign-off environment, which the chip's tools do not have. The hand-off SDCs
+(``<level>.<mode>.<corner>.sdc``) are written instead from the routed layout
+with its clocks propagated, one corner at a time, and need nothing but the
+netlist and the libraries. Their times are in ps. Each port delay names a
+register clock pin (``-reference_pin``) and counts from that pin's clock
+arrival. The pin is the register nearest the mean clock arrival at that
+corner, so the file of one corner must not be used at another. Read at the top,
+the partitions are cells with the handed-off Liberty of the same corner.
+
+``make handoff`` reads every hand-off SDC back into the timer with the
+handed-off netlist and the sign-off parasitics of its corner, and fails unless
+every name matches and the worst setup and hold slack lie within 1 ps of the
+sign-off run's. A later revision is handed off from its own folders, given as
+make variables: ``HANDOFF_FINAL_<level>`` (routed database, netlist, SPEF and
+GDS), ``HANDOFF_VIEWS_<level>`` (LEF and Liberty) and
+``HANDOFF_SIGNOFF_<level>`` (the sign-off run). The power feed points on M8
 and M9 stand for the chip grid. The block's static drop budget of 3% per rail
 is measured from them. The chip grid must hold the feed points at the supply
 voltage within its budget.

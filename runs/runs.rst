@@ -179,6 +179,15 @@ flow's own reports. Area is the die area.
      - 0
      - 0
      - 151,042
+   * - handoff-sdc
+     - all levels
+     - hand-off SDCs read back, 18 of 18 within 0.52 ps of sign-off
+     - +0.97 (lane)
+     - 0
+     - +10.36 (lane)
+     - not run
+     - not run
+     - unchanged
 
 The records:
 
@@ -194,3 +203,4 @@ The records:
 - make-signoff-1.rst
 - mutants-2.rst
 - make-signoff-2.rst
+- handoff-sdc.rst

@@ -74,7 +74,8 @@ four-state reset simulation, and the early sign-off run of every level.
 sign-off command on each level, one at a time, and then the project's own
 checks (flat timing, scan shift, targets, four-state reset), which run even
 where a level fails. It took 71 and 85 minutes with `SIGNOFF_CORES=12`.
-`make handoff` gathers the views for chip integration.
+`make handoff` gathers the views for chip integration and reads its
+constraints back against the sign-off run (`runs/handoff-sdc.rst`).
 
 The project needs the `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, KLayout, Verilator, Python 3
