@@ -154,7 +154,9 @@ row says otherwise.
      - An AND gate on the accept bit too, with room kept in the walker
        channels.
      - planned: config run on the delimiter revision (a delimiter byte that
-       would otherwise match); the base keeps +321 ps on the walker loop
+       would otherwise match); at the base's sign-off (make-signoff-2) the
+       walker loop keeps +300.6 ps at SS from the read data and +99.5 ps from
+       ``select_class``, against 60 ps kept (worst-paths record)
      - planned for the delimiter revision
    * - R17
      - The locked cell limits are twice the estimates.

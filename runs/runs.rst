@@ -204,3 +204,4 @@ The records:
 - mutants-2.rst
 - make-signoff-2.rst
 - handoff-sdc.rst
+- worst-paths.rst (the worst endpoints of make-signoff-2, no new run)
