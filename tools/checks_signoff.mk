@@ -169,3 +169,33 @@ check-handoff-sdc:
 	done > $(CHECKS_DIR)/handoff_sdc.$(REVISION).rpt; \
 	cat $(CHECKS_DIR)/handoff_sdc.$(REVISION).rpt; \
 	exit $$status
+
+# HOLD CELLS
+# The worst hold path through every hold cell of a level, at the slow and the
+# fast corner, read like the hand-off check (handed-off netlist, views and SDC,
+# sign-off parasitics), and the cells sorted by the path they guard.
+HOLD_LEVEL ?= hamal_sfm
+HOLD_MODE ?= func
+hold_cells_dir = $(CHECKS_DIR)/hold_cells/$(REVISION)
+
+.PHONY: hold-cells
+hold-cells:
+	test -d $(handoff_liberty)
+	rm -rf $(hold_cells_dir)
+	mkdir -p $(hold_cells_dir)
+	for corner in slow fast; do \
+	  case $$corner in \
+	    slow) libraries="$(call handoff_cells,SS) $(call handoff_check_views,$(HOLD_LEVEL),slow)"; spef=SS;; \
+	    fast) libraries="$(call handoff_cells,FF) $(call handoff_check_views,$(HOLD_LEVEL),fast)"; spef=FF;; \
+	  esac; \
+	  HOLD_LEVEL=$(HOLD_LEVEL) HOLD_PATTERN='hold*' \
+	  HOLD_LEFS="$(call handoff_check_lefs,$(HOLD_LEVEL))" HOLD_LIBS="$$libraries" \
+	  HOLD_NETLIST=$(HANDOFF)/netlist/$(HOLD_LEVEL).v \
+	  HOLD_SDC=$(HANDOFF)/sdc/$(HOLD_LEVEL).$(HOLD_MODE).$$corner.sdc \
+	  HOLD_SPEF=$(HANDOFF_SIGNOFF_$(HOLD_LEVEL))/parasitics/$$spef.spef \
+	  HOLD_OUT=$(hold_cells_dir)/$(HOLD_LEVEL).$$corner.tsv \
+	    $(CHECKS_PNR) -no_splash -no_init -threads $(CHECKS_THREADS) -exit scripts/hold_cells.tcl \
+	    > $(hold_cells_dir)/$(HOLD_LEVEL).$$corner.log 2>&1 || { tail -n 20 $(hold_cells_dir)/$(HOLD_LEVEL).$$corner.log; exit 1; }; \
+	done
+	$(CHECKS_PYTHON) scripts/hold_cells.py $(hold_cells_dir)/$(HOLD_LEVEL).fast.tsv $(hold_cells_dir)/$(HOLD_LEVEL).slow.tsv \
+	  | tee $(hold_cells_dir)/$(HOLD_LEVEL).rpt
