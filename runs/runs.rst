@@ -188,6 +188,15 @@ flow's own reports. Area is the die area.
      - not run
      - not run
      - unchanged
+   * - top-cells (hold margin -0.01 ps, not kept)
+     - top
+     - routed, sign-off timing; flat timing failed (-2.3 ps)
+     - +3.5
+     - 0
+     - +8.9
+     - not read
+     - not run
+     - 151,042
 
 The records:
 
@@ -205,3 +214,4 @@ The records:
 - make-signoff-2.rst
 - handoff-sdc.rst
 - worst-paths.rst (the worst endpoints of make-signoff-2, no new run)
+- top-cells.rst
