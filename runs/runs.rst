@@ -179,6 +179,24 @@ flow's own reports. Area is the die area.
      - 0
      - 0
      - 151,042
+   * - handoff-sdc
+     - all levels
+     - hand-off SDCs read back, 18 of 18 within 0.52 ps of sign-off
+     - +0.97 (lane)
+     - 0
+     - +10.36 (lane)
+     - not run
+     - not run
+     - unchanged
+   * - top-cells (hold margin -0.01 ps, not kept)
+     - top
+     - routed, sign-off timing; flat timing failed (-2.3 ps)
+     - +3.5
+     - 0
+     - +8.9
+     - not read
+     - not run
+     - 151,042
 
 The records:
 
@@ -194,3 +212,6 @@ The records:
 - make-signoff-1.rst
 - mutants-2.rst
 - make-signoff-2.rst
+- handoff-sdc.rst
+- worst-paths.rst (the worst endpoints of make-signoff-2, no new run)
+- top-cells.rst

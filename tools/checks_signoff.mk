@@ -166,3 +166,85 @@ eco-own-checks: eco-levels
 	$(MAKE) walker-loop CHECKS_DIR=build/checks/eco || status=1; \
 	$(MAKE) eqcheck-hamal_lane_eco EQ_NETLIST_hamal_lane_eco=build/hamal_lane_eco/final/final.v EQ_STITCHED=1 || status=1; \
 	exit $$status
+
+# HAND-OFF CONSTRAINTS
+# Each hand-off SDC is read alone, with the handed-off netlist (and at the top
+# the partitions' handed-off views) and the sign-off's parasitics of its
+# corner, one session a file. Its worst setup and hold slack must equal that
+# sign-off run's within HANDOFF_TOLERANCE ps, and no name may match nothing.
+# HANDOFF_SDC_DIR names another folder of SDCs, such as a copy with a line
+# removed.
+HANDOFF_TOLERANCE ?= 1.0
+HANDOFF_SDC_DIR ?= $(HANDOFF)/sdc
+handoff_check_dir = $(CHECKS_DIR)/handoff_sdc/$(REVISION)
+handoff_check_lefs = $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(addprefix $(CHECKS_PLATFORM)/lef/,fakeram_256x128.lef fakeram7_64x256.lef fakeram_256x64.lef) \
+  $(if $(filter hamal_sfm,$(1)),$(HANDOFF)/lef/hamal_lane.lef $(HANDOFF)/lef/hamal_composer.lef)
+handoff_check_views = $(if $(filter hamal_sfm,$(1)),$(HANDOFF)/lib/hamal_lane_$(2).lib $(HANDOFF)/lib/hamal_composer_$(2).lib)
+
+define handoff_check_session
+CHECK_LEVEL=$(1) \
+CHECK_LEFS="$(call handoff_check_lefs,$(1))" \
+CHECK_LIBS="$(call handoff_cells,$(handoff_corner_$(3))) $(call handoff_check_views,$(1),$(3))" \
+CHECK_NETLIST=$(HANDOFF)/netlist/$(1).v \
+CHECK_SDC=$(HANDOFF_SDC_DIR)/$(1).$(2).$(3).sdc \
+CHECK_SPEF=$(HANDOFF_SIGNOFF_$(1))/parasitics/$(handoff_corner_$(3)).spef \
+CHECK_FACTS=$(HANDOFF_SIGNOFF_$(1))/timing/$(2)/$(handoff_corner_$(3))/sta.tsv \
+CHECK_TOLERANCE=$(HANDOFF_TOLERANCE) \
+CHECK_REPORT=$(handoff_check_dir)/$(1).$(2).$(3).rpt \
+  timeout 900 $(CHECKS_PNR) -no_splash -no_init -threads $(CHECKS_THREADS) -exit scripts/check_handoff_sdc.tcl \
+  > $(handoff_check_dir)/$(1).$(2).$(3).log 2>&1 || status=1; \
+for message in $(SDC_UNMATCHED_MESSAGES); do \
+  if grep -q "$$message" $(handoff_check_dir)/$(1).$(2).$(3).log; then \
+    echo "FAIL $$message in the log: a name that matches nothing" >> $(handoff_check_dir)/$(1).$(2).$(3).rpt; status=1; \
+  fi; \
+done; \
+grep -q '^PASS' $(handoff_check_dir)/$(1).$(2).$(3).rpt || status=1;
+endef
+
+.PHONY: check-handoff-sdc
+check-handoff-sdc:
+	test -n "$(SDC_UNMATCHED_MESSAGES)"
+	test -d $(handoff_liberty)
+	rm -rf $(handoff_check_dir)
+	mkdir -p $(handoff_check_dir)
+	status=0; \
+	$(foreach level,$(CHECKS_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(call handoff_check_session,$(level),$(mode),$(corner))))) \
+	for report in $(handoff_check_dir)/*.rpt; do \
+	  echo "== $$(basename $$report .rpt)"; \
+	  grep -E '^(setup|hold|unannotated|PASS|FAIL)' $$report; \
+	done > $(CHECKS_DIR)/handoff_sdc.$(REVISION).rpt; \
+	cat $(CHECKS_DIR)/handoff_sdc.$(REVISION).rpt; \
+	exit $$status
+
+# HOLD CELLS
+# The worst hold path through every hold cell of a level, at the slow and the
+# fast corner, read like the hand-off check (handed-off netlist, views and SDC,
+# sign-off parasitics), and the cells sorted by the path they guard.
+HOLD_LEVEL ?= hamal_sfm
+HOLD_MODE ?= func
+hold_cells_dir = $(CHECKS_DIR)/hold_cells/$(REVISION)
+
+.PHONY: hold-cells
+hold-cells:
+	test -d $(handoff_liberty)
+	rm -rf $(hold_cells_dir)
+	mkdir -p $(hold_cells_dir)
+	for corner in slow fast; do \
+	  case $$corner in \
+	    slow) libraries="$(call handoff_cells,SS) $(call handoff_check_views,$(HOLD_LEVEL),slow)"; spef=SS;; \
+	    fast) libraries="$(call handoff_cells,FF) $(call handoff_check_views,$(HOLD_LEVEL),fast)"; spef=FF;; \
+	  esac; \
+	  HOLD_LEVEL=$(HOLD_LEVEL) HOLD_PATTERN='hold*' \
+	  HOLD_LEFS="$(call handoff_check_lefs,$(HOLD_LEVEL))" HOLD_LIBS="$$libraries" \
+	  HOLD_NETLIST=$(HANDOFF)/netlist/$(HOLD_LEVEL).v \
+	  HOLD_SDC=$(HANDOFF)/sdc/$(HOLD_LEVEL).$(HOLD_MODE).$$corner.sdc \
+	  HOLD_SPEF=$(HANDOFF_SIGNOFF_$(HOLD_LEVEL))/parasitics/$$spef.spef \
+	  HOLD_OUT=$(hold_cells_dir)/$(HOLD_LEVEL).$$corner.tsv \
+	    $(CHECKS_PNR) -no_splash -no_init -threads $(CHECKS_THREADS) -exit scripts/hold_cells.tcl \
+	    > $(hold_cells_dir)/$(HOLD_LEVEL).$$corner.log 2>&1 || { tail -n 20 $(hold_cells_dir)/$(HOLD_LEVEL).$$corner.log; exit 1; }; \
+	done
+	$(CHECKS_PYTHON) scripts/hold_cells.py $(hold_cells_dir)/$(HOLD_LEVEL).fast.tsv $(hold_cells_dir)/$(HOLD_LEVEL).slow.tsv \
+	  | tee $(hold_cells_dir)/$(HOLD_LEVEL).rpt
