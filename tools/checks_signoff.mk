@@ -164,7 +164,8 @@ eco-own-checks: eco-levels
 	$(MAKE) xcheck XCHECK_RTL_DIR=build/eco/src/rtl XCHECK_DIR=build/xcheck-eco || status=1; \
 	$(MAKE) frozen-grid CHECKS_DIR=build/checks/eco || status=1; \
 	$(MAKE) walker-loop CHECKS_DIR=build/checks/eco || status=1; \
-	$(MAKE) eqcheck-hamal_lane_eco EQ_NETLIST_hamal_lane_eco=build/hamal_lane_eco/final/final.v EQ_STITCHED=1 || status=1; \
+	$(MAKE) eqcheck-hamal_lane_eco || status=1; \
+	$(MAKE) eqcheck-routed-hamal_lane_eco || status=1; \
 	exit $$status
 
 # HAND-OFF CONSTRAINTS

@@ -83,9 +83,32 @@ build/$(1)/eqcheck/eqcheck.ok: $$(EQ_NETLIST_$(1)) build/$(1)/synth/synth.v tool
 
 eqcheck-$(1): build/$(1)/eqcheck/eqcheck.ok
 
+# The routed netlist against the synthesized one. Against the RTL the proof
+# stays undecided once the clock tree has copied the clock gates (base and
+# delimiter lanes alike), so the routed netlist is proved against synthesis,
+# and synthesis against the RTL above.
+EQ_ROUTED_$(1) ?= build/$(1)/final/final.v
+
+build/$(1)/eqcheck-routed/eqcheck.ok: $$(EQ_ROUTED_$(1)) build/$(1)/synth/synth.v tools/eqcheck/job.py
+	rm -rf build/$(1)/eqcheck-routed
+	mkdir -p build/$(1)/eqcheck-routed/in
+	$(GATESYN) ref --top $(call level_top,$(1)) $$(addprefix --blackbox ,$$(BLACKBOXES_$(1))) $$(addprefix --lib ,$$(CELL_LIBS) $$(SRAM_LIBS)) \
+	  --remove-port scan_out \
+	  --findings build/$(1)/eqcheck-routed/in/ref.findings -o build/$(1)/eqcheck-routed/in/ref.v $$$$(cat build/$(1)/synth/files.f) > build/$(1)/eqcheck-routed/ref.log 2>&1 \
+	  || { tail -n 30 build/$(1)/eqcheck-routed/ref.log; exit 1; }
+	mkdir -p build/$(1)/eqcheck-routed/in/stages
+	$(PYTHON) tools/eqcheck/job.py --top $(call level_top,$(1)) --work build/$(1)/eqcheck-routed --netlist $$(EQ_ROUTED_$(1)) \
+	  --golden-netlist build/$(1)/synth/synth.v --clock core_clk --clock ring_clk --threads $(TOOL_THREADS) \
+	  --drop-output scan_out $$(addprefix --liberty ,$$(CELL_LIBS) $$(SRAM_LIBS))
+	cd -P build/$(1)/eqcheck-routed && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
+	  tail -n 3 eqcheck.out; echo "eqcheck exit $$$$status"; test $$$$status -eq 0
+	touch $$@
+
+eqcheck-routed-$(1): build/$(1)/eqcheck-routed/eqcheck.ok
+
 equivalence-$(1): eqcheck-$(1)
 
-.PHONY: synth-$(1) eqcheck-$(1) equivalence-$(1)
+.PHONY: synth-$(1) eqcheck-$(1) eqcheck-routed-$(1) equivalence-$(1)
 endef
 
 $(foreach level,$(LEVELS) hamal_lane_eco,$(eval $(call level_rules,$(level))))

@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--drop-output", action="append", default=[])
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=1800)
+    parser.add_argument("--golden-netlist", type=pathlib.Path,
+                        help="prove against this netlist of the level instead of the RTL reference")
     args = parser.parse_args()
 
     inputs = args.work / "in"
@@ -61,6 +63,37 @@ def main():
     for port in args.drop_output:
         netlist = drop_output(netlist, args.top, port)
     (inputs / "net.v").write_text(netlist)
+
+    # A routed netlist against the synthesized one: both are cells, so the
+    # golden holds no word cells and has no x, and the synthesis stages give
+    # no hints. Copies of clock gates from the clock tree are allowed.
+    if args.golden_netlist:
+        golden = args.golden_netlist.read_text()
+        for port in args.drop_output:
+            golden = drop_output(golden, args.top, port)
+        (inputs / "gold.v").write_text(golden)
+        lines = [
+            "input_paths:",
+            "  - ['in/gold.v', 'in/ref.v.boxes']",
+            "  - ['in/net.v', 'in/ref.v.boxes']",
+            f"verilog_design1_top: '{args.top}'",
+            f"verilog_design2_top: '{args.top}'",
+            f"liberty_files: {quoted(args.liberty)}",
+            "mode: replace",
+            f"clock: {quoted(args.clock)}",
+            f"threads: {min(args.threads, 4)}",
+            f"budget_wall_s: {args.wall}",
+            "report_json: 'report.json'",
+            "log_file: 'eqcheck.log'",
+            "cloned_gates: allow",
+        ]
+        if len(args.clock) > 1:
+            lines.append("control_rule: off")
+        if has_input(netlist, args.top, "scan_en"):
+            lines.append("constants: {scan_en: 0}")
+        (args.work / "job.yaml").write_text("\n".join(lines) + "\n")
+        print(f"job.py: {args.work / 'job.yaml'} (golden: {args.golden_netlist})")
+        return
 
     kinds = {line.split()[0] for line in (inputs / "ref.findings").read_text().splitlines() if line.strip()}
     golden_x = "dont_care" if kinds & DONT_CARE_KINDS else "free"
