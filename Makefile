@@ -12,7 +12,7 @@ include tools/checks.mk
 include tools/checks_signoff.mk
 
 .PHONY: test model-test bench-check eco-bench-check ci-flow early-check floorplan-check cases synth equivalence place \
-  signoff signoff-levels own-checks eco-signoff-levels handoff clean
+  signoff signoff-levels own-checks eco-signoff-levels handoff handoff-revision clean
 
 # CONTINUOUS INTEGRATION
 test: model-test bench-check eco-bench-check ci-flow early-check
@@ -134,6 +134,18 @@ HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_PREREQUISITES ?= $(addsuffix -abstract,$(LEVELS))
 
+# The delimiter revision takes its lane and its top from the ECO's folders
+# and its sign-off runs from the revision's configurations.
+ifeq ($(REVISION),delimiter)
+HANDOFF_FINAL_hamal_lane = build/hamal_lane_eco/final
+HANDOFF_VIEWS_hamal_lane = build/hamal_lane_eco/flow/abstract
+HANDOFF_FINAL_hamal_sfm = build/hamal_sfm_eco/final
+HANDOFF_SIGNOFF_hamal_lane = build/signoff/hamal_lane_eco
+HANDOFF_SIGNOFF_hamal_composer = build/signoff/hamal_composer_eco
+HANDOFF_SIGNOFF_hamal_sfm = build/signoff/hamal_sfm_eco
+HANDOFF_PREREQUISITES = hamal_sfm_eco-final
+endif
+
 define handoff_folders
 HANDOFF_FINAL_$(1) ?= build/$(1)/final
 HANDOFF_DB_$(1) ?= $$(HANDOFF_FINAL_$(1))/final.odb
@@ -148,14 +160,23 @@ cp $(HANDOFF_FINAL_$(1))/final.gds $(HANDOFF)/gds/$(1).gds
 cp $(HANDOFF_VIEWS_$(1))/$(1).lef $(HANDOFF)/lef/
 cp $(addprefix $(HANDOFF_VIEWS_$(1))/$(1)_,$(addsuffix .lib,$(HANDOFF_CORNERS))) $(HANDOFF)/lib/
 cp $(HANDOFF_FINAL_$(1))/final.v $(HANDOFF)/netlist/$(1).v
-cp $(HANDOFF_SPEF_$(1)) $(HANDOFF)/spef/$(1).spef
-
+$(foreach corner,SS TT FF,cp $(HANDOFF_SIGNOFF_$(1))/parasitics/$(corner).spef $(HANDOFF)/spef/$(1).$(corner).spef
+)
 endef
 
-handoff: $(HANDOFF_PREREQUISITES)
+# Both revisions, each in build/handoff/REVISION, with the records and, for
+# the delimiter revision, the ECO script, its patches and the new chain lengths.
+handoff:
+	$(MAKE) handoff-revision REVISION=base
+	$(MAKE) handoff-revision REVISION=delimiter
+
+handoff-revision: $(HANDOFF_PREREQUISITES)
 	rm -rf $(HANDOFF)
-	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc)
+	mkdir -p $(addprefix $(HANDOFF)/,gds lef lib netlist spef sdc records)
 	$(foreach level,$(LEVELS),$(call handoff_level,$(level)))
+	cp doc/handoff.rst doc/integration.rst doc/interface.rst $(HANDOFF)/
+	cp runs/*.rst runs/signoff.csv $(HANDOFF)/records/
+	$(if $(filter delimiter,$(REVISION)),mkdir -p $(HANDOFF)/eco && cp eco/* build/hamal_lane_eco/final/chains.txt build/hamal_lane_eco/final/summary.txt $(HANDOFF)/eco/)
 	$(MAKE) handoff-sdc
 	$(MAKE) check-handoff-sdc
 
