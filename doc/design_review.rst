@@ -238,3 +238,143 @@ found six more cases.
      - fixed in the design
 
 The reset_both run covers cases 5 and 6 with both resets applied together.
+
+Review of the delimiter change
+------------------------------
+
+Before the change was written, its plan and the interface specification's
+parts on it were read against the requirements alone, working each case
+byte by byte. The rows give what was found and how the delimiter revision
+answers it. The runs named are the revision's testbench runs (its delimiter
+test runs after the reset_core run) and its layout checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 18 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - D1
+     - A core reset clears the enable together with the hold bit, so traffic
+       can resume with the delimiter off, and a line profile then matches
+       across a line end.
+     - serious
+     - The host writes DELIMITER again before the profile's traffic, or
+       programs the delimiter class to state 0 without accept, which gives
+       the same maps with the enable clear.
+     - delimiter test (core reset in mid-fragment and idle, records then
+       equal the base revision's)
+     - specified
+   * - D2
+     - A hit built from the class compare alone resets the walkers with the
+       enable clear.
+     - moderate
+     - The hit flop loads the enable and the compare together.
+     - delimiter test (class programmed with the enable clear), equivalence
+       of the ECO lane to the changed RTL
+     - fixed in the design
+   * - D3
+     - The interface specification gave the register fields but not the
+       delimiter's effect on the walk, so a testbench could not predict it.
+     - moderate
+     - The interface specification states the rule (section 'Delimiter
+       revision').
+     - reference model tests of the revision
+     - specified
+   * - D4
+     - A compare of the select-stage class reaches the gates one byte late,
+       which shows when a fragment ends with a delimiter and the next follows
+       at once.
+     - moderate
+     - The hit is registered from each pair's address-stage class copy, the
+       one that gives bit 4 of the same byte's SRAM address.
+     - delimiter test (delimiters on last and first bytes, back to back)
+     - fixed in the design
+   * - D5
+     - In a cycle without a byte, a hit could force the held state to 0.
+     - moderate
+     - The gates act on the table's output only. A cycle without a byte
+       takes the held state, which no gate touches.
+     - delimiter test (paced rounds with delimiters beside the pauses)
+     - fixed in the design
+   * - D6
+     - A gate on the SRAM address would also reset start states and table
+       write addresses.
+     - moderate
+     - The gates sit on the entry select's output, ahead of the state, the
+       accept capture and the walk input of the address mux.
+     - delimiter test (first-byte delimiter with nonzero start states),
+       equivalence of the ECO lane
+     - fixed in the design
+   * - D7
+     - A DELIMITER flop on a gated clock leaf would miss the core reset and
+       its own writes.
+     - moderate
+     - Every new flop joins an ungated core_clk leaf, with a load mux and a
+       synchronous clear.
+     - frozen clock_tree check of the ECO lane, delimiter test (core reset
+       while idle)
+     - fixed in the design
+   * - D8
+     - Each scan flop inverts, so a chain that gains an odd number of flops
+       flips its output.
+     - moderate
+     - The new flops join the chains in pairs, so every chain keeps its
+       inversion. The hand-off lists the new chain lengths.
+     - scan shift of the ECO lane and the revision's top against the new
+       lengths
+     - fixed in the design
+   * - D9
+     - A broadcast write followed at once by clearing hold can leave lanes
+       that disagree.
+     - moderate
+     - The host clears hold only after every configuration write has
+       returned done (the configuration sequence of the interface
+       specification).
+     - ring run
+     - specified
+   * - D10
+     - The register might add ring crossings without constraints.
+     - moderate
+     - None needed. The register is written and read in core_clk through
+       the station's existing qualified crossings.
+     - crossings check of the ECO lane
+     - no change
+   * - D11
+     - Which fields a core reset clears was not stated.
+     - minor
+     - A core reset clears the enable and keeps the class, like the other
+       configuration.
+     - delimiter test (read-back after a core reset)
+     - specified
+   * - D12
+     - A read of DELIMITER that meets a core reset had no stated outcome.
+     - minor
+     - It returns done with the old or the cleared enable.
+     - none (a timing window of a few ring cycles)
+     - specified
+   * - D13
+     - Reserved bits were undefined, and the host could not tell the
+       revisions apart.
+     - minor
+     - Other bits read as 0. Writing a class with the enable clear and
+       reading it back tells the revisions apart.
+     - delimiter test (read-back of all ones)
+     - specified
+   * - D14
+     - A fragment that ends with a delimiter ends in state 0, which need not
+       be a start state, so its successor is rescanned.
+     - minor
+     - With the enable set, state 0 should be a start state, and the rescan
+       applies the same rule.
+     - none in the testbench
+     - specified
+
+The review also recomputed the walker loop with the gate: 41 of the 60 ps
+kept (estimate, with the gate's OCV). The routed ECO spent 20.2 ps of
+walker-loop slack at SS (91.5 to 71.3 ps, the walker-loop check of the
+delimiter revision's record).

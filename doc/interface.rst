@@ -402,6 +402,22 @@ every lane configuration write, a DELIMITER write is refused with busy unless
 the top signals quiesced, so a new value applies from the first fragment
 after hold is cleared.
 
+The host keeps these rules in the delimiter revision:
+
+- After a core reset the enable is clear, so the host writes DELIMITER again
+  before the upstream sends traffic of a profile that needs it. Programming
+  every table entry of the delimiter class to next state 0 without accept
+  gives the same maps with the enable clear, so a profile programmed that way
+  does not depend on the register.
+- A fragment that ends with a delimiter ends in state 0 in every column. With
+  the enable set, state 0 should be one of the start states, because
+  otherwise the next fragment of the flow is always rescanned, and the rescan
+  must apply the same rule.
+- A read of DELIMITER that meets a core reset returns done with the old or
+  the cleared enable.
+- The host tells the revisions apart by writing a nonzero class with the
+  enable clear and reading it back. The base revision reads 0.
+
 Composer partition (``hamal_composer``)
 ---------------------------------------
 
