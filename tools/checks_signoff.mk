@@ -248,3 +248,32 @@ hold-cells:
 	done
 	$(CHECKS_PYTHON) scripts/hold_cells.py $(hold_cells_dir)/$(HOLD_LEVEL).fast.tsv $(hold_cells_dir)/$(HOLD_LEVEL).slow.tsv \
 	  | tee $(hold_cells_dir)/$(HOLD_LEVEL).rpt
+
+# SRAM PINS
+# Every signal pin of every SRAM of one level must be reached by its routed
+# net, with no router marker within 1 um of its shapes, and the route must
+# end at 0 violations. At the top the partitions' pins are checked instead,
+# from their abstracts. SRAM_BUILD names another folder of results, and
+# SRAM_DEF, SRAM_DRC and SRAM_LOG name single files, such as a copy of a
+# report with a marker on a pin.
+SRAM_LEVEL ?= hamal_lane
+SRAM_BUILD ?= build
+SRAM_LEFS ?= $(addprefix $(CHECKS_PLATFORM)/lef/,fakeram_256x128.lef fakeram7_64x256.lef fakeram_256x64.lef)
+SRAM_MACROS ?= fakeram_256x128 fakeram7_64x256 fakeram_256x64
+ifeq ($(SRAM_LEVEL),hamal_lane_eco)
+SRAM_DRC ?= $(SRAM_BUILD)/hamal_lane_eco/final/route_drc.rpt
+SRAM_LOG ?= $(SRAM_BUILD)/hamal_lane_eco/eco/eco.log
+endif
+ifeq ($(SRAM_LEVEL),hamal_sfm)
+SRAM_LEFS = $(foreach level,hamal_lane hamal_composer,$(SRAM_BUILD)/$(level)/flow/abstract/$(level).lef)
+SRAM_MACROS = hamal_lane hamal_composer
+endif
+SRAM_DEF ?= $(SRAM_BUILD)/$(SRAM_LEVEL)/final/final.def
+SRAM_DRC ?= $(SRAM_BUILD)/$(SRAM_LEVEL)/flow/reports/asap7/$(SRAM_LEVEL)/base/5_route_drc.rpt
+SRAM_LOG ?= $(SRAM_BUILD)/$(SRAM_LEVEL)/flow/logs/asap7/$(SRAM_LEVEL)/base/5_2_route.log
+
+.PHONY: sram-pins
+sram-pins:
+	mkdir -p $(CHECKS_DIR)/sram_pins
+	$(CHECKS_PYTHON) scripts/check_sram_pins.py --level $(SRAM_LEVEL) --def $(SRAM_DEF) --drc $(SRAM_DRC) --log $(SRAM_LOG) \
+	  --lef $(SRAM_LEFS) --macros $(SRAM_MACROS) --report $(CHECKS_DIR)/sram_pins/$(SRAM_LEVEL).rpt
