@@ -136,6 +136,9 @@ eco-levels:
 	ln -s ../../../hamal_lane_eco/final $(ECO_LEVELS)/hamal_lane/final
 	ln -s ../../../hamal_composer/final $(ECO_LEVELS)/hamal_composer/final
 	ln -s ../../../hamal_sfm_eco/final $(ECO_LEVELS)/hamal_sfm/final
+	ln -s ../../../hamal_lane_eco/flow $(ECO_LEVELS)/hamal_lane/flow
+	ln -s ../../../hamal_composer/flow $(ECO_LEVELS)/hamal_composer/flow
+	ln -s ../../../hamal_sfm/flow $(ECO_LEVELS)/hamal_sfm/flow
 
 walker-loop:
 	mkdir -p $(CHECKS_DIR)
@@ -164,6 +167,8 @@ eco-own-checks: eco-levels
 	$(MAKE) xcheck XCHECK_RTL_DIR=build/eco/src/rtl XCHECK_DIR=build/xcheck-eco || status=1; \
 	$(MAKE) frozen-grid CHECKS_DIR=build/checks/eco || status=1; \
 	$(MAKE) walker-loop CHECKS_DIR=build/checks/eco || status=1; \
+	$(MAKE) sram-pins SRAM_LEVEL=hamal_lane_eco CHECKS_DIR=build/checks/eco || status=1; \
+	$(MAKE) sram-pins SRAM_LEVEL=hamal_sfm SRAM_BUILD=$(ECO_LEVELS) CHECKS_DIR=build/checks/eco || status=1; \
 	$(MAKE) eqcheck-hamal_lane_eco || status=1; \
 	$(MAKE) eqcheck-routed-hamal_lane_eco || status=1; \
 	exit $$status
