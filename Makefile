@@ -97,6 +97,9 @@ own-checks:
 	for target in flat-timing scan-shift check-targets xcheck; do \
 	  $(MAKE) $$target || status=1; \
 	done; \
+	for level in $(LEVELS); do \
+	  $(MAKE) sram-pins SRAM_LEVEL=$$level || status=1; \
+	done; \
 	exit $$status
 
 # DELIMITER REVISION
