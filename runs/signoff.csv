@@ -35,6 +35,25 @@ hamal_lane,setup_slack_ns,0.001029
 hamal_lane,synth_cells,7200
 hamal_lane,timed_endpoints,13788
 hamal_lane,wire_length_um,152326
+hamal_lane_eco,bench_bytes_per_cycle,3.989
+hamal_lane_eco,bench_chain_cycles_per_map,1
+hamal_lane_eco,bench_compose_latency_cycles,12
+hamal_lane_eco,bench_cycles,12204
+hamal_lane_eco,bench_lane_cycles_1500,1504
+hamal_lane_eco,cell_area_um2,1692.67
+hamal_lane_eco,core_area_um2,23290.7
+hamal_lane_eco,die_area_um2,23290.7
+hamal_lane_eco,eco_cells_changed,168
+hamal_lane_eco,excepted_endpoints,512
+hamal_lane_eco,exceptions,34
+hamal_lane_eco,hold_slack_ns,0.010425
+hamal_lane_eco,max_delays_ns,11.112
+hamal_lane_eco,period_ns,0.943
+hamal_lane_eco,power_mw,57.5883
+hamal_lane_eco,setup_slack_ns,0.000837
+hamal_lane_eco,synth_cells,7273
+hamal_lane_eco,timed_endpoints,13828
+hamal_lane_eco,wire_length_um,155262
 hamal_sfm,bench_bytes_per_cycle,3.989
 hamal_sfm,bench_chain_cycles_per_map,1
 hamal_sfm,bench_compose_latency_cycles,12

@@ -3,11 +3,12 @@ design = "designs/hamal_composer_eco.json"
 
 [files]
 synth = "build/hamal_composer/synth/synth.v"
-def = "build/hamal_composer/final/final.def"
-gds = "build/hamal_composer/final/final.gds"
+def = "build/hamal_composer_eco/final/final.def"
+gds = "build/hamal_composer_eco/final/final.gds"
 
 
-# The composer's layout is the base revision's, unchanged.
+# The composer's layout is the base revision's, carried into the revision as
+# its own DEF.
 [frozen]
 start = "build/hamal_composer/final/final.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]

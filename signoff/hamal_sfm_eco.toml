@@ -4,6 +4,7 @@ design = "designs/hamal_sfm_eco.json"
 [vars]
 views = "flow/abstract"
 lane = "build/hamal_lane_eco"
+composer = "build/hamal_composer_eco"
 
 # Power feed points stand for the processor's grid: M9 strap crossings every
 # 43.2 um across and at eight rows up the die, where the top grid's straps
@@ -122,9 +123,9 @@ lib = { slow = "$lane/$views/hamal_lane_slow.lib", typical = "$lane/$views/hamal
 
 [[macro]]
 name = "hamal_composer"
-lef = "build/hamal_composer/$views/hamal_composer.lef"
-gds = "build/hamal_composer/final/final.gds"
-lib = { slow = "build/hamal_composer/$views/hamal_composer_slow.lib", typical = "build/hamal_composer/$views/hamal_composer_typical.lib", fast = "build/hamal_composer/$views/hamal_composer_fast.lib" }
+lef = "$composer/$views/hamal_composer.lef"
+gds = "$composer/final/final.gds"
+lib = { slow = "$composer/$views/hamal_composer_slow.lib", typical = "$composer/$views/hamal_composer_typical.lib", fast = "$composer/$views/hamal_composer_fast.lib" }
 
 [routing]
 top_supply_layer = "M9"
