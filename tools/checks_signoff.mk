@@ -122,8 +122,8 @@ check-targets:
 
 # DELIMITER REVISION
 # The revision's levels are gathered as links in one folder, so that the flat
-# timing and scan checks read them as they read the base. The composer is the
-# base one.
+# timing and scan checks read them as they read the base. The composer's
+# results are the base ones, carried into the revision.
 ECO_LEVELS = build/eco/levels
 LOOP_RESERVE = 60
 loop_libs = $(call flat_cells,SS) $(call flat_sequential,SS) $(flat_srams)
@@ -134,7 +134,7 @@ eco-levels:
 	rm -rf $(ECO_LEVELS)
 	mkdir -p $(addprefix $(ECO_LEVELS)/,hamal_lane hamal_composer hamal_sfm)
 	ln -s ../../../hamal_lane_eco/final $(ECO_LEVELS)/hamal_lane/final
-	ln -s ../../../hamal_composer/final $(ECO_LEVELS)/hamal_composer/final
+	ln -s ../../../hamal_composer_eco/final $(ECO_LEVELS)/hamal_composer/final
 	ln -s ../../../hamal_sfm_eco/final $(ECO_LEVELS)/hamal_sfm/final
 	ln -s ../../../hamal_lane_eco/flow $(ECO_LEVELS)/hamal_lane/flow
 	ln -s ../../../hamal_composer/flow $(ECO_LEVELS)/hamal_composer/flow

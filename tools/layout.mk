@@ -177,7 +177,7 @@ eco_lane_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(LAYOUT_THREADS) \
   OPENROAD_EXE=$(LAYOUT_PNR)
 
-.PHONY: hamal_lane_eco-final hamal_lane_eco-abstract hamal_sfm_eco-final
+.PHONY: hamal_lane_eco-final hamal_lane_eco-abstract hamal_composer_eco-final hamal_sfm_eco-final
 
 $(ECO_LANE)/eco/points.tcl: build/hamal_lane/final/final.v eco/delimiter_points.py
 	mkdir -p $(@D)
@@ -231,23 +231,41 @@ $(ECO_LANE)/flow/abstract/hamal_lane_fast.lib: $(ECO_LANE)/final/final.gds
 	    > $(ECO_LANE)/flow/abstract/$$corner.log 2>&1 || exit 1; \
 	done
 
+# The composer is the base one. Its database is written again as the
+# revision's own DEF, beside copies of its other results and views.
+ECO_COMPOSER = build/hamal_composer_eco
+
+hamal_composer_eco-final: $(ECO_COMPOSER)/final/final.def
+
+$(ECO_COMPOSER)/final/final.def: build/hamal_composer/final/final.odb build/hamal_composer/flow/abstract/hamal_composer_fast.lib
+	rm -rf $(ECO_COMPOSER)
+	mkdir -p $(ECO_COMPOSER)/final $(ECO_COMPOSER)/flow
+	for kind in odb gds v sdc spef png; do \
+	  cp build/hamal_composer/final/final.$$kind $(ECO_COMPOSER)/final/ || exit 1; \
+	done
+	cp -r build/hamal_composer/flow/abstract $(ECO_COMPOSER)/flow/
+	CARRY_ODB=$(CURDIR)/build/hamal_composer/final/final.odb CARRY_DEF=$(CURDIR)/$@ \
+	  $(LAYOUT_PNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/scripts/carry_database.tcl > $(ECO_COMPOSER)/carry.log 2>&1
+
 # The top keeps its database, netlist and parasitics; only the lanes' GDS in
 # the merge is new.
 hamal_sfm_eco-final: $(ECO_TOP)/final/final.gds
 
 $(ECO_TOP)/final/final.gds: $(ECO_LANE)/final/final.gds $(ECO_LANE)/flow/abstract/hamal_lane_fast.lib \
-    build/hamal_sfm/final/final.def
+    $(ECO_COMPOSER)/final/final.def build/hamal_sfm/final/final.def
 	rm -rf $(ECO_TOP)
 	mkdir -p $(ECO_TOP)/final $(ECO_TOP)/flow/results/asap7/hamal_sfm/base $(ECO_TOP)/flow/logs/asap7/hamal_sfm/base
-	for kind in odb def v sdc spef; do \
+	for kind in odb v sdc spef; do \
 	  cp build/hamal_sfm/final/final.$$kind $(ECO_TOP)/final/ || exit 1; \
 	done
 	cp build/hamal_sfm/final/power_feeds.txt $(ECO_TOP)/final/
-	cp build/hamal_sfm/final/final.def $(ECO_TOP)/flow/results/asap7/hamal_sfm/base/6_final.def
+	CARRY_ODB=$(CURDIR)/build/hamal_sfm/final/final.odb CARRY_DEF=$(CURDIR)/$(ECO_TOP)/final/final.def \
+	  $(LAYOUT_PNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/scripts/carry_database.tcl > $(ECO_TOP)/carry.log 2>&1
+	cp $(ECO_TOP)/final/final.def $(ECO_TOP)/flow/results/asap7/hamal_sfm/base/6_final.def
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/flow/hamal_sfm/config.mk WORK_HOME=$(CURDIR)/$(ECO_TOP)/flow \
 	  NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=$(LAYOUT_PNR) \
-	  PARTITION_BUILD_hamal_lane=$(CURDIR)/$(ECO_LANE) do-gds
+	  PARTITION_BUILD_hamal_lane=$(CURDIR)/$(ECO_LANE) PARTITION_BUILD_hamal_composer=$(CURDIR)/$(ECO_COMPOSER) do-gds
 	cp $(ECO_TOP)/flow/results/asap7/hamal_sfm/base/6_final.gds $@
 	$(call layout_top_pictures,hamal_sfm_eco)
 
