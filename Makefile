@@ -66,11 +66,15 @@ place: $(addsuffix -detail-place,$(LEVELS))
 # one level does not stop the others, and the target fails at the end. The
 # own checks run even where a level fails its sign-off.
 ECO_LEVELS_SIGNOFF = hamal_lane_eco hamal_composer_eco hamal_sfm_eco
+# --release for a release run; --record for the first run of a level
+SIGNOFF_FLAGS ?=
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 
 signoff:
 	$(MAKE) $(addsuffix -abstract,$(PARTITIONS))
 	$(MAKE) hamal_sfm-final
 	$(MAKE) eco-sources synth-hamal_lane_eco hamal_sfm_eco-final
+	$(MAKE) eco-levels
 	@status=0; \
 	$(MAKE) signoff-levels || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -81,14 +85,14 @@ signoff:
 signoff-levels:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	exit $$status
 
 eco-signoff-levels:
 	@status=0; \
 	for level in $(ECO_LEVELS_SIGNOFF); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	done; \
 	exit $$status
 
