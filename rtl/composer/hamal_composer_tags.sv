@@ -70,6 +70,20 @@ module hamal_composer_tags (
   assign chain_found = |chain_hit;
   assign chain_append = |successor_hit;
 
+`ifndef SYNTHESIS
+  // The check starts once the synchronized reset has been low, because a
+  // run that starts from all ones has every tag valid and equal before it.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  chain_single : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(chain_hit));
+`endif
+
   always_comb begin
     chain_entry = 6'd0;
     chain_key = 32'd0;
