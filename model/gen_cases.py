@@ -4,6 +4,7 @@ import filecmp
 import random
 import sys
 import tempfile
+import zlib
 from dataclasses import dataclass, field, replace
 from pathlib import Path
 
@@ -1131,9 +1132,91 @@ def stall_case():
     return Case("stall", spec, phases, expect=expect)
 
 
+def wide_case():
+    # The overlap case's automaton, so that the abandon run plays this case without a new
+    # configuration.
+    spec = standard_automaton(505)
+    rng = random.Random(14)
+    top = 1 << 32
+    phases = []
+    expect = {}
+
+    def piece(flow, start, length, last=False, sent=None):
+        data = bytes(Stream(spec, rng, length if sent is None else sent, noise=False).data)
+        return Fragment(flow=flow, offset=start % top, data=data, length=length, last=last)
+
+    def anchored(flow):
+        stream = Stream(spec, rng, 150, noise=False)
+        stream.put(47, spec.short)
+        return stream.fragments(flow, [100, 50])
+
+    # flow 80: an anchored run of 66,000 bytes. Its match ends at 65,600 in the map at 64,000,
+    # so the low half of the offset carries into bit 16. A short fragment, sent after the
+    # flows below, then abandons it at 66,000.
+    size = 2000
+    stream = Stream(spec, rng, 33 * size)
+    stream.put(65597, spec.short)
+    long_run = stream.fragments(80, [size] * 33)
+    long_run[-1].last = False
+    state = 0
+    for byte in stream.data:
+        state, _ = spec.automaton.step(state, spec.automaton.classes[byte])
+    cut = piece(80, 33 * size, 11, last=True, sent=10)
+    phases.append(round_robin(long_run, 10))
+    expect[80] = [match(80, 4, 65600), abandoned(80, state, 33 * size), close(80, True)]
+
+    # Four flows at the top of the range, one on each TID, a map of each per phase:
+    # - flow 81: a pending map released by an append, then an overlap
+    # - flow 82: an anchored run with a pending map just below 2^32, closed as usual
+    # - flow 83: a map that ends at 2^32, which wraps to 0 and prepends to the anchored run,
+    #   so the abandon that follows reports offset 0
+    # - flow 84: a map that wraps into its own run, which the overlap test does not see
+    near = top - 0x400
+    head, tail = anchored(82)
+    sequences = [
+        [piece(81, near, 256), piece(81, near + 0x200, 256), piece(81, near + 0x100, 256),
+         piece(81, near + 0x10, 16)],
+        [head, piece(82, top - 0x40, 32), tail],
+        [piece(83, 0, 100), piece(83, top - 48, 48), piece(83, 100, 11, last=True, sent=10)],
+    ]
+    head, tail = anchored(84)
+    sequences.append([head, piece(84, top - 16, 48), tail])
+    for step in range(4):
+        phases.append(round_robin([sequence[step] for sequence in sequences if step < len(sequence)], 200))
+    expect[81] = [abandoned(81), close(81, True)]
+    expect[82] = [match(82, 4, 50), close(82)]
+    expect[83] = [abandoned(83), close(83, True)]
+    expect[84] = [match(84, 4, 50), close(84)]
+
+    phases.append(Phase([cut], 200))
+    ordered = [[[long_run[-1]], [cut]]]
+    ordered += [[[fragment] for fragment in sequence] for sequence in sequences]
+    return Case("wide", spec, phases, expect=expect, ordered=ordered)
+
+
+def table_cut_case():
+    spec = standard_automaton(404)
+    rng = random.Random(15)
+    fragments = []
+    expect = {}
+
+    # One-beat flows that the reset_core run sends in the first cycle after each core reset
+    # that cuts a table write. The configuration is the rescan case's.
+    for number in range(32):
+        flow = 160 + number
+        stream = Stream(spec, rng, 8, noise=False)
+        if number % 3 == 0:
+            stream.ending_at(8, spec.short)
+            expect[flow] = [match(flow, 4, 7), close(flow)]
+        else:
+            expect[flow] = [close(flow)]
+        fragments += stream.fragments(flow, [8])
+    return Case("table_cut", spec, spaced(fragments, 300), expect=expect)
+
+
 CASES = [workload_case, latency_case, chain_case, rescan_case, abandon_case,
          abandon_64k_case, overlap_case, slots_case, config_case, drain_case,
-         walkers_case, stall_case, every_slot_case]
+         walkers_case, stall_case, every_slot_case, wide_case, table_cut_case]
 
 
 # OUTPUT
@@ -1154,11 +1237,13 @@ def generate(case, folder):
     for beat in beats:
         grouped[beat.fragment].append((beat.tdata, beat.tkeep))
     maps = []
+    lane_maps = {}
     for index, fragment in enumerate(fragments):
         data, mismatch = hm.ingest(grouped[index], fragment.length)
         maps.append(hm.Map(flow=fragment.flow, offset=fragment.offset, length=fragment.length,
                            columns=hm.scan(automaton, data), last=fragment.last,
                            final=fragment.final, mismatch=mismatch))
+        lane_maps[(len(data) << 32) | zlib.crc32(data)] = hm.pack_transfer_map(maps[-1].columns)
 
     bind_time, map_time, lane_used = estimate(beats)
     composer, timed = run_composer(automaton.starts, maps, bind_time, map_time, lane_used)
@@ -1183,6 +1268,8 @@ def generate(case, folder):
     hex_file(folder / "ring_expect.hex", [reply for _, reply in packets], 16)
     hex_file(folder / "ingress.hex", [beat_line(beat, fragments[beat.fragment]) for beat in beats], 40)
     hex_file(folder / "expect.hex", [item.line() for item in records], 18)
+    # The lane port checks find a fragment's map by its byte count and CRC-32.
+    hex_file(folder / "maps.hex", [(key << 208) | value for key, value in sorted(lane_maps.items())], 64)
     return {
         "fragments": len(fragments),
         "beats": len(beats),
@@ -1210,7 +1297,7 @@ def main(argv=None):
         if arguments.check:
             with tempfile.TemporaryDirectory() as scratch:
                 summary = generate(case, Path(scratch))
-                for name in ("ring.hex", "ring_expect.hex", "ingress.hex", "expect.hex"):
+                for name in ("ring.hex", "ring_expect.hex", "ingress.hex", "expect.hex", "maps.hex"):
                     if not filecmp.cmp(Path(scratch) / name, arguments.out / case.name / name, shallow=False):
                         stale.append(f"{case.name}/{name}")
         else:

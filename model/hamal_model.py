@@ -9,6 +9,7 @@ FLOW_COUNT = 256
 PENDING_ENTRIES = 64
 MAX_LENGTH = 2048
 RUN_LIMIT = 65535
+OFFSET_MASK = 0xFFFFFFFF    # offsets and ends are 32-bit and wrap
 
 MATCH_PORT = 0
 RESCAN_PORT = 1
@@ -253,7 +254,7 @@ class Map:
 
     @property
     def end(self):
-        return self.offset + self.length
+        return (self.offset + self.length) & OFFSET_MASK
 
 
 @dataclass
@@ -337,12 +338,13 @@ class Composer:
             base, next_offset = state.base, piece.end
         else:
             base, next_offset = piece.offset, state.next
-        if base > 0 and next_offset - base > RUN_LIMIT:
+        if base > 0 and (next_offset - base) & OFFSET_MASK > RUN_LIMIT:
             self._abandon(flow)
             return False
 
         if piece.offset == state.next:
-            state.columns = compose(state.columns, piece.columns, state.next - state.base, self.starts)
+            state.columns = compose(state.columns, piece.columns, (state.next - state.base) & OFFSET_MASK,
+                                    self.starts)
         else:
             state.columns = compose(piece.columns, state.columns, piece.length, self.starts)
         state.base = base
@@ -396,8 +398,8 @@ class Composer:
             state.reported = True
 
     def _check_width(self, flow, offset):
-        # The accumulated column keeps 16 offset bits, so a report past them is flagged.
-        if offset > 0xFFFF:
+        # A record holds 32 offset bits, so a report past them is flagged.
+        if offset > OFFSET_MASK:
             self.wide_offsets.append((flow, offset))
 
     def _abandon(self, flow):

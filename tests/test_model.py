@@ -386,11 +386,35 @@ def test_slot_reused_after_close():
     assert composer.records == [miss(12, 10), close(rescan=True), match(9, 1), close()]
 
 
-def test_wide_offset_is_flagged():
+def test_anchored_offset_past_16_bits():
     span = [piece(2048 * index, 2048) for index in range(32)]
     span.append(piece(65536, 10, {0: Column(end=0, match=True, accept=9, offset=4)}, last=True, final=True))
     composer = run(span)
-    assert composer.wide_offsets == [(FLOW, 65540)]
+    assert composer.records == [match(9, 65540), close()]
+    assert composer.wide_offsets == []
+
+
+def test_end_at_two_to_the_32_prepends_to_an_anchored_run():
+    composer = run([piece(0, 100, end=3), piece(0xFFFFFFD0, 48),
+                    piece(100, 10, mismatch=True, last=True, final=True)])
+    assert composer.records == [abandoned(), close(rescan=True)]
+
+
+def test_wrap_into_the_run_is_no_overlap():
+    composer = run([piece(0, 100, {0: Column(end=0, match=True, accept=9, offset=50)}),
+                    piece(0xFFFFFFF0, 48), piece(100, 50, last=True, final=True)])
+    assert composer.records == [match(9, 50), close()]
+    assert composer.pending == []
+
+
+def test_append_at_the_wrapped_end():
+    composer = hm.Composer(STARTS)
+    composer.bind(FLOW)
+    composer.bind(FLOW)
+    composer.take(piece(0xFFFFFC00, 2048))
+    composer.take(piece(0x400, 1024))
+    state = composer.flows[FLOW]
+    assert (state.base, state.next, composer.pending) == (0xFFFFFC00, 0x800, [])
 
 
 # GENERATOR
