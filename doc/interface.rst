@@ -341,6 +341,27 @@ holds at most two finished maps. With ``NUM_WALKERS`` below 8, column j of a mis
 walker repeats column j - ``NUM_WALKERS``, and the host must program start
 state j equal to start state j - ``NUM_WALKERS``.
 
+The lane's ``frag_*`` and ``map_*`` ports follow these rules, counted in
+rising edges of ``core_clk``:
+
+- A byte is taken at an edge where ``frag_valid`` and ``frag_ready`` are both
+  high. The first byte of a fragment has ``frag_first`` set, the later ones
+  have it clear, and the last one has ``frag_last`` set. ``frag_desc`` is
+  sampled with the last byte and carries the mismatch mark wherever the
+  fragment's byte count differs from its length field.
+- A fragment's map is loaded into the map register at the fourth edge after
+  the one that took its last byte, or at the first later edge at which the
+  register is free. The register is free at an edge where ``map_valid`` is low
+  or ``map_ready`` is high, so ``map_valid`` is never low while a finished map
+  waits. Maps leave in the order of their fragments.
+- ``map_valid``, ``map_data`` and ``map_desc`` hold until an edge at which
+  ``map_ready`` is high.
+- ``map_desc`` is the fragment's ``frag_desc``. A column without a match has
+  its accept and offset fields at 0, and the offset of a column with a match
+  is below the fragment's byte count.
+- ``frag_ready`` is low for the first three edges after a core reset ends,
+  and ``map_valid`` for the first four.
+
 Lane registers (station 1 + ``lane_id``, or the lane broadcast code):
 
 .. list-table::

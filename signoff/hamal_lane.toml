@@ -18,6 +18,21 @@ sdc = ["constraints/hamal_lane.shift.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# The lane's own ports, frag_* and map_*, against the model's maps and the
+# port rules of the interface specification. The top testbench reaches a
+# lane only through the composer, whose input register is never ready in the
+# cycle after a transfer.
+[[extra_bench]]
+top = "hamal_lane_tb"
+files = ["tb/hamal_lane_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+case=stall +lane=1 +ready=random",
+  "+case=walkers +lane=2 +ready=random +gaps=20",
+  "+case=abandon +lane=3 +reset_at=40",
+  "+case=every_slot +lane=0 +ready=random +gaps=10",
+]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
