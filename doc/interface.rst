@@ -162,6 +162,10 @@ Fragment descriptor
 Inside the block, bit 54 of the descriptor carries the dispatcher's mismatch
 mark on ``frag_desc`` and ``map_desc``.
 
+A flow's bytes must lie below 2^32, so offset plus length must not pass
+2^32 - 1 in any fragment. The block does not check this. The run model below
+says what it does with a fragment that breaks the rule.
+
 Ingress rules
 ~~~~~~~~~~~~~
 
@@ -521,6 +525,23 @@ In an anchored run only column 0 is used. Its report is computed from the
 32-bit run offsets (the old next plus the later map's offset), so an anchored
 run may grow to any length, and only an unanchored run is held to 65,535
 bytes.
+
+Offsets are 32 bits wide and wrap. The end of a map is its offset plus its
+length modulo 2^32, and the length of a run is next minus base modulo 2^32.
+The join rules compare these values for equality. The overlap tests compare
+them as unsigned 32-bit numbers: a map [s, t) overlaps a run or pending map
+[b, e) where s < e and b < t. A fragment whose offset plus length passes 2^32
+therefore behaves as follows:
+
+- Its end is the low offset that is left over, and a map of the same flow
+  that starts there is appended to it.
+- A map that ends exactly at 2^32 has end 0. It is prepended to an anchored
+  run of its flow, which is then unanchored: it reports nothing more, is held
+  to 65,535 bytes, and closes only once the flow is abandoned (abandoned
+  record at offset 0 with state 0) or flushed.
+- A map that passes 2^32 into the bytes of its flow's run or pending maps is
+  not seen to overlap them, and waits in the pending store as any other map
+  that does not touch the run.
 
 A flow is abandoned at most once. It then sends one abandoned rescan record,
 at next with column 0's end state if the run is anchored and column 0 is

@@ -1777,6 +1777,7 @@ module hamal_sfm_tb;
         run_case("abandon");
         run_next_case("abandon_64k");
         run_next_case("overlap");
+        run_next_case("wide");
       end
       "backpressure": run_backpressure();
       "ring": run_ring();
