@@ -51,6 +51,15 @@ by either reset is either done once in full or not done. A request that is
 repeated after a reset of the core side writes the same data again, which is
 harmless.
 
+A table write that a core reset cut is repeated without the quiesced
+condition, so it must keep clear of the walkers by a fixed interval. Counted
+in rising edges of ``core_clk`` after ``core_rst_n`` rises, the repeated write
+reaches the walkers' SRAMs at the seventh edge, and a walker reads them at the
+ninth edge at the earliest, for a beat offered in the first cycle after the
+reset. A core reset empties every stage ahead of the walkers, so the interval
+holds after a reset of any length. A table write and a walker read of the
+same SRAM never fall in one cycle.
+
 While its logic is in reset, no port accepts a transfer: ``ingress_tready``,
 ``ring_in_ready``, ``frag_ready`` and ``map_ready`` are low, and every
 ``valid`` output is low. Because the resets are sampled, this holds from the

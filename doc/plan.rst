@@ -577,6 +577,40 @@ gives in 'Clocks and resets':
 - A configuration write whose handshake is cut by either reset is done once in
   full or not at all, and repeating it is harmless.
 
+A table write that a core reset cuts is repeated when the lane leaves reset,
+without the quiesced condition, because the host's hold bit is cleared by the
+same reset. It is safe by the pipeline ahead of the walkers, which the reset
+empties. Counted in ``core_clk`` edges after ``core_rst_n`` rises:
+
+.. list-table::
+   :header-rows: 1
+
+   * - repeated table write
+     - edge
+     - first walker read
+     - edge
+   * - lane's reset synchronizer releases
+     - 2
+     - ``ingress_tready`` low, as after every reset
+     - 1 to 3
+   * - station's request synchronizer
+     - 4
+     - beat through the dispatcher, byte taken by the lane
+     - 7
+   * - register write strobe, then ``table_write``
+     - 6
+     - class stage, walker address
+     - 8
+   * - SRAM written
+     - 7
+     - SRAM read
+     - 9
+
+The write therefore lands two cycles ahead of the first read. The partitions
+leave reset within one cycle of each other, which still leaves one cycle. An
+assertion in the lane checks in every run that ``table_write`` is never high
+in a cycle in which a walker reads its SRAM.
+
 Scan and clock gating
 ---------------------
 

@@ -13,6 +13,8 @@ module hamal_sfm_tb;
   localparam int RING_READY_DELAY = 6;   // two synchronizer flops, then four cycles
   localparam int IDLE_GAP = 64;
   localparam int RESET_POINTS = 20;
+  localparam int TABLE_CUT_FIRST = 6;     // core cycles from the packet's header to the first cut
+  localparam int TABLE_CUT_POINTS = 16;
 
   // RING CODES
   localparam logic [3:0] STATION_TOP = 4'd0;
@@ -33,6 +35,7 @@ module hamal_sfm_tb;
   localparam logic [15:0] TOP_STATUS = 16'h0001;
   localparam logic [15:0] LANE_STATUS = 16'h0000;
   localparam logic [15:0] LANE_START = 16'h0010;
+  localparam logic [15:0] LANE_TABLE_WRITE = 16'h0024;
   localparam logic [15:0] LANE_DELIMITER = 16'h0030;
   localparam logic [15:0] LANE_CLASS = 16'h0040;
   localparam logic [15:0] UNMAPPED_ADDRESS = 16'h00f0;
@@ -1597,6 +1600,85 @@ module hamal_sfm_tb;
                 "lane START after a write refused in core reset");
     expect_read(STATION_COMPOSER, COMPOSER_START + 3, '1, configured_value(STATION_COMPOSER, COMPOSER_START + 3),
                 "composer START after core reset");
+
+    run_table_cut();
+  endtask
+
+  // TABLE WRITE CUT BY A CORE RESET
+  // A table write to lane 0 rewrites the last configured word, which the
+  // staging words still hold, and a core reset of the minimum length starts
+  // at each core cycle of a window that covers the station's handshake, from
+  // cuts that come before it starts to cuts after it ends. A one-beat flow
+  // is offered in the first cycle after the reset, so that the walkers read
+  // their SRAMs as early as they can beside the repeated write.
+  task automatic run_table_cut();
+    logic [31:0] table_address;
+    logic [63:0] packet;
+    logic [63:0] returned;
+    int done_count;
+    int busy_count;
+    run_next_case_configured("table_cut");
+    table_address = configured_value(STATION_LANE0, LANE_TABLE_WRITE);
+    done_count = 0;
+    busy_count = 0;
+    for (int point = 0; point < TABLE_CUT_POINTS; point++) begin
+      int beat;
+      int slot;
+      beat = 1 + point % beat_count;
+      slot = beat_mem[beat][71:64];
+      ring_write(STATION_TOP, TOP_CONTROL, 32'h1);
+      wait_status(2, "quiesced before a table write");
+      packet = make_packet(STATION_LANE0, OP_WRITE, 8'(point), LANE_TABLE_WRITE, table_address);
+      @(negedge ring_clk);
+      while (ring_in_ready !== 1'b1)
+        @(negedge ring_clk);
+      fork
+        begin
+          for (int w = 0; w < 4; w++) begin
+            ring_in_valid = 1'b1;
+            ring_in_data = packet[16*w +: 16];
+            @(negedge ring_clk);
+          end
+          ring_in_valid = 1'b0;
+        end
+        begin
+          repeat (TABLE_CUT_FIRST + point) @(negedge core_clk);
+          core_rst_n = 1'b0;
+          repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+          clear_flow_state();
+          for (int i = 1; i <= record_count; i++)
+            if (record_flow(expect_mem[i][64], expect_mem[i][63:0]) == slot)
+              expected_queue[slot].push_back(expect_mem[i][64:0]);
+          core_rst_n = 1'b1;
+        end
+      join
+      drive_beats(beat, beat, 1'b1);
+      for (int wait_cycles = 0; wait_cycles < 400 && ring_returned.size() == 0; wait_cycles++)
+        @(negedge ring_clk);
+      if (ring_returned.size() == 0) begin
+        fail($sformatf("table write cut at point %0d never came back", point));
+        return;
+      end
+      returned = ring_returned.pop_front();
+      if (returned[9:8] == STATUS_DONE)
+        done_count++;
+      else if (returned[9:8] == STATUS_BUSY)
+        busy_count++;
+      else
+        fail($sformatf("table write cut at point %0d returned %016h", point, returned));
+
+      // the next point's ring accesses give the quiet tail
+      for (int wait_cycles = 0; wait_cycles < 2000 && expected_left() > 0; wait_cycles++)
+        @(negedge core_clk);
+      if (expected_left() > 0)
+        fail($sformatf("flow %0d after the table write cut at point %0d: %0d records never seen", slot, point,
+                       expected_left()));
+    end
+    repeat (100) @(negedge core_clk);
+    $display("[%0t] table write cut by a core reset at %0d points: %0d done, %0d busy", $time, TABLE_CUT_POINTS,
+             done_count, busy_count);
+    if (done_count == 0 || busy_count == 0)
+      fail("table write cuts never split between a taken and a refused write");
   endtask
 
   // RING RESET

@@ -169,6 +169,22 @@ module hamal_lane #(
     );
   end
 
+`ifndef SYNTHESIS
+  // A table write cut by a core reset is repeated once the reset ends, without
+  // the quiesced condition. It must still never meet a walker read of the
+  // SRAMs it writes. The check starts once the synchronized reset has been low.
+  logic reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  table_write_alone : assert property (@(posedge core_clk) disable iff (!core_reset_n || !reset_seen)
+                                       table_write |-> address_valid == '0);
+`endif
+
   // MAP BUILDER
   hamal_lane_map_builder #(
     .NUM_WALKERS(NUM_WALKERS)
