@@ -51,6 +51,15 @@ by either reset is either done once in full or not done. A request that is
 repeated after a reset of the core side writes the same data again, which is
 harmless.
 
+A table write that a core reset cut is repeated without the quiesced
+condition, so it must keep clear of the walkers by a fixed interval. Counted
+in rising edges of ``core_clk`` after ``core_rst_n`` rises, the repeated write
+reaches the walkers' SRAMs at the seventh edge, and a walker reads them at the
+ninth edge at the earliest, for a beat offered in the first cycle after the
+reset. A core reset empties every stage ahead of the walkers, so the interval
+holds after a reset of any length. A table write and a walker read of the
+same SRAM never fall in one cycle.
+
 While its logic is in reset, no port accepts a transfer: ``ingress_tready``,
 ``ring_in_ready``, ``frag_ready`` and ``map_ready`` are low, and every
 ``valid`` output is low. Because the resets are sampled, this holds from the
@@ -161,6 +170,10 @@ Fragment descriptor
 
 Inside the block, bit 54 of the descriptor carries the dispatcher's mismatch
 mark on ``frag_desc`` and ``map_desc``.
+
+A flow's bytes must lie below 2^32, so offset plus length must not pass
+2^32 - 1 in any fragment. The block does not check this. The run model below
+says what it does with a fragment that breaks the rule.
 
 Ingress rules
 ~~~~~~~~~~~~~
@@ -340,6 +353,27 @@ finished, so a 1,500-byte fragment holds a lane for 1,504 cycles while
 holds at most two finished maps. With ``NUM_WALKERS`` below 8, column j of a missing
 walker repeats column j - ``NUM_WALKERS``, and the host must program start
 state j equal to start state j - ``NUM_WALKERS``.
+
+The lane's ``frag_*`` and ``map_*`` ports follow these rules, counted in
+rising edges of ``core_clk``:
+
+- A byte is taken at an edge where ``frag_valid`` and ``frag_ready`` are both
+  high. The first byte of a fragment has ``frag_first`` set, the later ones
+  have it clear, and the last one has ``frag_last`` set. ``frag_desc`` is
+  sampled with the last byte and carries the mismatch mark wherever the
+  fragment's byte count differs from its length field.
+- A fragment's map is loaded into the map register at the fourth edge after
+  the one that took its last byte, or at the first later edge at which the
+  register is free. The register is free at an edge where ``map_valid`` is low
+  or ``map_ready`` is high, so ``map_valid`` is never low while a finished map
+  waits. Maps leave in the order of their fragments.
+- ``map_valid``, ``map_data`` and ``map_desc`` hold until an edge at which
+  ``map_ready`` is high.
+- ``map_desc`` is the fragment's ``frag_desc``. A column without a match has
+  its accept and offset fields at 0, and the offset of a column with a match
+  is below the fragment's byte count.
+- ``frag_ready`` is low for the first three edges after a core reset ends,
+  and ``map_valid`` for the first four.
 
 Lane registers (station 1 + ``lane_id``, or the lane broadcast code):
 
@@ -536,6 +570,23 @@ In an anchored run only column 0 is used. Its report is computed from the
 32-bit run offsets (the old next plus the later map's offset), so an anchored
 run may grow to any length, and only an unanchored run is held to 65,535
 bytes.
+
+Offsets are 32 bits wide and wrap. The end of a map is its offset plus its
+length modulo 2^32, and the length of a run is next minus base modulo 2^32.
+The join rules compare these values for equality. The overlap tests compare
+them as unsigned 32-bit numbers: a map [s, t) overlaps a run or pending map
+[b, e) where s < e and b < t. A fragment whose offset plus length passes 2^32
+therefore behaves as follows:
+
+- Its end is the low offset that is left over, and a map of the same flow
+  that starts there is appended to it.
+- A map that ends exactly at 2^32 has end 0. It is prepended to an anchored
+  run of its flow, which is then unanchored: it reports nothing more, is held
+  to 65,535 bytes, and closes only once the flow is abandoned (abandoned
+  record at offset 0 with state 0) or flushed.
+- A map that passes 2^32 into the bytes of its flow's run or pending maps is
+  not seen to overlap them, and waits in the pending store as any other map
+  that does not touch the run.
 
 A flow is abandoned at most once. It then sends one abandoned rescan record,
 at next with column 0's end state if the run is anchored and column 0 is
