@@ -1,7 +1,6 @@
-diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -803,11 +803,11 @@
+@@ -804,11 +804,11 @@
      write(hm.lane_station(2), hm.START_BASE + 5, automaton.starts[5])
      read(hm.lane_station(2), hm.START_BASE + 5, automaton.starts[5])
  
@@ -15,8 +14,8 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  
      read(hm.lane_station(1), hm.TABLE_WRITE, 0)
      read(hm.lane_station(0), 0x08, 0)
-@@ -1136,6 +1136,142 @@
-          walkers_case, stall_case, every_slot_case]
+@@ -1219,6 +1219,142 @@
+          walkers_case, stall_case, every_slot_case, wide_case, table_cut_case]
  
  
 +# DELIMITER REVISION
@@ -158,10 +157,9 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
  # OUTPUT
  
  def hex_file(path, values, width):
-diff -ruN a/model/hamal_model.py b/model/hamal_model.py
 --- a/model/hamal_model.py
 +++ b/model/hamal_model.py
-@@ -39,6 +39,30 @@
+@@ -40,6 +40,30 @@
      return 1 + lane
  
  
@@ -192,7 +190,7 @@ diff -ruN a/model/hamal_model.py b/model/hamal_model.py
  # AUTOMATON
  
  @dataclass
-@@ -46,6 +70,7 @@
+@@ -47,6 +71,7 @@
      classes: list               # 256 class numbers
      table: dict                 # (state, class) -> (next state, accept)
      starts: list                # eight start states
@@ -200,7 +198,7 @@ diff -ruN a/model/hamal_model.py b/model/hamal_model.py
  
      def step(self, state, byte_class):
          entry = self.table.get((state, byte_class))
-@@ -53,6 +78,13 @@
+@@ -54,6 +79,13 @@
              raise KeyError(f"table entry ({state}, {byte_class}) was never written")
          return entry
  
@@ -214,7 +212,7 @@ diff -ruN a/model/hamal_model.py b/model/hamal_model.py
      def reachable_states(self):
          seen = set(self.starts)
          work = list(self.starts)
-@@ -143,7 +175,7 @@
+@@ -144,7 +176,7 @@
          accept = 0
          offset = 0
          for index, byte_class in enumerate(byte_classes):
@@ -223,8 +221,7 @@ diff -ruN a/model/hamal_model.py b/model/hamal_model.py
              if hit and not match:
                  match = True
                  accept = target
-diff -ruN a/tests/test_delimiter.py b/tests/test_delimiter.py
---- a/tests/test_delimiter.py
+--- /dev/null
 +++ b/tests/test_delimiter.py
 @@ -0,0 +1,188 @@
 +import sys

@@ -1,4 +1,3 @@
-diff -ruN a/rtl/lane/hamal_lane.sv b/rtl/lane/hamal_lane.sv
 --- a/rtl/lane/hamal_lane.sv
 +++ b/rtl/lane/hamal_lane.sv
 @@ -65,6 +65,8 @@
@@ -56,7 +55,6 @@ diff -ruN a/rtl/lane/hamal_lane.sv b/rtl/lane/hamal_lane.sv
        .table_write(table_write),
        .table_address(table_address),
        .table_data(table_data),
-diff -ruN a/rtl/lane/hamal_lane_class_stage.sv b/rtl/lane/hamal_lane_class_stage.sv
 --- a/rtl/lane/hamal_lane_class_stage.sv
 +++ b/rtl/lane/hamal_lane_class_stage.sv
 @@ -11,6 +11,9 @@
@@ -93,7 +91,6 @@ diff -ruN a/rtl/lane/hamal_lane_class_stage.sv b/rtl/lane/hamal_lane_class_stage
    // Offset of the byte in the select stage within its fragment
    always_ff @(posedge clk) begin
      if (address_valid_shared) begin
-diff -ruN a/rtl/lane/hamal_lane_registers.sv b/rtl/lane/hamal_lane_registers.sv
 --- a/rtl/lane/hamal_lane_registers.sv
 +++ b/rtl/lane/hamal_lane_registers.sv
 @@ -25,13 +25,17 @@
@@ -168,7 +165,6 @@ diff -ruN a/rtl/lane/hamal_lane_registers.sv b/rtl/lane/hamal_lane_registers.sv
      end else if (hit_class) begin
        reg_read_data[4:0] = class_read_data[4:0];
        reg_read_data[12:8] = class_read_data[9:5];
-diff -ruN a/rtl/lane/hamal_lane_walker.sv b/rtl/lane/hamal_lane_walker.sv
 --- a/rtl/lane/hamal_lane_walker.sv
 +++ b/rtl/lane/hamal_lane_walker.sv
 @@ -12,6 +12,7 @@

@@ -1,7 +1,6 @@
-diff -ruN a/tb/hamal_sfm_tb.sv b/tb/hamal_sfm_tb.sv
 --- a/tb/hamal_sfm_tb.sv
 +++ b/tb/hamal_sfm_tb.sv
-@@ -1321,7 +1321,7 @@
+@@ -1324,7 +1324,7 @@
        int count;
        count = 0;
        for (int lane = 0; lane < 4; lane++) begin
@@ -10,7 +9,7 @@ diff -ruN a/tb/hamal_sfm_tb.sv b/tb/hamal_sfm_tb.sv
          add_read(count, STATION_LANE0 + lane, LANE_START + 7, configured_value(STATION_LANE0 + lane, LANE_START + 7));
        end
        add_read(count, STATION_LANE0 + 1, UNMAPPED_ADDRESS, 32'h0);
-@@ -1393,9 +1393,9 @@
+@@ -1396,9 +1396,9 @@
      for (int lane = 0; lane < 4; lane++)
        expect_read(STATION_LANE0 + lane, LANE_START + 7, '1, start_value, "START after the broadcast retry");
  
@@ -22,7 +21,7 @@ diff -ruN a/tb/hamal_sfm_tb.sv b/tb/hamal_sfm_tb.sv
  
      // reload the start states, clear hold and run
      begin
-@@ -1715,7 +1715,8 @@
+@@ -1797,7 +1797,8 @@
      // plusargs
      test_name = "workload";
      void'($value$plusargs("test=%s", test_name));
@@ -32,7 +31,7 @@ diff -ruN a/tb/hamal_sfm_tb.sv b/tb/hamal_sfm_tb.sv
      void'($value$plusargs("cases=%s", case_root));
      core_period_ns = 0.943;
      void'($value$plusargs("period_ns=%f", core_period_ns));
-@@ -1766,6 +1767,7 @@
+@@ -1848,6 +1849,7 @@
      end
  
      case (test_name)
@@ -40,7 +39,7 @@ diff -ruN a/tb/hamal_sfm_tb.sv b/tb/hamal_sfm_tb.sv
        "workload": run_workload();
        "latency": run_latency();
        "chain": run_chain();
-@@ -1801,7 +1803,10 @@
+@@ -1884,7 +1886,10 @@
        end
        default: fail($sformatf("unknown test %s", test_name));
      endcase
@@ -51,8 +50,7 @@ diff -ruN a/tb/hamal_sfm_tb.sv b/tb/hamal_sfm_tb.sv
 +  `include "hamal_sfm_tb_delimiter.svh"
 +
  endmodule
-diff -ruN a/tb/hamal_sfm_tb_delimiter.svh b/tb/hamal_sfm_tb_delimiter.svh
---- a/tb/hamal_sfm_tb_delimiter.svh
+--- /dev/null
 +++ b/tb/hamal_sfm_tb_delimiter.svh
 @@ -0,0 +1,126 @@
 +  // DELIMITER REVISION
