@@ -197,6 +197,42 @@ flow's own reports. Area is the die area.
      - not read
      - not run
      - 151,042
+   * - delimiter-eco-1
+     - lane (ECO)
+     - routed, flow timing; gates pulled into the logic strip
+     - -29.7
+     - -52
+     - +10.4
+     - 0 after reroute
+     - 0 (router)
+     - 23,291
+   * - delimiter-eco-2
+     - lane (ECO)
+     - routed, flow timing; gates pushed out of the channels
+     - -31.0
+     - -31
+     - +10.7
+     - 0 after reroute
+     - 0 (router)
+     - 23,291
+   * - delimiter-eco-3
+     - lane (ECO)
+     - routed, sign-off failed on parasitics (names) and the base bench
+     - +0.8
+     - 0
+     - +10.4
+     - 0 after reroute
+     - 0
+     - 23,291
+   * - delimiter-eco-4
+     - lane (ECO)
+     - SIGNOFF PASS, 168 cells added
+     - +0.84
+     - 0
+     - +10.4
+     - 0 after reroute
+     - 0
+     - 23,291
 
 The records:
 
@@ -215,3 +251,4 @@ The records:
 - handoff-sdc.rst
 - worst-paths.rst (the worst endpoints of make-signoff-2, no new run)
 - top-cells.rst
+- delimiter-eco.rst

@@ -1,0 +1,132 @@
+Hand-off
+========
+
+hamal-sfm is delivered in two revisions of one layout. Both have the same
+outline (495.936 x 304.56 um), pins, power grid, clock tree and timing
+budgets, and the same composer and top. They differ only inside the four
+lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - folder
+     - what it is
+   * - base
+     - ``build/handoff/base/``
+     - The lane address 0x30 (``DELIMITER``) is reserved. It reads as 0 and
+       ignores writes.
+   * - delimiter
+     - ``build/handoff/delimiter/``
+     - ``DELIMITER`` holds a 5-bit delimiter class (bits 4:0) and an enable
+       (bit 8). A byte of that class sends every walker of the lane to state
+       0 and raises no match. The lane is the base lane's routed layout with
+       168 cells added by an ECO, and every lane instance carries it.
+
+Choosing a revision
+-------------------
+
+The delimiter revision behaves exactly as the base until ``DELIMITER`` is
+written with the enable set, and again after every core reset, which clears
+the enable. A chip that never programs a delimiter can take either. The
+delimiter revision is for a line-oriented protocol profile that must restart
+every pattern at a line end. Software tells the revisions apart by writing a
+nonzero class with the enable clear and reading it back, which gives 0 on the
+base revision. The host's rules for the register are in the interface
+specification (section 'Delimiter revision').
+
+What each folder holds
+----------------------
+
+``make handoff`` writes both folders from one build, after ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - ``gds/``
+     - GDS of each level, the top merged with its partitions
+   * - ``lef/``
+     - abstract LEF of each level
+   * - ``lib/``
+     - Liberty timing model of each level at the slow, typical and fast
+       corners
+   * - ``netlist/``
+     - routed Verilog netlist of each level
+   * - ``spef/``
+     - parasitics of each level at SS, TT and FF, as the sign-off run
+       extracted them
+   * - ``sdc/``
+     - constraints of each level, mode (``func``, ``shift``) and corner,
+       which read on their own
+   * - ``records/``
+     - the run table and the run records
+   * - ``eco/`` (delimiter only)
+     - the ECO script, its point finder, the RTL, model and testbench
+       patches, the lane's new scan chain lengths and the ECO's cell counts
+
+The integration notes give the ports, clocks, resets and the use of the
+constraint files.
+
+Scan chains
+-----------
+
+The delimiter revision's lane adds ten flops to its ``core_clk`` chains, in
+pairs, so every chain keeps its inversion. The chain lengths of each lane
+are then 368, 367, 367, 366, 365, 365 and 365 on ``core_clk`` and 133 on
+``ring_clk`` (base: 364, 365, 365, 364, 365, 365, 365 and 133). Test
+patterns must be generated again for the delimiter revision.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - delimiter
+     - run
+   * - setup slack at SS, lane / composer / top
+     - +1.0 / +5.1 / +11.2 ps
+     - +0.84 / +5.1 / see the run
+     - make-signoff-2, delimiter-eco-4
+   * - hold slack at FF, lane / composer / top
+     - +10.2 / +11.2 / +11.6 ps
+     - +10.4 / +11.2 / see the run
+     - make-signoff-2, delimiter-eco-4
+   * - flat timing across the top, func SS setup / FF hold
+     - +9.1 / +11.4 ps
+     - +9.5 / +11.4 ps
+     - make-signoff-2, delimiter-eco-4
+   * - static IR drop, lane / composer / top
+     - 0.51% / 0.56% / 0.98%
+     - 0.47% / 0.56% / see the run
+     - make-signoff-2, delimiter-eco-4
+   * - power, lane / top
+     - 57.6 / 270.9 mW
+     - 57.6 mW / see the run
+     - make-signoff-2, delimiter-eco-4
+
+Routing at the SRAM pins
+------------------------
+
+The detailed router ended every level with no violation (an empty report
+after a final count of 0 in its log). The SRAM pin check reads those reports
+with the routed DEF. Every one of the lane's 2,136 SRAM signal pins, in both
+revisions, and every connected one of the composer's 1,194, is reached by a
+wire of its net, and no router marker lies within 1 um of any SRAM pin. The
+35 composer pins without a wire are read-data outputs of the pending SRAM
+that nothing loads.
+
+What is open and what was not run
+---------------------------------
+
+- The hand-off constraints name a register clock pin as the reference of
+  each port delay, chosen per corner, so a file must not be used at another
+  corner.
+- The top's DRC runs on the windows that the sign-off command samples, not
+  on the whole die.
+- The top's drop analysis takes each partition as one load spread over its
+  supply pins.
