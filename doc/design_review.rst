@@ -236,3 +236,62 @@ found six more cases.
      - fixed in the design
 
 The reset_both run covers cases 5 and 6 with both resets applied together.
+
+A reading of the signed-off base revision, against the plan and the interface
+specification, found four cases where the testbench or the specification fell
+short. The RTL changed only by simulation lines, and synthesis gives the same
+netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 18 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - 7
+     - The one-hit assertion of the composer's chain search fired before reset
+       in gate-level runs that start from all ones, and was removed, so two
+       pending entries found by one search went unnoticed.
+     - moderate
+     - The assertion (``chain_single``) is back, active from the first cycle
+       after the synchronized reset has been low, in simulation only.
+     - every testbench run; the chain assertion check, which must see it fire
+       once on a forced double hit
+     - fixed in the testbench
+   * - 8
+     - The lane's map port was seen only through the composer. Walker 7's
+       accept field set on empty cycles and ``map_ready`` left out of the map
+       register's free term both survived, and the rule that accept is 0
+       without a match was never tested.
+     - moderate
+     - The interface specification states the port rules of ``frag_*`` and
+       ``map_*``. A lane testbench drives the lane's own ports, compares each
+       map with the model's and checks those rules.
+     - lane testbench (four runs beside the lane's sign-off bench)
+     - fixed in the testbench
+   * - 9
+     - No run gave a record offset above about 2^16, and the specification did
+       not say what a fragment whose offset plus length passes 2^32 does.
+     - moderate
+     - The specification states that offsets wrap at 2^32 and what follows
+       from it. The wide case has an anchored run of 66,000 bytes whose match
+       (65,600, with a carry into bit 16) and abandoned record (66,000) carry
+       bit 16, and four flows at the top of the range, two of which wrap.
+     - abandon run (wide case)
+     - specified
+   * - 10
+     - The ring station repeats a table write that a core reset cut, without
+       the quiesced condition. It kept clear of the walkers by margin, not by
+       a stated rule.
+     - moderate
+     - The specification gives the interval (SRAM written at the seventh edge
+       after the reset, first walker read at the ninth at the earliest) and
+       why it holds. An assertion in the lane (``table_write_alone``) fails
+       any cycle in which a table write meets a walker read.
+     - reset_core run (core reset at each of 16 cycles across a table write's
+       handshake, a beat in the first cycle after each reset)
+     - specified

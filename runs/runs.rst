@@ -194,3 +194,4 @@ The records:
 - make-signoff-1.rst
 - mutants-2.rst
 - make-signoff-2.rst
+- bench-closure.rst

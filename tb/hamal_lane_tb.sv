@@ -199,8 +199,6 @@ module hamal_lane_tb;
   // RING CODES
   localparam logic [3:0] STATION_LANE0 = 4'd1;
   localparam logic [3:0] STATION_ALL_LANES = 4'd14;
-  localparam logic [1:0] OP_WRITE = 2'd1;
-  localparam logic [1:0] STATUS_DONE = 2'd1;
   localparam logic [1:0] STATUS_BUSY = 2'd2;
 
   // PORTS

@@ -38,12 +38,14 @@ names the run record under `runs/` that made it.
 | lane cycles for a 1,500-byte fragment | at most 1,515 | 1,504 | bench |
 | compose latency | at most 13 cycles | 12 | bench |
 | chain cycles per map | at most 1.0 | 1.0 | bench |
-| mutants caught, lane / composer / top | 85% of 30, 70% of 20 in control | 93%, 90% / 93%, 100% / 93%, 95% | make-signoff-2 |
+| mutants caught, lane / composer / top | 85% of 30, 70% of 20 in control | 97%, 95% / 93%, 100% / 93%, 95% | bench-closure |
 | line and branch coverage | 90% | 100% at every level | make-signoff-2 |
 | scan chains | about 400 flops at most | 8 lane chains (at most 365 flops), 30 composer (396), 10 top (329); all 72 shift through at the top | scan-shift check, make-signoff-2 |
 
 Known weaknesses: the mutation runs leave survivors at every level (listed
-in `runs/mutants-2.rst`), the lane's setup slack at SS is +1.0 ps, the top's
+in `runs/bench-closure.rst`), the lane's figure counts its own port
+testbench, which a release run leaves out, the testbench runs take about 38 s
+of their 40 s budget, the lane's setup slack at SS is +1.0 ps, the top's
 DRC runs on 310 of its 1,550 windows as the sign-off command samples them,
 and the top's drop analysis takes each partition as one load spread over the
 shapes of its supply pins (see `runs/ir-drop.rst`).
@@ -87,7 +89,7 @@ which one runs each step.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL: `common/` (package, wrappers, ring station), `lane/`, `composer/`, `top/` |
-| `tb/` | the self-checking top testbench and the SRAM models |
+| `tb/` | the self-checking top testbench, the lane testbench on the lane's own ports, and the SRAM models |
 | `model/` | the Python reference model and the test-case generator |
 | `tests/` | model tests, generated cases, the four-state and scan benches |
 | `constraints/` | SDC for each level in the `func` and `shift` modes |
