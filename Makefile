@@ -29,7 +29,7 @@ bench-check:
 	  $(SIGNOFF) run signoff/$$level.toml --only $(CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$$level.ci || exit 1; \
 	done
 
-ci-flow: $(MAIN_PARTITION)-placed-def floorplan-check equivalence-$(MAIN_PARTITION) xcheck
+ci-flow: $(MAIN_PARTITION)-placed-def floorplan-check equivalence-$(MAIN_PARTITION) xcheck chain-assertion
 
 floorplan-check: $(MAIN_PARTITION)-placed-def
 	$(PYTHON) scripts/check_floorplan.py --def build/$(MAIN_PARTITION)/flow/placed.def \

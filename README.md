@@ -71,7 +71,9 @@ The test command, which CI runs, is
 It runs the reference model's tests, the sign-off command's lock, design,
 bench and mutation checks at every level, the lane through global placement
 with its floorplan check and an equivalence proof of its netlist, the
-four-state reset simulation, and the early sign-off run of every level.
+four-state reset simulation, the chain assertion check (the composer's tag
+store with a forced double hit, which must fail exactly once), and the early
+sign-off run of every level.
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the
 sign-off command on each level, one at a time, and then the project's own
 checks (flat timing, scan shift, targets, four-state reset), which run even
