@@ -36,7 +36,7 @@ eco-bench-check: eco-sources
 	$(SIGNOFF) run signoff/hamal_lane_eco.toml --only $(ECO_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/hamal_lane_eco.ci
 	cd $(ECO_SOURCES) && $(PYTHON) -m pytest -q tests
 
-ci-flow: $(MAIN_PARTITION)-placed-def floorplan-check equivalence-$(MAIN_PARTITION) xcheck
+ci-flow: $(MAIN_PARTITION)-placed-def floorplan-check equivalence-$(MAIN_PARTITION) xcheck chain-assertion
 
 floorplan-check: $(MAIN_PARTITION)-placed-def
 	$(PYTHON) scripts/check_floorplan.py --def build/$(MAIN_PARTITION)/flow/placed.def \

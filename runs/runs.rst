@@ -252,3 +252,4 @@ The records:
 - worst-paths.rst (the worst endpoints of make-signoff-2, no new run)
 - top-cells.rst
 - delimiter-eco.rst
+- bench-closure.rst
