@@ -14,6 +14,19 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_registers.delimiter_*", "u_class_stage.delimiter_hit*"]
 reason = "the delimiter register and the hit flops are the change's new registers, placed in free sites on existing core_clk leaf nets"
 
+# The lane's own ports, frag_* and map_*, against the model's maps and the
+# port rules of the interface specification, on the revision's copy.
+[[extra_bench]]
+top = "hamal_lane_tb"
+files = ["build/eco/src/tb/hamal_lane_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+case=stall +lane=1 +ready=random",
+  "+case=walkers +lane=2 +ready=random +gaps=20",
+  "+case=abandon +lane=3 +reset_at=40",
+  "+case=every_slot +lane=0 +ready=random +gaps=10",
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hamal_lane.func.sdc"]
