@@ -384,8 +384,11 @@ Walker loop
 
 The loop runs from the SRAM clock through ``rd_out``, the 16:1 select by
 class[3:0], the next-state logic and the address mux back to ``addr_in``. The
-class is registered a byte ahead. The select controls therefore settle long
-before the read data arrives and are not on the path.
+class is registered a byte ahead, so the select controls settle before the
+read data arrives. In the routed base lane the worst path into ``addr_in``
+still starts at a select-class flop, because that flop's leaf pays the SRAM
+clock lead (+99.5 ps, against +300.6 ps from the read data, worst paths of
+make-signoff-2).
 
 .. list-table::
    :header-rows: 1
@@ -430,6 +433,9 @@ loop would free about 80 ps more.
 The 60 ps kept for the delimiter change must still be there at sign-off of the
 base revision, as walker-loop setup slack of at least 60 ps at SS. The gate
 that the change adds on each next-state bit (``AND2x2``, 39 ps) fits in it.
+The walker-loop check of the delimiter revision measures it on both routed
+lanes: 91.5 ps in the base and 71.3 ps after the ECO, so the change spent
+20.2 ps of the 60 (delimiter ECO record).
 
 Partition ports
 ~~~~~~~~~~~~~~~
