@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import re
 from pathlib import Path
 
 import klayout.db as kdb
@@ -14,6 +15,7 @@ def main():
     parser.add_argument("--lef", nargs="+", default=[], help="technology LEF first")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--layers", default="", help="layers to show by name (DEF: M1,M4) or number (GDS: 40/,50/); default all")
+    parser.add_argument("--mark", help="instances of a DEF whose names match this expression are drawn in red")
     args = parser.parse_args()
 
     options = kdb.LoadLayoutOptions()
@@ -27,6 +29,7 @@ def main():
     lefdef.produce_lef_labels = False
     lefdef.produce_placement_blockages = True
     lefdef.placement_blockage_layer = "PLACEMENT_BLK"
+    lefdef.instance_property_name = "name"
     options.lefdef_config = lefdef
 
     view = klay.LayoutView()
@@ -48,6 +51,29 @@ def main():
         name = layer.source.split("@")[0].strip()
         if wanted and not any(name.startswith(w) for w in wanted) and "OUTLINE" not in name:
             layer.visible = False
+
+    # Marked instances get a box each on a layer of their own, drawn last.
+    if args.mark:
+        layout_db = view.cellview(0).layout()
+        top = layout_db.top_cell()
+        marker = layout_db.layer(kdb.LayerInfo(999, 0, "MARK"))
+        pattern = re.compile(args.mark)
+        marked = 0
+        for instance in top.each_inst():
+            name = instance.property("name")
+            if name is not None and pattern.match(str(name)):
+                top.shapes(marker).insert(instance.bbox().enlarged(400))
+                marked += 1
+        if marked == 0:
+            parser.error(f"no instance matches {args.mark}")
+        view.add_missing_layers()
+        for layer in view.each_layer():
+            if layer.source.startswith("MARK") or "999/0" in layer.source:
+                layer.fill_color = 0xE00000
+                layer.frame_color = 0xE00000
+                layer.dither_pattern = 0
+                layer.visible = True
+        print(f"marked {marked} instances")
 
     box = view.cellview(0).layout().top_cell().dbbox()
     height = int(args.width * box.height() / box.width())
