@@ -210,6 +210,9 @@ $(ECO_LANE)/final/final.gds: $(ECO_LANE)/final/final.odb
 	cp $(ECO_LANE)/flow/results/asap7/hamal_lane/base/6_final.gds $@
 	$(LAYOUT_PYTHON) scripts/layout_picture.py $(ECO_LANE)/final/final.def $(ECO_LANE)/final/final.png \
 	  --lef $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_LEFS)
+	$(LAYOUT_PYTHON) scripts/layout_picture.py $(ECO_LANE)/final/final.def $(ECO_LANE)/final/final_marked.png \
+	  --lef $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_LEFS) --layers M4,M5,OUTLINE --width 1200 \
+	  --mark '^(eco_delimiter|u_registers\.delimiter|u_class_stage\.delimiter)'
 
 hamal_lane_eco-final: $(ECO_LANE)/final/final.gds
 
