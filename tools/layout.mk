@@ -177,7 +177,7 @@ eco_lane_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   NUM_CORES=$(LAYOUT_THREADS) \
   OPENROAD_EXE=$(LAYOUT_PNR)
 
-.PHONY: hamal_lane_eco-final hamal_lane_eco-abstract hamal_composer_eco-final hamal_sfm_eco-final
+.PHONY: hamal_lane_eco-final hamal_lane_eco-abstract hamal_composer_eco-final hamal_sfm_eco-final hamal_sfm_eco-abstract
 
 $(ECO_LANE)/eco/points.tcl: build/hamal_lane/final/final.v eco/delimiter_points.py
 	mkdir -p $(@D)
@@ -253,6 +253,30 @@ $(ECO_COMPOSER)/final/final.def: build/hamal_composer/final/final.odb build/hama
 # The top keeps its database, netlist and parasitics; only the lanes' GDS in
 # the merge is new.
 hamal_sfm_eco-final: $(ECO_TOP)/final/final.gds
+
+# The revision's top views, written as the base top's are, with the
+# revision's partition views loaded.
+hamal_sfm_eco-abstract: $(ECO_TOP)/flow/abstract/hamal_sfm_fast.lib
+
+eco_top_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/hamal_sfm/config.mk WORK_HOME=$(CURDIR)/$(ECO_TOP)/flow \
+  PARTITION_BUILD_hamal_lane=$(CURDIR)/$(ECO_LANE) PARTITION_BUILD_hamal_composer=$(CURDIR)/$(ECO_COMPOSER)
+
+$(ECO_TOP)/flow/abstract/hamal_sfm_fast.lib: $(ECO_TOP)/final/final.gds
+	mkdir -p $(ECO_TOP)/flow/abstract
+	for corner in slow typical fast; do \
+	  libs="$$($(eco_top_flow) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')"; \
+	  ABSTRACT_LIBS="$$libs" ABSTRACT_CORNER=$$corner \
+	  ABSTRACT_SUPPLY_SEGMENT="$$($(eco_top_flow) print-ABSTRACT_SUPPLY_SEGMENT | sed -n 's/^ABSTRACT_SUPPLY_SEGMENT: //p')" \
+	  PDN_PIN_LAYER="$$($(eco_top_flow) print-PDN_PIN_LAYER | sed -n 's/^PDN_PIN_LAYER: //p')" \
+	  ABSTRACT_ODB=$(CURDIR)/$(ECO_TOP)/final/final.odb \
+	  ABSTRACT_SPEF=$(CURDIR)/$(ECO_TOP)/final/final.spef \
+	  ABSTRACT_SDC=$(call layout_sdc,hamal_sfm) \
+	  ABSTRACT_DIR=$(CURDIR)/$(ECO_TOP)/flow/abstract \
+	  SDC_HELPERS=/opt/signoff/sdc.tcl PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+	    $(LAYOUT_PNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/scripts/write_abstract.tcl \
+	    > $(ECO_TOP)/flow/abstract/$$corner.log 2>&1 || exit 1; \
+	done
 
 $(ECO_TOP)/final/final.gds: $(ECO_LANE)/final/final.gds $(ECO_LANE)/flow/abstract/hamal_lane_fast.lib \
     $(ECO_COMPOSER)/final/final.def build/hamal_sfm/final/final.def
