@@ -149,10 +149,11 @@ HANDOFF_VIEWS_hamal_lane = build/hamal_lane_eco/flow/abstract
 HANDOFF_FINAL_hamal_sfm = build/hamal_sfm_eco/final
 HANDOFF_FINAL_hamal_composer = build/hamal_composer_eco/final
 HANDOFF_VIEWS_hamal_composer = build/hamal_composer_eco/flow/abstract
+HANDOFF_VIEWS_hamal_sfm = build/hamal_sfm_eco/flow/abstract
 HANDOFF_SIGNOFF_hamal_lane = build/signoff/hamal_lane_eco
 HANDOFF_SIGNOFF_hamal_composer = build/signoff/hamal_composer_eco
 HANDOFF_SIGNOFF_hamal_sfm = build/signoff/hamal_sfm_eco
-HANDOFF_PREREQUISITES = hamal_sfm_eco-final
+HANDOFF_PREREQUISITES = hamal_sfm_eco-abstract
 endif
 
 define handoff_folders
