@@ -88,26 +88,34 @@ Figures
      - base
      - delimiter
      - run
+   * - sign-off
+     - SIGNOFF PASS at every level, release bars
+     - SIGNOFF PASS at every level, release bars
+     - make-signoff-3
    * - setup slack at SS, lane / composer / top
      - +1.0 / +5.1 / +11.2 ps
-     - +0.84 / +5.1 / see the run
-     - make-signoff-2, delimiter-eco-4
+     - +0.8 / +5.1 / +11.2 ps
+     - make-signoff-3
    * - hold slack at FF, lane / composer / top
      - +10.2 / +11.2 / +11.6 ps
-     - +10.4 / +11.2 / see the run
-     - make-signoff-2, delimiter-eco-4
+     - +10.4 / +11.2 / +11.6 ps
+     - make-signoff-3
    * - flat timing across the top, func SS setup / FF hold
      - +9.1 / +11.4 ps
      - +9.5 / +11.4 ps
-     - make-signoff-2, delimiter-eco-4
+     - make-signoff-3
+   * - walker-loop setup slack at SS
+     - +91.5 ps
+     - +71.3 ps
+     - make-signoff-3
    * - static IR drop, lane / composer / top
      - 0.51% / 0.56% / 0.98%
-     - 0.47% / 0.56% / see the run
-     - make-signoff-2, delimiter-eco-4
+     - 0.47% / 0.56% / 0.98%
+     - make-signoff-3
    * - power, lane / top
      - 57.6 / 270.9 mW
-     - 57.6 mW / see the run
-     - make-signoff-2, delimiter-eco-4
+     - 57.6 / 271.0 mW
+     - make-signoff-3
 
 Routing at the SRAM pins
 ------------------------
@@ -126,7 +134,13 @@ What is open and what was not run
 - The hand-off constraints name a register clock pin as the reference of
   each port delay, chosen per corner, so a file must not be used at another
   corner.
-- The top's DRC runs on the windows that the sign-off command samples, not
-  on the whole die.
+- DRC runs on the windows that the sign-off command samples, not on the
+  whole die: a fifth of them in each run, and four more draws at each
+  partition level of both revisions (make-signoff-3). The tops had one draw
+  each, which takes about half an hour.
+- The lane's setup slack at SS is +1.0 ps in the base and +0.8 ps in the
+  delimiter revision, on the ``map_ready`` input path
+  (``runs/worst-paths.rst``).
+- The mutation runs leave survivors, listed in ``runs/bench-closure.rst``.
 - The top's drop analysis takes each partition as one load spread over its
   supply pins.

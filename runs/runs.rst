@@ -233,6 +233,60 @@ flow's own reports. Area is the die area.
      - 0 after reroute
      - 0
      - 23,291
+   * - make-signoff-3
+     - lane
+     - SIGNOFF PASS, release bars
+     - +1.03
+     - 0
+     - +10.16
+     - 0
+     - 0
+     - 23,291
+   * - make-signoff-3
+     - composer
+     - SIGNOFF PASS, release bars
+     - +5.14
+     - 0
+     - +11.24
+     - 0
+     - 0
+     - 26,706
+   * - make-signoff-3
+     - top
+     - SIGNOFF PASS, release bars
+     - +11.20
+     - 0
+     - +11.65
+     - 0
+     - 0
+     - 151,042
+   * - make-signoff-3
+     - delimiter lane
+     - SIGNOFF PASS, release bars
+     - +0.84
+     - 0
+     - +10.43
+     - 0
+     - 0
+     - 23,291
+   * - make-signoff-3
+     - delimiter composer
+     - SIGNOFF PASS (recording run), then with the release bars
+     - +5.14
+     - 0
+     - +11.24
+     - 0
+     - 0
+     - 26,706
+   * - make-signoff-3
+     - delimiter top
+     - SIGNOFF PASS (recording run), then with the release bars
+     - +11.20
+     - 0
+     - +11.65
+     - 0
+     - 0
+     - 151,042
 
 The records:
 
@@ -253,3 +307,4 @@ The records:
 - top-cells.rst
 - delimiter-eco.rst
 - bench-closure.rst
+- make-signoff-3.rst

@@ -17,6 +17,24 @@ hamal_composer,setup_slack_ns,0.003486
 hamal_composer,synth_cells,47099
 hamal_composer,timed_endpoints,50148
 hamal_composer,wire_length_um,540195
+hamal_composer_eco,bench_bytes_per_cycle,3.989
+hamal_composer_eco,bench_chain_cycles_per_map,1
+hamal_composer_eco,bench_compose_latency_cycles,12
+hamal_composer_eco,bench_cycles,12204
+hamal_composer_eco,bench_lane_cycles_1500,1504
+hamal_composer_eco,cell_area_um2,9619.69
+hamal_composer_eco,core_area_um2,26705.9
+hamal_composer_eco,die_area_um2,26705.9
+hamal_composer_eco,excepted_endpoints,192
+hamal_composer_eco,exceptions,34
+hamal_composer_eco,hold_slack_ns,0.011245
+hamal_composer_eco,max_delays_ns,11.112
+hamal_composer_eco,period_ns,0.943
+hamal_composer_eco,power_mw,34.187
+hamal_composer_eco,setup_slack_ns,0.005143
+hamal_composer_eco,synth_cells,47099
+hamal_composer_eco,timed_endpoints,50148
+hamal_composer_eco,wire_length_um,536734
 hamal_lane,bench_bytes_per_cycle,3.989
 hamal_lane,bench_chain_cycles_per_map,1
 hamal_lane,bench_compose_latency_cycles,12
@@ -73,3 +91,22 @@ hamal_sfm,setup_slack_ns,0.011204
 hamal_sfm,synth_cells,10996
 hamal_sfm,timed_endpoints,15728
 hamal_sfm,wire_length_um,335589
+hamal_sfm_eco,bench_bytes_per_cycle,3.989
+hamal_sfm_eco,bench_chain_cycles_per_map,1
+hamal_sfm_eco,bench_compose_latency_cycles,12
+hamal_sfm_eco,bench_cycles,12204
+hamal_sfm_eco,bench_lane_cycles_1500,1504
+hamal_sfm_eco,cell_area_um2,2628.25
+hamal_sfm_eco,core_area_um2,151042
+hamal_sfm_eco,die_area_um2,151042
+hamal_sfm_eco,die_aspect_ratio,1.62837
+hamal_sfm_eco,excepted_endpoints,228
+hamal_sfm_eco,exceptions,34
+hamal_sfm_eco,hold_slack_ns,0.011645
+hamal_sfm_eco,max_delays_ns,11.489
+hamal_sfm_eco,period_ns,0.943
+hamal_sfm_eco,power_mw,271.03
+hamal_sfm_eco,setup_slack_ns,0.011204
+hamal_sfm_eco,synth_cells,10996
+hamal_sfm_eco,timed_endpoints,15728
+hamal_sfm_eco,wire_length_um,335589
