@@ -122,7 +122,29 @@ on this build in the background, each on a new sample:
      - windows a draw
      - seeds run
      - markers beyond the stock ones
-   DRC_ROWS
+   * - lane
+     - 47 of 234
+     - 2, 3, 4, 5
+     - none
+   * - composer
+     - 60 of 300
+     - 2, 3, 4, 5
+     - none
+   * - delimiter lane
+     - 47 of 234
+     - 2, 3, 4, 5
+     - none
+   * - delimiter composer
+     - 60 of 300
+     - 2, 3, 4, 5
+     - none
+   * - top, delimiter top
+     - 310 of 1,550
+     - none beyond the sign-off runs' draw
+     - none in the sign-off runs
 
-Not run: the tops' further seeds, since each takes about half an hour on
-twelve cores. What the samples leave out of the die is not checked.
+Each draw took 9 to 12 minutes for a lane and 17 to 20 for a composer, on
+two cores beside the sign-off runs. Not run: the tops' further seeds, since
+each takes about half an hour on twelve cores and the release runs held
+those. The draws overlap, and what they leave out of the die is not
+checked.
