@@ -188,8 +188,10 @@ Hand-off views
 --------------
 
 Each view is delivered for both revisions. ``make handoff`` gathers them from
-the routed levels into ``build/handoff/<revision>/`` (``REVISION=base`` by
-default), one file per level in each folder.
+the routed levels into ``build/handoff/base/`` and
+``build/handoff/delimiter/``, one file per level in each folder, with the run
+records and, for the delimiter revision, the ECO script, its patches and the
+new scan chain lengths. The hand-off notes say how to choose a revision.
 
 .. list-table::
    :header-rows: 1
@@ -209,8 +211,8 @@ default), one file per level in each folder.
    * - netlist (Verilog)
      - revision
      - ``build/handoff/<revision>/netlist/``
-   * - SPEF
-     - revision
+   * - SPEF, from the sign-off extraction
+     - revision and corner (SS, TT and FF)
      - ``build/handoff/<revision>/spef/``
    * - SDC
      - revision, mode (``func``, ``shift``) and corner
