@@ -35,7 +35,16 @@ with ``--release``.
 
    SIGNOFF PASS hamal_lane_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS hamal_composer_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-   ECO_RELEASE_LINES
+   SIGNOFF PASS hamal_sfm_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+and with the release bars:
+
+.. code-block:: text
+
+   SIGNOFF PASS hamal_composer_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed
+           note: the deck ran on 310 of the die's 1550 windows; --seed draws others
+   SIGNOFF PASS hamal_sfm_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
@@ -107,7 +116,7 @@ Own checks on the same build:
 
 Hand-off: ``make handoff`` wrote both folders from this build. Every one of
 the 18 hand-off SDCs of each revision read back with no unmatched name and
-the sign-off run's worst setup and hold slack within 1 ps (HANDOFF_ECO).
+the sign-off run's worst setup and hold slack within 1 ps (at most 0.52 ps apart in either revision).
 
 DRC with more draws
 -------------------
