@@ -31,6 +31,10 @@ export SCAN_FIRST_PORT = 62
 # The partitions' own hold margin covers the difference between their views
 # and flat timing; the top's registers need less.
 export HOLD_SLACK_MARGIN = 8
+# Repair aims 10 ps past the 20 ps that the ready inputs into the egress
+# registers must keep, because sign-off and flat timing read those paths 3 to
+# 6 ps below the flow's estimate at global routing.
+export SETUP_SLACK_MARGIN = 30
 export PARTITION_CLOCK_REPORTS = $(foreach b,$(PARTITIONS),$(HAMAL_ROOT)/build/$(b)/flow/reports/asap7/$(b)/base/6_final_clocks.rpt)
 
 # ROUTE
