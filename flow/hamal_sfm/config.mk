@@ -32,8 +32,8 @@ export SCAN_FIRST_PORT = 62
 # and flat timing; the top's registers need less.
 export HOLD_SLACK_MARGIN = 8
 # Repair aims 10 ps past the 20 ps that the ready inputs into the egress
-# registers must keep, because sign-off and flat timing read those paths 3 to
-# 6 ps below the flow's estimate at global routing.
+# registers must keep, because the routed layout reads those paths 2 to 6 ps
+# below the flow's estimate at global routing.
 export SETUP_SLACK_MARGIN = 30
 export PARTITION_CLOCK_REPORTS = $(foreach b,$(PARTITIONS),$(HAMAL_ROOT)/build/$(b)/flow/reports/asap7/$(b)/base/6_final_clocks.rpt)
 
