@@ -287,6 +287,24 @@ flow's own reports. Area is the die area.
      - 0
      - 0
      - 151,042
+   * - egress-paths, setup margin 30
+     - top
+     - routed, sign-off timing
+     - +30.10
+     - 0
+     - +11.68
+     - 0
+     - 0
+     - 151,042
+   * - egress-paths, route hold margin -0.01
+     - top
+     - routed, sign-off timing
+     - +31.30
+     - 0
+     - +7.35
+     - 0
+     - 0
+     - 151,042
 
 The records:
 
@@ -308,3 +326,4 @@ The records:
 - delimiter-eco.rst
 - bench-closure.rst
 - make-signoff-3.rst
+- egress-paths.rst
