@@ -37,7 +37,7 @@ The path spends 324 ps in logic. The reference register is clocked at 598 ps
 73.5 ps is the 5% derate on the 17 levels of the top's tree, which a port
 path does not get back, and about 17 ps is the capture register sitting
 before the reference in mean arrival. Both are set by the constraints and the
-tree, so only the logic can give.
+tree.
 
 The logic had room. The port's input buffer was an RVT ``BUFx4`` (35 ps for
 one load), and the ``OA332``/``AO32`` stage was RVT as well. The flow's
@@ -45,6 +45,9 @@ repair aims for a setup slack of 0, and after global routing it read these
 paths at +13.2 ps, so it had no reason to touch them. Hold repair works within
 the same setup margin, and runs that differed only in hold cells have moved
 these paths by up to 16 ps (The top's cell growth, Trial).
+
+Setup margin
+------------
 
 We aim the repair at 30 ps (``SETUP_SLACK_MARGIN``). The target is 20 ps,
 and the routed layout reads these paths 2 to 6 ps below the flow's estimate
@@ -56,42 +59,45 @@ once the spread between runs is counted. With 30 the repair moved the input
 buffer to SLVT (``BUFx3``, 17 ps), the select's repeater to ``BUFx12f`` and
 the ``AO32`` to LVT, and the logic came down to 306 ps.
 
+Before that we tried to bring the egress registers' clock up to the
+reference. A hook after the tree put one buffer (``BUFx4`` LVT) between each
+leaf and the clock pins of the registers that the ready inputs reach, 24
+buffers for 138 registers, 30 to 36 ps later at SS. It failed. The same input
+has an input delay of 0 for hold, so the later capture needs as much delay on
+the short paths at FF, and the hold repair put that delay on cells that the
+long paths share (two hold cells on the ``rescan_ready`` worst path, 54 ps).
+Setup gained 5 ps with both inputs moved, for 352 more hold cells, and lost
+9 ps where only ``match_ready`` was moved. The hook is not kept.
+
 Hold cells
 ----------
 
-With the setup paths at +30 ps, the hold cells could go at their source. After
-the tree the flow repairs hold to 8 ps on placement estimates (230 to 234
-cells). At global routing it repaired hold to 8 ps again and added 2,149 to
-2,298 cells, although only 33 to 35 ends were under the margin there. A positive margin
-also pads ends that already meet it, and 2,215 of the release's 2,530 hold
-cells guard paths that keep 8 ps without them (The top's cell growth, Hold
-cells).
+With the setup paths at +30 ps, the hold cells could go at their source.
+After the tree the flow repairs hold to 8 ps on placement estimates (230 to
+234 cells). At global routing it repaired hold to 8 ps again and added 2,149
+to 2,298 cells, although only 33 to 35 ends were under the margin there. A
+positive margin also pads ends that already meet it, and 2,215 of the
+release's 2,530 hold cells guard paths that keep 8 ps without them (The top's
+cell growth, Hold cells).
 
 The top now repairs hold at global routing with a margin of -0.01 ps
 (``ROUTE_HOLD_SLACK_MARGIN``, applied by the global routing hook), so that
 step mends only ends that miss hold outright (62 cells for 13 ends). The 8 ps
-margin after the tree is unchanged. The partitions keep their settings.
-
-We tried first to bring the egress registers' clock up to the reference. A
-hook after the tree put one buffer (``BUFx4`` LVT) between each leaf and the
-clock pins of the registers that the ready inputs reach, 24 buffers for 138
-registers, 30 to 36 ps later at SS. It failed. The same input has an input
-delay of 0 for hold, so the later capture needs as much delay on the short
-paths at FF, and the hold repair put that delay on cells that the long paths
-share (two hold cells on the ``rescan_ready`` worst path, 54 ps). Setup
-gained 5 ps with both inputs moved, for 352 more hold cells, and lost 9 ps
-where only ``match_ready`` was moved. The hook is not kept.
+margin after the tree is unchanged, and the partitions keep their settings.
+Setup held, since hold repair keeps the 30 ps setup margin too.
 
 Results
 -------
 
-Sign-off is ``signoff run --only timing``, flat timing is ``make
-flat-timing``, and the flow's extraction column is the committed constraints
+Sign-off is ``signoff run --only timing`` (run 0 on release 1.0, runs 1 and 2
+on the two changes), flat timing is ``make flat-timing``, and the flow's
+extraction column is the committed constraints
 read on the top's own final SPEF with the partitions' views, which is how the
 attempts were judged. Flat figures are those of the top's own paths. The
 worst flat path in every run is inside the composer
 (``u_composer/u_pipeline.compose_overlap``, +16.13 ps with the composer's
-flow extraction), which the top does not change.
+flow extraction), which the top does not change and which the sign-off's
+extraction of the composer reads at +29.60 ps (below).
 
 .. list-table:: Setup at SS and hold at FF (ps), cells of the top
    :header-rows: 1
@@ -206,10 +212,11 @@ flow extraction), which the top does not change.
      - 292
 
 Every attempt started from the release placement, since the changes act from
-the tree on, and was routed to the end. The two changes were then laid out
-again from the floorplan with ``make hamal_sfm-final``, which gave the same
-databases. All eight timing checks of runs 0, 1 and 2 passed. Run 2's worst
-paths:
+the tree on, and was routed to the end. The release settings run the same way
+gave the release database again. The two changes were then laid out again
+from the floorplan with ``make hamal_sfm-final``, which gave the same
+databases as their attempts. All eight timing checks of runs 0, 1 and 2
+passed. Run 2's worst paths:
 
 .. code-block:: text
 
@@ -218,12 +225,20 @@ paths:
    hold/shift/FF  0.007354 ns (at least 0), ingress_tdata[47] to u_dispatcher.u_buffer.skid_beat[47]$_DFFE_PP_/D
 
 Hold now binds on the ingress inputs, as in the trial of The top's cell
-growth. Flat timing
-of the second change with the sign-off's extraction of the top in place of
-the flow's gave +30.09 ps of setup on the top's own paths and +6.82 ps of
-hold (``skid_beat[47]``). That comparison marks itself failed, because the
-sign-off's SPEF names two unread ports (``ingress_tuser[54]`` and ``[55]``)
-that the routed netlist lacks. Its slack figures are not affected.
+growth. Flat timing of the second change with the sign-off's extraction of
+the top in place of the flow's gave +30.09 ps of setup on the top's own paths
+and +6.82 ps of hold (``skid_beat[47]``). That comparison marks itself
+failed, because the sign-off's SPEF names two unread ports
+(``ingress_tuser[54]`` and ``[55]``) that the routed netlist lacks. Its slack
+figures are not affected.
+
+With the sign-off's extraction of the composer in place of the flow's (from a
+sign-off run of the unchanged composer with ``--only parasitics``), flat
+timing of the second change passed with +29.60 ps of setup overall
+(``compose_overlap``), +30.59 ps on the top's own paths and +11.09 ps of
+hold. The top's own figure moves with the composer's extraction, because the
+reference register follows the mean arrival over the partitions' registers
+as well.
 
 .. list-table:: Hold cells of the top by master
    :header-rows: 1
@@ -304,9 +319,9 @@ that the routed netlist lacks. Its slack figures are not affected.
 The path table comes from the hold-cell script, run in a session of our own
 on each routed database with the committed constraints and the sign-off
 parasitics of runs 0, 1 and 2, in place of the hand-off files that ``make
-hold-cells`` reads. For release 1.0 it gives the figures of The top's cell growth
-exactly. Repeaters and the tree are unchanged, with 6,003 repeaters and 206
-clock buffers in both changes against 6,012 and 206.
+hold-cells`` reads. For release 1.0 it gives the figures of The top's cell
+growth exactly. Repeaters and the tree are unchanged, with 6,003 repeaters
+and 206 clock buffers in both changes against 6,012 and 206.
 
 Not run
 -------
@@ -320,8 +335,6 @@ Not run
   moved by 20.1 ps, more than 2% of the period, and the cell area fell from
   2,628 to 2,454 um2, so the next whole sign-off of the top needs a
   recording run.
-- Flat timing with the sign-off's extraction of the composer, which would
-  lift its ``compose_overlap`` path. The top's own paths do not depend on it.
 - A shorter top tree, and cloning the 21-load select by location. The repair
   reached the target without either, and a short tree would move the hold
   need onto the dispatcher's wires into the lanes (The top's cell growth, Hold
