@@ -31,10 +31,18 @@ export SCAN_FIRST_PORT = 62
 # The partitions' own hold margin covers the difference between their views
 # and flat timing; the top's registers need less.
 export HOLD_SLACK_MARGIN = 8
+# Repair aims 10 ps past the 20 ps that the ready inputs into the egress
+# registers must keep, because the routed layout reads those paths 2 to 6 ps
+# below the flow's estimate at global routing.
+export SETUP_SLACK_MARGIN = 30
 export PARTITION_CLOCK_REPORTS = $(foreach b,$(PARTITIONS),$(HAMAL_ROOT)/build/$(b)/flow/reports/asap7/$(b)/base/6_final_clocks.rpt)
 
 # ROUTE
 export MAX_ROUTING_LAYER = M7
+# With the tree's 8 ps margin held again at global routing, the repair added
+# over 2,000 hold cells on paths that kept 8 ps without them. It now mends only
+# the ends that miss hold there.
+export ROUTE_HOLD_SLACK_MARGIN = -0.01
 
 # FINISH
 # The drop is analysed from the feed points instead of the stock way.
