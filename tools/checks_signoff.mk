@@ -12,9 +12,24 @@ CHECKS_LEVELS = hamal_lane hamal_composer hamal_sfm
 # FLAT TIMING
 # The top's final netlist is linked with the partitions' netlists and
 # parasitics. FLAT_LEVEL=hamal_lane or hamal_composer times a partition alone,
-# and FLAT_BUILD names another folder of LEVEL/final/ results.
+# and FLAT_BUILD names another folder of LEVEL/final/ results. The parasitics
+# are the sign-off runs' in FLAT_SIGNOFF, each level's folder named with
+# FLAT_SIGNOFF_SUFFIX (_eco for the delimiter revision).
 FLAT_LEVEL ?= hamal_sfm
 FLAT_BUILD ?= build
+FLAT_SIGNOFF ?= build/signoff
+FLAT_SIGNOFF_SUFFIX ?=
+# Top ports that the netlist leaves unconnected (the two spare ingress_tuser
+# bits) stand in the sign-off extraction's port list, which the timer reports
+# as a name it cannot find. Only these names may be reported so.
+FLAT_OPEN_PORTS = ingress_tuser[54] ingress_tuser[55]
+# The hold budgets hold only while the top's tree keeps each partition's
+# reference within these many ps of the other's at FF (plan, hold budgets):
+# the sender's guarantee less the receiver's credit.
+FLAT_CORE_SKEW_FLOOR = -25
+FLAT_RING_SKEW_FLOOR = -55
+FLAT_LANES = u_lane0 u_lane1 u_lane2 u_lane3
+FLAT_RING_ORDER = u_lane0 u_lane1 u_lane2 u_lane3 u_composer
 FLAT_DIR = $(CHECKS_DIR)/flat_timing/$(FLAT_LEVEL)
 FLAT_MODES = func shift
 FLAT_CORNERS = SS FF
@@ -46,22 +61,34 @@ flat-timing:
 	      SS) libraries="$(call flat_cells,SS) $(addprefix $(FLAT_DIR)/liberty/,$(notdir $(call flat_sequential,SS))) $(flat_srams)";; \
 	      FF) libraries="$(call flat_cells,FF) $(addprefix $(FLAT_DIR)/liberty/,$(notdir $(call flat_sequential,FF))) $(flat_srams)";; \
 	    esac; \
+	    extra=; \
+	    if [ $(FLAT_LEVEL) = hamal_sfm ] && [ $$mode = func ] && [ $$corner = FF ]; then extra=scripts/boundary_budgets.tcl; fi; \
+	    FLAT_EXTRA=$$extra BOUNDARY_OUT=$(FLAT_DIR)/boundary.pins.txt \
+	    BOUNDARY_CLOCKS=$(FLAT_DIR)/boundary.clocks.txt BOUNDARY_SKEW=$(FLAT_DIR)/boundary.skew.txt \
 	    FLAT_LEVEL=$(FLAT_LEVEL) FLAT_PARTITIONS="$(flat_partitions)" FLAT_MODE=$$mode FLAT_CORNER=$$corner \
-	    FLAT_BUILD=$(FLAT_BUILD) FLAT_SDC_DIR=constraints FLAT_LEFS="$(flat_lefs)" FLAT_LIBS="$$libraries" \
+	    FLAT_BUILD=$(FLAT_BUILD) FLAT_SIGNOFF=$(FLAT_SIGNOFF) FLAT_SIGNOFF_SUFFIX=$(FLAT_SIGNOFF_SUFFIX) \
+	    FLAT_SDC_DIR=constraints FLAT_LEFS="$(flat_lefs)" FLAT_LIBS="$$libraries" \
 	    FLAT_REPORT=$(FLAT_DIR)/$$mode.$$corner.rpt \
 	      timeout 1800 $(CHECKS_PNR) -no_splash -no_init -threads $(CHECKS_THREADS) -exit scripts/flat_timing.tcl \
 	      > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 || status=1; \
 	    for message in $(SDC_UNMATCHED_MESSAGES); do \
-	      if grep -q "$$message" $(FLAT_DIR)/$$mode.$$corner.log; then \
+	      if grep "$$message" $(FLAT_DIR)/$$mode.$$corner.log \
+	          | grep -v -F $(foreach port,$(FLAT_OPEN_PORTS),-e "pin '$(port)' not found") | grep -q .; then \
 	        echo "FAIL $$message in the log: a name that matches nothing" >> $(FLAT_DIR)/$$mode.$$corner.rpt; status=1; \
 	      fi; \
 	    done; \
 	    grep -q '^PASS' $(FLAT_DIR)/$$mode.$$corner.rpt || status=1; \
 	  done; \
 	done; \
+	if [ $(FLAT_LEVEL) = hamal_sfm ]; then \
+	  $(CHECKS_PYTHON) scripts/check_boundary_skew.py $(FLAT_DIR)/boundary.skew.txt \
+	    --lanes $(FLAT_LANES) --composer u_composer --ring-order $(FLAT_RING_ORDER) \
+	    --core-floor $(FLAT_CORE_SKEW_FLOOR) --ring-floor $(FLAT_RING_SKEW_FLOOR) \
+	    --report $(FLAT_DIR)/skew.rpt > /dev/null || status=1; \
+	fi; \
 	for report in $(FLAT_DIR)/*.rpt; do \
 	  echo "== $$(basename $$report .rpt)"; \
-	  grep -E '^(setup|hold|parasitics|exceptions|PASS|FAIL)' $$report; \
+	  grep -E '^(setup|hold|parasitics|exceptions|pass|PASS|FAIL)' $$report; \
 	done > $(CHECKS_DIR)/flat_timing.$(FLAT_LEVEL).rpt; \
 	cat $(CHECKS_DIR)/flat_timing.$(FLAT_LEVEL).rpt; \
 	exit $$status
@@ -161,7 +188,7 @@ frozen-grid:
 # Each runs even where another fails, and the target fails at the end.
 eco-own-checks: eco-levels
 	@status=0; \
-	$(MAKE) flat-timing FLAT_BUILD=$(ECO_LEVELS) CHECKS_DIR=build/checks/eco || status=1; \
+	$(MAKE) flat-timing FLAT_BUILD=$(ECO_LEVELS) FLAT_SIGNOFF_SUFFIX=_eco CHECKS_DIR=build/checks/eco || status=1; \
 	$(MAKE) scan-shift SCAN_BUILD=$(ECO_LEVELS) CHECKS_DIR=build/checks/eco \
 	  SCAN_LENGTHS=hamal_lane=build/hamal_lane_eco/final/chains.txt || status=1; \
 	$(MAKE) xcheck XCHECK_RTL_DIR=build/eco/src/rtl XCHECK_DIR=build/xcheck-eco || status=1; \
