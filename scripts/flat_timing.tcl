@@ -17,15 +17,12 @@ proc need {path} {
   return $path
 }
 
-# The flow extracts once per level, and ASAP7 has a single set of RC rules,
-# so its SPEF serves both corners. Without it, the sign-off run's extraction
-# of the same corner is taken.
+# Each level's parasitics are its sign-off run's extraction of the corner,
+# which the hand-off carries too. The flow's own extraction put up to 13 ps
+# more on the composer's worst path, so the flat view read less margin than
+# the partition was signed off with.
 proc parasitics {level corner} {
-  set flow_spef $::build/$level/final/final.spef
-  if {[file readable $flow_spef]} {
-    return $flow_spef
-  }
-  return [need $::build/signoff/$level/parasitics/$corner.spef]
+  return [need $::env(FLAT_SIGNOFF)/$level$::env(FLAT_SIGNOFF_SUFFIX)/parasitics/$corner.spef]
 }
 
 # PARTITION EXCEPTIONS
@@ -276,6 +273,12 @@ if {[catch {
     set sdc [need $::env(FLAT_SDC_DIR)/$partition.$mode.sdc]
     set count [apply_exceptions [read_exceptions $sdc] $instance $top_exceptions]
     note "exceptions in $instance: $count from $sdc"
+  }
+
+  # FLAT_EXTRA names a script that reads more from the same session, such as
+  # the boundary figures of the hold budgets.
+  if {[info exists ::env(FLAT_EXTRA)] && $::env(FLAT_EXTRA) ne ""} {
+    source [need $::env(FLAT_EXTRA)]
   }
 
   # RESULTS
