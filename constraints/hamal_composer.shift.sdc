@@ -38,9 +38,18 @@ set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {lane*_map_valid lane*_map_data* lane*_map_desc* bind_valid bind_flow* flush result_ready}]
 set core_outputs [get_ports {lane*_map_ready result_valid result_data* open_flows}]
 set_input_delay {*}$core_outside -max 7000 $core_inputs
-set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 7000 $core_outputs
-set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# HOLD BUDGETS
+# Each partition output changes no earlier than 25 ps after its reference at
+# FF. A minimum output delay of -17 ps holds it there, because the 8 ps
+# uncertainty is counted once, on the receiving side. Map ports driven by the
+# other partition get those 25 ps less the 5 ps by which the top's tree may
+# clock the sender's reference ahead of the receiver's, and no credit for the
+# wire. Inputs from the top's own logic and ports keep 0.
+set_input_delay {*}$core_outside -min 0 [get_ports {lane*_map_valid lane*_map_data* lane*_map_desc*}]
+set_input_delay {*}$core_outside -min 0 [get_ports {bind_valid bind_flow* flush result_ready}]
+set_output_delay {*}$core_outside -min -17 $core_outputs
 
 # RING_CLK PORTS
 set ring_outside [at_mean_arrival ring_clk]
@@ -49,7 +58,7 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
 set_input_delay {*}$ring_outside -max 7000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 7000 $ring_outputs
-set_output_delay {*}$ring_outside -min 0 $ring_outputs
+set_output_delay {*}$ring_outside -min -47 $ring_outputs
 
 # SCAN PORTS
 # Chains 0 to 28 shift on core_clk and chain 29 on ring_clk.
@@ -64,11 +73,11 @@ set core_scan_out [get_ports $core_scan_out]
 set_input_delay {*}$core_outside -max 7000 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 7000 $core_scan_out
-set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_output_delay {*}$core_outside -min -17 $core_scan_out
 set_input_delay {*}$ring_outside -max 7000 [get_ports {scan_in[29]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[29]}]
 set_output_delay {*}$ring_outside -max 7000 [get_ports {scan_out[29]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[29]}]
+set_output_delay {*}$ring_outside -min -47 [get_ports {scan_out[29]}]
 
 # RAW RESETS
 # Both resets are asynchronous and each meets only its two-flop synchronizer,

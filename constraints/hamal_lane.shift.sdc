@@ -38,9 +38,18 @@ set core_outside [at_mean_arrival core_clk]
 set core_inputs [get_ports {frag_valid frag_byte* frag_first frag_last frag_desc* map_ready}]
 set core_outputs [get_ports {frag_ready map_valid map_data* map_desc* idle}]
 set_input_delay {*}$core_outside -max 7000 $core_inputs
-set_input_delay {*}$core_outside -min 0 $core_inputs
 set_output_delay {*}$core_outside -max 7000 $core_outputs
-set_output_delay {*}$core_outside -min 0 $core_outputs
+
+# HOLD BUDGETS
+# Each partition output changes no earlier than 25 ps after its reference at
+# FF. A minimum output delay of -17 ps holds it there, because the 8 ps
+# uncertainty is counted once, on the receiving side. Map ports driven by the
+# other partition get those 25 ps less the 5 ps by which the top's tree may
+# clock the sender's reference ahead of the receiver's, and no credit for the
+# wire. Inputs from the top's own logic and ports keep 0.
+set_input_delay {*}$core_outside -min 0 [get_ports {frag_valid frag_byte* frag_first frag_last frag_desc*}]
+set_input_delay {*}$core_outside -min 0 [get_ports map_ready]
+set_output_delay {*}$core_outside -min -17 $core_outputs
 
 # RING_CLK PORTS
 set ring_outside [at_mean_arrival ring_clk]
@@ -49,7 +58,7 @@ set ring_outputs [get_ports {ring_out_valid ring_out_data*}]
 set_input_delay {*}$ring_outside -max 7000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 7000 $ring_outputs
-set_output_delay {*}$ring_outside -min 0 $ring_outputs
+set_output_delay {*}$ring_outside -min -47 $ring_outputs
 
 # SCAN PORTS
 # Chains 0 to 6 shift on core_clk and chain 7 on ring_clk.
@@ -58,11 +67,11 @@ set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sc
 set_input_delay {*}$core_outside -max 7000 $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 7000 $core_scan_out
-set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_output_delay {*}$core_outside -min -17 $core_scan_out
 set_input_delay {*}$ring_outside -max 7000 [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ring_outside -max 7000 [get_ports {scan_out[7]}]
-set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$ring_outside -min -47 [get_ports {scan_out[7]}]
 
 # RAW RESETS
 # Both resets are asynchronous and each meets only its two-flop synchronizer,

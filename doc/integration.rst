@@ -242,6 +242,49 @@ and M9 stand for the chip grid. The block's static drop budget of 3% per rail
 is measured from them. The chip grid must hold the feed points at the supply
 voltage within its budget.
 
+Partition port contract
+-----------------------
+
+The partition SDCs carry, for each port group, what the partition assumes of
+the top and of the other partition at that port, and what it guarantees in
+return. A chip that places the partitions again, or builds its own top, must
+keep these terms. Times are in ps at FF, counted from the partition's
+reference register as the hand-off SDCs name it, early arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - the partition guarantees
+     - the partition assumes
+   * - ``core_clk`` outputs, both modes
+     - the output changes no earlier than 25 ps after the reference
+       (minimum output delay -17 ps, with the 8 ps hold uncertainty)
+     - 660 ps of the period outside at SS (7 ns in ``shift``)
+   * - ``ring_clk`` outputs (``ring_out_*`` and the ring chain's
+       ``scan_out``)
+     - the output changes no earlier than 55 ps after the reference
+       (minimum output delay -47 ps)
+     - 5.6 ns outside at SS (7 ns in ``shift``)
+   * - every input
+     - capture with no hold credit
+     - data no earlier than the reference, and setup as budgeted
+   * - ``core_rst_n``, ``ring_rst_n``, ``lane_id``, ``quiesced``
+     - synchronized or static
+     - settled within one period of the reading clock
+
+Between the partitions the top's clock tree carries the rest. It must keep
+the reference skew (the sender's reference early, less the receiver's
+reference early and the tree's early/late spread at the receiver's clock
+pin, plus the common-path credit of the tree that the two share) at -25 ps or
+more between each lane and the composer in both directions, and at -55 ps or
+more from each ring station to the next, with no wire delay counted. Flat
+timing of the whole block (``make flat-timing``) measures this skew on a
+layout and fails below those floors, and checks every path at FF and SS in
+both modes, with the top's netlist linked to both partitions and the sign-off
+parasitics of every level. The derivation is in the plan (timing budgets,
+hold budgets).
+
 Revisions
 ---------
 

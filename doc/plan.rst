@@ -454,6 +454,98 @@ Liberty and the kit's layer RC). With 60 ps of skew and the uncertainty this
 leaves about 100 ps. If placement spends it, one of the spare latency cycles
 pays for a register at the top on the map path.
 
+Hold budgets
+~~~~~~~~~~~~
+
+A partition's hold checks at its ports need a minimum input and output delay.
+With 0 on both sides an input takes credit for nothing that the other side
+delivers, and in release 1.0 the composer's map inputs and the lane's
+``map_ready`` carried hold cells that cost those ports most of their setup
+margin. We derive the budgets from what the other side guarantees at FF, and
+count every term as the sign-off's checks count it:
+
+- A sender's output check requires its data no earlier than its reference
+  register's early arrival plus 8 ps less the minimum output delay. A minimum
+  output delay of 8 - G ps therefore holds the sender to a guarantee of G ps
+  after that early arrival. The flow's timer counts the same check from the
+  late arrival, less the common-path credit inside the partition, so the flow
+  holds the output tighter than the sign-off does.
+- A receiver's input check counts its credit D from its own reference early,
+  against the capture register late, and adds the 8 ps itself. The
+  uncertainty is therefore counted once, in the receiver.
+- Across the hierarchy the top adds at least w, the least delay of its wire
+  and repeaters, and a reference skew s. We take s as the sender's reference
+  early, less the receiver's reference early and the top tree's early/late
+  spread at the receiver's clock pin, plus the common-path credit of the top
+  tree that the two references share.
+- The receiver may take D = G + w + s.
+
+We take w = 0, because the partitions may be placed with their pins facing,
+and on some nets they are (lane 1's and lane 3's ``map_ready``, the ring hops
+from lane 0 to lane 1 and from lane 2 to lane 3). Each term was measured by
+``scripts/boundary_budgets.tcl`` on the release 1.0 layouts with their sign-off
+parasitics:
+
+.. list-table:: Reference skew s of release 1.0 (FF, ``func``), ps
+   :header-rows: 1
+
+   * - from
+     - to
+     - s
+   * - lanes 0 to 3
+     - composer, ``core_clk``
+     - -18.9 to -14.7
+   * - composer
+     - lanes 0 to 3, ``core_clk``
+     - -15.0 to -10.4
+   * - lane 0, lane 1, lane 2, lane 3
+     - the next station, ``ring_clk``
+     - -13.0, -7.6, -13.3, -28.1
+
+The lanes' map outputs change 46.4 ps after their reference's early arrival
+(``map_desc[25]``, release 1.0 lane at FF), so G = 25 ps leaves them 21 ps, and
+the flow's stricter count adds few hold cells at the outputs. G = 25 and
+s = -18.9 ps leave at most 6 ps of credit on the composer's map inputs and
+10 ps on ``map_ready``. We give neither. The credit would buy less than one
+delay cell, and the 6 ps are what the top's tree needs as room when it is
+built again. The ring outputs are on an 8 ns clock, so they guarantee 55 ps,
+which covers the composer's ring input at -28.1 ps with 27 ps to spare.
+
+.. list-table:: Hold budgets of the partition ports, ps
+   :header-rows: 1
+
+   * - port group
+     - minimum delay
+     - the top's tree must keep s at least
+   * - every ``core_clk`` output, both modes
+     - output -17 (G = 25)
+     - -
+   * - every ``ring_clk`` output (``ring_out_*``, the ring chain's ``scan_out``)
+     - output -47 (G = 55)
+     - -
+   * - composer ``lane*_map_*``, lane ``map_ready``
+     - input 0
+     - -25, lane to composer and back
+   * - ``ring_in_*`` fed by another partition
+     - input 0
+     - -55, station to station
+   * - inputs from the top's registers and ports (``frag_*``, ``bind_*``,
+       ``flush``, ``result_ready``, lane 0's ``ring_in_*``, ``scan_in``)
+     - input 0
+     - -
+
+The top's sign-off checks the paths from its own registers and ports with the
+partitions' timing views, and no scan chain leaves one partition for another
+(each runs from a top port through one partition to a top port). The resets,
+``lane_id`` and ``quiesced`` have no hold check. The SS corner is not part of
+the derivation. There s falls to -34.1 ps from the composer to the lanes while
+the outputs deliver about twice their FF figures, and flat timing at SS
+checks the real paths.
+
+``make flat-timing`` runs the derivation's script on every layout and fails
+when s falls below the floors in the table, and flat timing at FF and SS in
+both modes checks the paths themselves.
+
 Top ports
 ~~~~~~~~~
 

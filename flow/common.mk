@@ -77,10 +77,14 @@ export SRAM_CLOCK_REACH = 100
 # partition alone, so the partition keeps that much in hand.
 export HOLD_SLACK_MARGIN = 15
 export HOLD_DELAY_CELLS = */HB*xp67_ASAP7_75t_*
+# Setup is signed off at +20 ps at SS. Repair aims a little above that, and
+# hold repair may not spend setup below it.
+export SETUP_SLACK_MARGIN = 25
 
 # ROUTE
 export MIN_ROUTING_LAYER = M2
 export PRE_GLOBAL_ROUTE_TCL = $(HAMAL_SCRIPTS)/global_route_prepare.tcl
+export ROUTE_HOLD_SLACK_MARGIN = -0.01
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 
 # FINISH

@@ -46,17 +46,19 @@ stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
 # Partition port budgets: the other side of each port and the top wire take 70% of the period.
+# For hold, every output changes no earlier than 25 ps after its reference at
+# FF (55 ps on ring_clk), and no input takes credit.
 [[timing.port]]
 name = ["ring_in_*", "ring_out_*"]
 modes = ["func"]
 input_ns = [0.0, 5.6]
-output_ns = [0.0, 5.6]
+output_ns = [-0.047, 5.6]
 
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
 input_ns = [0.0, 0.66]
-output_ns = [0.0, 0.66]
+output_ns = [-0.017, 0.66]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -64,7 +66,7 @@ load_ff = 10
 name = ["*"]
 modes = ["shift"]
 input_ns = [0.0, 7.0]
-output_ns = [0.0, 7.0]
+output_ns = [-0.017, 7.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

@@ -39,10 +39,6 @@ export PARTITION_CLOCK_REPORTS = $(foreach b,$(PARTITIONS),$(HAMAL_ROOT)/build/$
 
 # ROUTE
 export MAX_ROUTING_LAYER = M7
-# With the tree's 8 ps margin held again at global routing, the repair added
-# over 2,000 hold cells on paths that kept 8 ps without them. It now mends only
-# the ends that miss hold there.
-export ROUTE_HOLD_SLACK_MARGIN = -0.01
 
 # FINISH
 # The drop is analysed from the feed points instead of the stock way.

@@ -11,8 +11,7 @@ set_global_routing_layer_adjustment M4 0.15
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
 # HOLD MARGIN
-# A level may repair hold at global routing with a margin of its own. Below 0,
-# ends that already meet hold get no more delay.
-if {[info exists ::env(ROUTE_HOLD_SLACK_MARGIN)]} {
-  set ::env(HOLD_SLACK_MARGIN) $::env(ROUTE_HOLD_SLACK_MARGIN)
-}
+# With a margin of 0 or more, hold repair at this stage also pads ends that
+# already meet it, several cells an end. Below 0 it mends only the ends that
+# miss hold, since the tree stage has repaired with the full margin.
+set ::env(HOLD_SLACK_MARGIN) $::env(ROUTE_HOLD_SLACK_MARGIN)
