@@ -42,10 +42,7 @@ set_output_delay {*}$core_outside -max 660 $core_outputs
 # HOLD BUDGETS
 # Each partition output changes no earlier than 25 ps after its reference at
 # FF. A minimum output delay of -17 ps holds it there, because the 8 ps
-# uncertainty is counted once, on the receiving side. Map ports driven by the
-# other partition get those 25 ps less the 5 ps by which the top's tree may
-# clock the sender's reference ahead of the receiver's, and no credit for the
-# wire. Inputs from the top's own logic and ports keep 0.
+# uncertainty is counted once, on the receiving side. No input takes credit.
 set_input_delay {*}$core_outside -min 0 [get_ports {lane*_map_valid lane*_map_data* lane*_map_desc*}]
 set_input_delay {*}$core_outside -min 0 [get_ports {bind_valid bind_flow* flush result_ready}]
 set_output_delay {*}$core_outside -min -17 $core_outputs

@@ -437,3 +437,81 @@ The review also recomputed the walker loop with the gate: 41 of the 60 ps
 kept (estimate, with the gate's OCV). The routed ECO spent 20.2 ps of
 walker-loop slack at SS (91.5 to 71.3 ps, the walker-loop check of the
 delimiter revision's record).
+
+Review of the hold budgets
+--------------------------
+
+The first derivation of the partition hold budgets (a guarantee of 25 ps at
+every output and 20 ps of credit on the map inputs of both partitions) was
+read against the requirements and the plan by a reader who had no part in
+it, working FF and SS, both modes, the scan chains, both directions of the
+map ports, the delimiter lane, the ring and a layout with no wire between the
+partitions. It was measured on the release 1.0 layouts with their sign-off
+parasitics. The budgets in the plan are the answer to these rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 18 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - B1
+     - The sign-off's output check counts from the reference register's
+       early arrival, not its late one as the derivation took it, so the
+       sender's own spread (20.9 ps in a lane, 26.0 ps in the composer at
+       FF) was missing from the skew. Lane 2 to the composer then allows
+       -0.8 ps of credit against the 20 ps given, and the composer to lane 1
+       3.0 ps.
+     - serious
+     - The skew is taken as the sign-off counts it, with the common-path
+       credit of the top's tree. It leaves at most 6 ps on the map inputs,
+       so no input takes credit. Both partitions were laid out again with 0
+       (hold-budgets b7 and b9).
+     - flat timing, boundary skew check
+     - fixed
+   * - B2
+     - The flow's timer counts the output check from the late arrival less
+       the partition's own common-path credit, so it holds outputs tighter
+       than the sign-off and pads the lanes' map outputs.
+     - moderate
+     - The guarantee stays at 25 ps, which the lanes' outputs deliver with
+       21 ps to spare at sign-off. The difference between the two counts is
+       stated in the plan.
+     - lane sign-off timing (hold cells counted by kind)
+     - specified
+   * - B3
+     - The ring hops from lane 0 to lane 1 and from lane 2 to lane 3 have no
+       wire cell, and the composer's ring registers are clocked about 18 ps
+       after the lanes'. With 25 ps at the ring outputs the composer's ring
+       input failed the zero-wire rule by 3.1 ps.
+     - moderate
+     - Ring outputs guarantee 55 ps (minimum output delay -47 ps), which the
+       8 ns period pays for. The ring hops have their own skew floor.
+     - flat timing, boundary skew check
+     - fixed
+   * - B4
+     - Nothing checked the reference skew that the budgets assume, and the
+       first allowance had 0.08 ps to spare.
+     - moderate
+     - ``make flat-timing`` measures the skew on every layout and fails below
+       the floors (-25 ps lane to composer and back, -55 ps along the ring).
+     - flat timing, boundary skew check (seen failing at a floor of -10 ps)
+     - fixed
+   * - B5
+     - The contract gave every output 660 ps outside, but the ring outputs
+       have 5.6 ns, and listed the ring inputs as driven by the top.
+     - minor
+     - The contract lists the ring outputs apart and states the skew terms.
+     - none
+     - specified
+
+The reader found sound: the signs of both minimum delays, the 8 ps hold
+uncertainty counted once, the sign-off configurations' port entries against
+the SDCs, the top's locked budgets unchanged, no scan chain leaving one
+partition for another, shift mode at FF equal to ``func``, and the top-driven
+inputs at 0. Not worked: the TT corner, shift at SS, and the hand-off SDCs and
+timing views with the new budgets.

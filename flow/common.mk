@@ -80,6 +80,7 @@ export HOLD_DELAY_CELLS = */HB*xp67_ASAP7_75t_*
 # Setup is signed off at +20 ps at SS. Repair aims a little above that, and
 # hold repair may not spend setup below it.
 export SETUP_SLACK_MARGIN = 25
+export PORT_DRIVER_CELL = BUFx4_ASAP7_75t_L
 
 # ROUTE
 export MIN_ROUTING_LAYER = M2
@@ -88,4 +89,14 @@ export ROUTE_HOLD_SLACK_MARGIN = -0.01
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 
 # FINISH
+export PRE_FINAL_REPORT_TCL = $(HAMAL_SCRIPTS)/hold_eco.tcl
+# hold slack in ps that the routed layout keeps at every end
+export ROUTE_HOLD_ECO_MARGIN = 5
+# The flow passes a stage only the settings it knows for that stage, so the
+# step after routing gets its own copies.
+export HOLD_ECO_SETUP_MARGIN = $(SETUP_SLACK_MARGIN)
+export HOLD_ECO_DELAY_CELLS = $(HOLD_DELAY_CELLS)
+export HOLD_ECO_FILL_CELLS = $(FILL_CELLS)
+export HOLD_ECO_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export HOLD_ECO_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export POST_FINAL_REPORT_TCL = $(HAMAL_SCRIPTS)/report_final.tcl

@@ -15,6 +15,25 @@ report_clocks 4_tree
 # each QN to the next SI get hold repair with the rest. The sign-off modes
 # hold it again.
 unset_case_analysis [get_ports scan_en]
+
+# PORT DRIVERS
+# The buffers at the output ports drive the top's longest wires. With a hold
+# budget at the outputs, repair left them weak (BUFx2 where release 1.0 had
+# BUFx3), which cost the top a repeater on many map wires. They are set to
+# PORT_DRIVER_CELL and kept from repair, so any hold cell goes ahead of them.
+set driver_master [[ord::get_db] findMaster $::env(PORT_DRIVER_CELL)]
+set port_drivers {}
+foreach port [get_ports -filter "direction == output"] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port] -filter "direction == output"] {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      $inst swapMaster $driver_master
+      lappend port_drivers [get_cells -of_objects $pin]
+    }
+  }
+}
+set_dont_touch $port_drivers
+utl::info FLW 1030 "[llength $port_drivers] output port buffers set to $::env(PORT_DRIVER_CELL) and kept from repair"
 repair_timing_helper -setup
 
 # Delay cells are freed for hold alone, so that SRAM inputs driven straight

@@ -1,0 +1,81 @@
+# HOLD AFTER ROUTING
+# The routed clock tree took up to 25 ps more hold slack on some port paths
+# than the estimates after the tree and at global routing allowed for. Ends
+# under ROUTE_HOLD_ECO_MARGIN on the routed layout's own extraction therefore
+# get hold cells here. Every routed cell keeps its place and size.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set eco_spef $::env(RESULTS_DIR)/6_hold_eco.spef
+write_spef $eco_spef
+read_spef $eco_spef
+
+# The margin is taken as extra hold uncertainty, since a repair margin of 0
+# or more also pads ends that already meet it.
+set_clock_uncertainty -hold [expr {8 + $::env(ROUTE_HOLD_ECO_MARGIN)}] [all_clocks]
+set report $::env(REPORTS_DIR)/6_hold_eco.rpt
+report_worst_slack -min > $report
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+
+set block [ord::get_db_block]
+set routed {}
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] 1
+}
+remove_fillers
+set_routing_layers -clock $::env(HOLD_ECO_CLOCK_LAYERS)
+set_routing_layers -signal $::env(HOLD_ECO_SIGNAL_LAYERS)
+global_route -start_incremental
+
+set locked {}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set delay_cells [get_lib_cells $::env(HOLD_ECO_DELAY_CELLS)]
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin -0.01 -setup_margin $::env(HOLD_ECO_SETUP_MARGIN) \
+  -skip_gate_cloning -skip_pin_swap -skip_last_gasp
+set_dont_use $delay_cells
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set added {}
+set touched {}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+  if {![dict exists $routed [$inst getName]]} {
+    lappend added $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+utl::info FLW 1040 "[llength $added] hold cells added after routing, [dict size $touched] nets routed again"
+
+detailed_route -output_drc $::env(REPORTS_DIR)/6_hold_eco_drc.rpt -verbose 1
+filler_placement $::env(HOLD_ECO_FILL_CELLS)
+global_connect
+check_placement
+
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
