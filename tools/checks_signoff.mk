@@ -23,6 +23,8 @@ FLAT_SIGNOFF_SUFFIX ?=
 # bits) stand in the sign-off extraction's port list, which the timer reports
 # as a name it cannot find. Only these names may be reported so.
 FLAT_OPEN_PORTS = ingress_tuser[54] ingress_tuser[55]
+# a script of one's own in each session, in place of the boundary figures
+FLAT_EXTRA ?=
 # The hold budgets hold only while the top's tree keeps each partition's
 # reference within these many ps of the other's at FF (plan, hold budgets):
 # the sender's guarantee less the receiver's credit.
@@ -61,8 +63,10 @@ flat-timing:
 	      SS) libraries="$(call flat_cells,SS) $(addprefix $(FLAT_DIR)/liberty/,$(notdir $(call flat_sequential,SS))) $(flat_srams)";; \
 	      FF) libraries="$(call flat_cells,FF) $(addprefix $(FLAT_DIR)/liberty/,$(notdir $(call flat_sequential,FF))) $(flat_srams)";; \
 	    esac; \
-	    extra=; \
-	    if [ $(FLAT_LEVEL) = hamal_sfm ] && [ $$mode = func ] && [ $$corner = FF ]; then extra=scripts/boundary_budgets.tcl; fi; \
+	    extra=$(FLAT_EXTRA); \
+	    if [ -z "$$extra" ] && [ $(FLAT_LEVEL) = hamal_sfm ] && [ $$mode = func ] && [ $$corner = FF ]; then \
+	      extra=scripts/boundary_budgets.tcl; \
+	    fi; \
 	    FLAT_EXTRA=$$extra BOUNDARY_OUT=$(FLAT_DIR)/boundary.pins.txt \
 	    BOUNDARY_CLOCKS=$(FLAT_DIR)/boundary.clocks.txt BOUNDARY_SKEW=$(FLAT_DIR)/boundary.skew.txt \
 	    FLAT_LEVEL=$(FLAT_LEVEL) FLAT_PARTITIONS="$(flat_partitions)" FLAT_MODE=$$mode FLAT_CORNER=$$corner \
