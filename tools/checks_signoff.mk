@@ -142,13 +142,14 @@ scan-shift:
 # reports, such as copies that miss a target.
 TARGETS_BUILD ?= build
 TARGETS_SIGNOFF ?= build/signoff
+TARGETS_FLAT ?= $(CHECKS_DIR)/flat_timing/hamal_sfm
 targets_lefs = $(foreach vt,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(addprefix $(CHECKS_PLATFORM)/lef/,fakeram_256x128.lef fakeram7_64x256.lef fakeram_256x64.lef) \
   $(foreach level,hamal_lane hamal_composer,build/$(level)/flow/abstract/$(level).lef)
 
 check-targets:
 	mkdir -p $(CHECKS_DIR)
-	$(CHECKS_PYTHON) scripts/check_targets.py --build $(TARGETS_BUILD) --signoff $(TARGETS_SIGNOFF) \
+	$(CHECKS_PYTHON) scripts/check_targets.py --build $(TARGETS_BUILD) --signoff $(TARGETS_SIGNOFF) --flat $(TARGETS_FLAT) \
 	  --lef $(targets_lefs) --report $(CHECKS_DIR)/targets.rpt
 
 # DELIMITER REVISION
