@@ -18,6 +18,8 @@ CHANNEL_WIDTH_MAX = 10.0
 STRIP_WIDTH_MIN = 14.0
 IR_DROP_PCT_MAX = {"hamal_lane": 1.0, "hamal_composer": 1.0, "hamal_sfm": 2.0}
 IR_DROP_PCT_RAIL = 3.0
+FLAT_SETUP_MIN_PS = 20.0
+TOP_PLACED_CELLS_MAX = 17700
 EDGE_TOLERANCE = 1.0
 PIN_SIDES = [
     ("west", r"ingress_"),
@@ -160,10 +162,39 @@ def check_ir(report, signoff):
                          f"{total:.3f}% (at most {IR_DROP_PCT_RAIL:g}%)")
 
 
+def check_flat(report, flat):
+    for mode in ("func", "shift"):
+        for corner in ("SS", "FF"):
+            path = Path(flat) / f"{mode}.{corner}.rpt"
+            text = need(path).read_text() if path.is_file() else ""
+            found = {check: float(value) for check, value in
+                     re.findall(r"^(setup|hold)\s+WNS\s+(-?[0-9.]+) ps", text, re.M)}
+            if set(found) != {"setup", "hold"}:
+                report.check(f"flat {mode} {corner}", False, f"no setup and hold WNS in {path}")
+                continue
+            report.check(f"flat {mode} {corner} hold", found["hold"] >= 0.0,
+                         f"{found['hold']:+.2f} ps (at least 0)")
+            if mode == "func" and corner == "SS":
+                report.check(f"flat {mode} {corner} setup", found["setup"] >= FLAT_SETUP_MIN_PS,
+                             f"{found['setup']:+.2f} ps (at least {FLAT_SETUP_MIN_PS:+g})")
+
+
+def check_top_cells(report, signoff):
+    path = Path(signoff) / TOP / "report.json"
+    figure = json.loads(path.read_text()).get("figures", {}).get("placed_cells") if path.is_file() else None
+    if figure is None:
+        report.check(f"{TOP} placed cells", False, f"no placed_cells in {path}")
+        return
+    report.check(f"{TOP} placed cells", figure <= TOP_PLACED_CELLS_MAX,
+                 f"{int(figure):,} (at most {TOP_PLACED_CELLS_MAX:,})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build", help="folder of LEVEL/final/")
     parser.add_argument("--signoff", default="build/signoff", help="folder of LEVEL/report.json")
+    parser.add_argument("--flat", default="build/checks/flat_timing/hamal_sfm",
+                        help="folder of the flat timing reports, MODE.CORNER.rpt")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -183,7 +214,9 @@ def main():
     steps += [(level, lambda level=level: check_utilization(report, args.build, level, sizes))
               for level in PARTITIONS]
     steps += [(TOP, lambda: check_top_floorplan(report, args.build, sizes)),
-              ("IR drop", lambda: check_ir(report, args.signoff))]
+              ("IR drop", lambda: check_ir(report, args.signoff)),
+              ("flat timing", lambda: check_flat(report, args.flat)),
+              (TOP, lambda: check_top_cells(report, args.signoff))]
     for name, step in steps:
         try:
             step()

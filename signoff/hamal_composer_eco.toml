@@ -103,3 +103,8 @@ reason = "loaded in core_clk before the acknowledge rises, and read in ring_clk 
 what = "unread_input"
 names = ["lane0_map_desc[55]", "lane1_map_desc[55]", "lane2_map_desc[55]", "lane3_map_desc[55]"]
 reason = "descriptor bit 55 is reserved"
+
+# Release 1.1: a setup guard band at SS that a chip integrator can spend.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020

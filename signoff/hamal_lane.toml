@@ -97,3 +97,8 @@ reason = "loaded in core_clk before the acknowledge rises, and read in ring_clk 
 scheme = "static"
 from = ["lane_id"]
 reason = "tied at the top, so it never changes"
+
+# Release 1.1: a setup guard band at SS that a chip integrator can spend.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020

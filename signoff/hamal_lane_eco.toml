@@ -109,3 +109,8 @@ reason = "tied at the top, so it never changes"
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved + cells_resized + cells_removed"
 max = 400
+
+# Release 1.1: a setup guard band at SS that a chip integrator can spend.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020

@@ -173,3 +173,13 @@ reason = "held in ring_clk from before the request rises until the acknowledge f
 scheme = "qualified"
 from = ["u_registers.u_station.read_hold"]
 reason = "loaded in core_clk before the acknowledge rises, and read in ring_clk only after the synchronized acknowledge"
+
+# Release 1.1: a setup guard band at SS that a chip integrator can spend.
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.020
+
+# Release 1.1: the top's hold cells removed where they bought nothing.
+[[goal]]
+figure = "placed_cells"
+max = 17700
