@@ -4,7 +4,8 @@ Hand-off
 hamal-sfm is delivered in two revisions of one layout. Both have the same
 outline (495.936 x 304.56 um), pins, power grid, clock tree and timing
 budgets, and the same composer and top. They differ only inside the four
-lanes.
+lanes. From release 1.1 the partitions' SDCs carry hold budgets at their
+ports, which the integration notes state as the partition port contract.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +22,8 @@ lanes.
      - ``DELIMITER`` holds a 5-bit delimiter class (bits 4:0) and an enable
        (bit 8). A byte of that class sends every walker of the lane to state
        0 and raises no match. The lane is the base lane's routed layout with
-       168 cells added by an ECO, and every lane instance carries it.
+       146 cells added by an ECO (release 1.1), and every lane instance
+       carries it.
 
 Choosing a revision
 -------------------

@@ -339,3 +339,38 @@ Not run
   reached the target without either, and a short tree would move the hold
   need onto the dispatcher's wires into the lanes (The top's cell growth, Hold
   cells).
+
+On the release 1.1 partitions
+-----------------------------
+
+The top was laid out again on the partitions of hold-budgets b15, with the
+same settings (setup margin 30 ps, hold margin 8 ps after the tree and just
+under 0 at global routing), now shared with the partitions, and with the two
+steps that came with them: the output port buffers set to ``BUFx4`` and kept
+from repair, and the hold step after routing, which found nothing to add at
+the top. On the b9 partitions, whose map outputs were driven by ``BUFx2``
+cells, the same top placed 17,938 cells (6,521 repeaters).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1 build
+   * - setup at SS, hold at FF (ps), sign-off timing
+     - +11.20 / +11.65
+     - +42.26 / +6.29 (worst setup ``ingress_tkeep[0]``, ``rescan_ready`` +46.1, ``match_ready`` +49.2)
+   * - flat timing, setup at SS and hold at FF (ps)
+     - +9.08 / +11.36
+     - +30.04 / +7.24
+   * - placed cells
+     - 19,732
+     - 17,686
+   * - hold and delay cells
+     - 2,530 (BUFx2 1,957, BUFx4 349, HB4 91, HB3 78, HB1 38, HB2 16)
+     - 336 (HB4 146, HB3 73, HB2 44, HB1 42, BUFx2 27, BUFx4 4)
+   * - repeaters, clock buffers
+     - 6,012, 206
+     - 6,193, 180
+
+The whole sign-off of this top is in the release 1.1 record.

@@ -305,6 +305,42 @@ flow's own reports. Area is the die area.
      - 0
      - 0
      - 151,042
+   * - hold-budgets b15
+     - lane
+     - routed, sign-off timing
+     - +36.44
+     - 0
+     - +8.43
+     - 0
+     - 0
+     - 23,291
+   * - hold-budgets b15
+     - composer
+     - routed, sign-off timing
+     - +31.3
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 26,706
+   * - hold-budgets b15
+     - top on the b15 partitions
+     - routed, sign-off timing
+     - +42.26
+     - 0
+     - +6.29
+     - 0
+     - 0
+     - 151,042
+   * - delimiter-eco-2
+     - delimiter lane
+     - routed, sign-off timing and frozen
+     - +36.46
+     - 0
+     - +8.47
+     - 0
+     - 0
+     - 23,291
 
 The records:
 
@@ -327,3 +363,6 @@ The records:
 - bench-closure.rst
 - make-signoff-3.rst
 - egress-paths.rst
+- hold-budgets.rst
+- flat-view.rst
+- delimiter-eco-2.rst
