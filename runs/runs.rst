@@ -341,6 +341,60 @@ flow's own reports. Area is the die area.
      - 0
      - 0
      - 23,291
+   * - release-1.1
+     - lane
+     - SIGNOFF PASS with the release bars
+     - +36.44
+     - 0
+     - +8.43
+     - 0
+     - 0
+     - 23,291
+   * - release-1.1
+     - composer
+     - SIGNOFF PASS with the release bars
+     - +31.29
+     - 0
+     - +8.44
+     - 0
+     - 0
+     - 26,706
+   * - release-1.1
+     - top
+     - SIGNOFF PASS with the release bars
+     - +42.26
+     - 0
+     - +6.29
+     - 0
+     - 0
+     - 151,042
+   * - release-1.1
+     - delimiter lane
+     - SIGNOFF PASS with the release bars
+     - +36.46
+     - 0
+     - +8.47
+     - 0
+     - 0
+     - 23,291
+   * - release-1.1
+     - delimiter composer
+     - SIGNOFF PASS with the release bars
+     - +31.29
+     - 0
+     - +8.44
+     - 0
+     - 0
+     - 26,706
+   * - release-1.1
+     - delimiter top
+     - SIGNOFF PASS with the release bars
+     - +42.26
+     - 0
+     - +6.29
+     - 0
+     - 0
+     - 151,042
 
 The records:
 
@@ -366,3 +420,4 @@ The records:
 - hold-budgets.rst
 - flat-view.rst
 - delimiter-eco-2.rst
+- release-1.1.rst
