@@ -90,6 +90,17 @@ Own checks
                        changed 132.2 ps (40.7 of 60 ps spent); SRAM pins and both equivalence
                        proofs passed
 
+Hand-off
+--------
+
+``make handoff-revision`` wrote ``build/handoff/base`` and
+``build/handoff/delimiter`` from this build (GDS, LEF, Liberty per corner,
+netlists, the sign-off's SPEF per corner, a standalone SDC per level, mode and
+corner, the records, and for the delimiter revision the ECO script, its
+patches and the chain lengths). The partition SDCs carry the hold budgets.
+Every hand-off SDC read back within 0.72 ps of its sign-off run, 18 of 18 in
+each revision, with the read-back in openroad (see Not run).
+
 DRC
 ---
 

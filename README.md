@@ -25,7 +25,9 @@ which to choose). Release 1.1 is commit a2a0f35. `make signoff
 SIGNOFF_FLAGS=--release`, run end to end from a clean checkout of it with an
 empty build folder (run record `runs/release-1.1.rst`), rebuilt both
 revisions and gave SIGNOFF PASS at all six levels in one call, and every own
-check of both revisions passed. The figures that moved were recorded
+check of both revisions passed. `make handoff` then wrote both revisions'
+views from that build, and all 36 hand-off SDCs read back within 0.72 ps of
+sign-off. The figures that moved were recorded
 beforehand by runs of their own (`runs/hold-budgets.rst`). The commits after
 a2a0f35 add the run's records and this page. Each figure below names
 the run record under `runs/` that made it.
