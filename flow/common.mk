@@ -54,6 +54,8 @@ export PRE_GLOBAL_PLACE_TCL = $(HAMAL_SCRIPTS)/channel_blockages.tcl
 export CHANNEL_MAX_DENSITY = 70
 export WALKER_MOUTH = 6.0
 export POST_GLOBAL_PLACE_TCL = $(HAMAL_SCRIPTS)/global_placed.tcl
+# one spare cluster of these kinds and a tie cell per about 1,000 placed cells
+export SPARE_KINDS = INVx1 BUFx2 NAND2x1 NOR2x1 AOI22x1 OAI22x1 XNOR2x1 AO22x1 HB1xp67 SDFHx1
 export UNSTITCHED_SCAN_PORTS = scan_out*
 export SCAN_OUT_BUFFER = BUFx4f_ASAP7_75t_R
 export SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R

@@ -20,6 +20,10 @@ IR_DROP_PCT_MAX = {"hamal_lane": 1.0, "hamal_composer": 1.0, "hamal_sfm": 2.0}
 IR_DROP_PCT_RAIL = 3.0
 FLAT_SETUP_MIN_PS = 20.0
 TOP_PLACED_CELLS_MAX = 17700
+# spare cells of each level, tie cells included, and their share of its placed cells
+SPARES = {"hamal_lane": 268, "hamal_composer": 572, "hamal_sfm": 176}
+SPARE_SHARE_MAX = {"hamal_lane": 0.030, "hamal_composer": 0.011, "hamal_sfm": 0.011}
+SPARE_NAME = re.compile(r"^spare_")
 EDGE_TOLERANCE = 1.0
 PIN_SIDES = [
     ("west", r"ingress_"),
@@ -179,14 +183,32 @@ def check_flat(report, flat):
                              f"{found['setup']:+.2f} ps (at least {FLAT_SETUP_MIN_PS:+g})")
 
 
-def check_top_cells(report, signoff):
+def spare_cells(build, level):
+    layout = read_def(need(Path(build) / level / "final" / "final.def"))
+    counted = [c for c in layout["components"] if not PHYSICAL_ONLY.match(c["master"])
+               and not c["master"].startswith("TAPCELL")]
+    spares = [c for c in counted if SPARE_NAME.match(c["name"])]
+    return spares, counted
+
+
+def check_spares(report, build, level):
+    spares, counted = spare_cells(build, level)
+    share = len(spares) / len(counted) if counted else 1.0
+    report.check(f"{level} spares", len(spares) == SPARES[level] and share <= SPARE_SHARE_MAX[level],
+                 f"{len(spares)} spare cells (plan {SPARES[level]}), {share:.2%} of {len(counted):,} "
+                 f"placed cells (at most {SPARE_SHARE_MAX[level]:.1%})")
+
+
+def check_top_cells(report, signoff, build):
     path = Path(signoff) / TOP / "report.json"
     figure = json.loads(path.read_text()).get("figures", {}).get("placed_cells") if path.is_file() else None
     if figure is None:
         report.check(f"{TOP} placed cells", False, f"no placed_cells in {path}")
         return
-    report.check(f"{TOP} placed cells", figure <= TOP_PLACED_CELLS_MAX,
-                 f"{int(figure):,} (at most {TOP_PLACED_CELLS_MAX:,})")
+    spares = len(spare_cells(build, TOP)[0])
+    own = int(figure) - spares
+    report.check(f"{TOP} placed cells", own <= TOP_PLACED_CELLS_MAX,
+                 f"{own:,} without its {spares} spare cells (at most {TOP_PLACED_CELLS_MAX:,})")
 
 
 def main():
@@ -216,7 +238,9 @@ def main():
     steps += [(TOP, lambda: check_top_floorplan(report, args.build, sizes)),
               ("IR drop", lambda: check_ir(report, args.signoff)),
               ("flat timing", lambda: check_flat(report, args.flat)),
-              (TOP, lambda: check_top_cells(report, args.signoff))]
+              (TOP, lambda: check_top_cells(report, args.signoff, args.build))]
+    steps += [(level, lambda level=level: check_spares(report, args.build, level))
+              for level in PARTITIONS + (TOP,)]
     for name, step in steps:
         try:
             step()

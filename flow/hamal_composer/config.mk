@@ -19,6 +19,9 @@ export PIN_MIN_DISTANCE = 3
 # PLACE
 # chains by clock, numbered in this order
 export SCAN_CHAINS = core_clk 29 ring_clk 1
+# spares: the general set
+export SPARE_GRID = 4 13
+export SPARE_REACH = 35
 
 # ROUTE
 export MAX_ROUTING_LAYER = M6

@@ -24,6 +24,10 @@ close $report_file
 set gaps {}
 set in_endpoints 0
 foreach line $setup_lines {
+  # library messages that linking a new cell kind prints into the report
+  if {[regexp {^\[WARNING STA-1122\]} $line]} {
+    continue
+  }
   if {[regexp {^Warning:} $line]} {
     set in_endpoints [regexp {unconstrained endpoint} $line]
     lappend gaps $line

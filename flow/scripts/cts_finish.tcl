@@ -34,6 +34,17 @@ foreach port [get_ports -filter "direction == output"] {
 }
 set_dont_touch $port_drivers
 utl::info FLW 1030 "[llength $port_drivers] output port buffers set to $::env(PORT_DRIVER_CELL) and kept from repair"
+
+# SPARE FLOPS
+# The tree now clocks them, so they join the other spares in being kept.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+utl::info FLW 1031 "$spare_flops spare flops kept from repair"
 repair_timing_helper -setup
 
 # Delay cells are freed for hold alone, so that SRAM inputs driven straight

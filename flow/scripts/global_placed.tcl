@@ -1,3 +1,8 @@
+# SPARE CELLS
+if {[info exists ::env(SPARE_GRID)]} {
+  source $::env(HAMAL_SCRIPTS)/spares.tcl
+}
+
 # SCAN CHAINS
 # A level without SCAN_CHAINS keeps its scan ports as the RTL ties them.
 if {[info exists ::env(SCAN_CHAINS)]} {

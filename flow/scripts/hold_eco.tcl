@@ -32,7 +32,11 @@ set_routing_layers -signal $::env(HOLD_ECO_SIGNAL_LAYERS)
 global_route -start_incremental
 
 set locked {}
+set kept {}
 foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    dict set kept [$inst getName] 1
+  }
   $inst setDoNotTouch 1
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -53,7 +57,9 @@ check_placement -verbose
 set added {}
 set touched {}
 foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
+  if {![dict exists $kept [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
   if {![dict exists $routed [$inst getName]]} {
     lappend added $inst
     foreach iterm [$inst getITerms] {
