@@ -6,13 +6,13 @@ synth = "build/hamal_lane_eco/synth/synth.v"
 def = "build/hamal_lane_eco/final/final.def"
 gds = "build/hamal_lane_eco/final/final.gds"
 
-# The change is an ECO on the routed base lane. Its new flops join existing
-# core_clk leaves, so they are new sinks of an unchanged tree.
+# The change is a metal-only ECO on the routed base lane. It is made of the
+# base lane's spare cells, and its flops are spare flops that already sit on
+# core_clk leaves and in the scan chains.
 [frozen]
 start = "build/hamal_lane/final/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_registers.delimiter_*", "u_class_stage.delimiter_hit*"]
-reason = "the delimiter register and the hit flops are the change's new registers, placed in free sites on existing core_clk leaf nets"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "base_layers"]
+reason = "the delimiter revision shares every base-layer mask with the base, so it may change connections and wires only"
 
 # The lane's own ports, frag_* and map_*, against the model's maps and the
 # port rules of the interface specification, on the revision's copy.
@@ -104,11 +104,22 @@ scheme = "static"
 from = ["lane_id"]
 reason = "tied at the top, so it never changes"
 
-# Cells that the change may touch in the lane, counted over every kind of edit.
+# Release 1.2: a metal-only change adds, removes, resizes and moves no cell.
 [[goal]]
-figure = "eco_cells_changed"
-value = "cells_added + cells_moved + cells_resized + cells_removed"
-max = 400
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # Release 1.1: a setup guard band at SS that a chip integrator can spend.
 [[goal]]
