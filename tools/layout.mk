@@ -200,7 +200,7 @@ $(ECO_LANE)/final/final.odb: $(ECO_LANE)/eco/points.tcl eco/delimiter.tcl build/
 	  $(LAYOUT_PNR) -exit -no_init -threads $(LAYOUT_THREADS) eco/delimiter.tcl \
 	  > $(ECO_LANE)/eco/eco.log 2>&1 || { tail -n 30 $(ECO_LANE)/eco/eco.log; exit 1; }
 	grep -E '^ECO chains|DRT-0199' $(ECO_LANE)/eco/eco.log | tail -n 3
-	cat $(ECO_LANE)/final/summary.txt | head -n 4
+	head -n 8 $(ECO_LANE)/final/summary.txt
 
 # The flow streams the GDS from the DEF, as for the base lane.
 $(ECO_LANE)/final/final.gds: $(ECO_LANE)/final/final.odb
@@ -211,8 +211,8 @@ $(ECO_LANE)/final/final.gds: $(ECO_LANE)/final/final.odb
 	$(LAYOUT_PYTHON) scripts/layout_picture.py $(ECO_LANE)/final/final.def $(ECO_LANE)/final/final.png \
 	  --lef $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_LEFS)
 	$(LAYOUT_PYTHON) scripts/layout_picture.py $(ECO_LANE)/final/final.def $(ECO_LANE)/final/final_marked.png \
-	  --lef $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_LEFS) --layers M4,M5,OUTLINE --width 1200 \
-	  --mark '^(eco_delimiter|u_registers\.delimiter|u_class_stage\.delimiter)'
+	  --lef $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_LEFS) \
+	  --mark "^($$(paste -sd'|' $(ECO_LANE)/final/spares_used.txt))$$"
 
 hamal_lane_eco-final: $(ECO_LANE)/final/final.gds
 
