@@ -805,17 +805,20 @@ Delimiter change
 A second revision adds a delimiter reset to the lane. When a byte's class
 equals the programmed delimiter class and the enable is set, every walker of
 the lane takes state 0 instead of the table's next state, and that byte raises
-no match. The change is made as an ECO on the routed lane, after the base
-revision, with the macros, pins, power grid, clock tree and top frozen. Since
-all four lanes are one layout, the changed lane replaces all four without a
-change at the top.
+no match. The customer's approval may come after the base revision's masks
+are made, so the change is made in metal only: it uses the spare cells that
+the base lane carries (see 'Spare cells'), and it changes connections and
+wires but no cell, fill included. The macros, pins, power grid, clock tree,
+scan chains and top stay as they are. Since all four lanes are one layout,
+the changed lane replaces all four without a change at the top.
 
 The base revision keeps room for it:
 
 - at least 60 ps of walker-loop setup slack at SS (see 'Walker loop'),
 - cell density below 70% in the walker channels,
 - the ``DELIMITER`` register at lane address 0x30, reserved in the base
-  revision (reads as 0, ignores writes).
+  revision (reads as 0, ignores writes),
+- the delimiter set of spare cells, placed where the change needs them.
 
 The change itself:
 
@@ -825,25 +828,163 @@ The change itself:
 - One registered delimiter hit per walker channel compares the class copy,
   which runs a byte ahead, with the delimiter class.
 - An AND gate on each next-state bit and one on the accept bit take the
-  inverted hit.
-- The new flops join existing ``core_clk`` leaves and existing scan chains.
-  The clock tree and the scan ports do not change.
-- At most 400 cells may be added or moved in the lane.
+  inverted hit, through one buffer per walker.
+- The six register flops and four hit flops are spare flops. These already
+  sit on ``core_clk`` leaves and in the scan chains, so the tree, the chains
+  and the scan ports do not change.
+- No cell is added, removed, resized or moved, and every layer below M1 is
+  the base revision's.
 
 .. list-table::
    :header-rows: 1
 
-   * - added cells per lane
-     - estimate
-   * - ``DELIMITER`` flops and their write decode and read mux
-     - about 30
+   * - cells of the change per lane
+     - count
+   * - ``DELIMITER`` flops, write decode and read-back
+     - 6 flops, 33 gates
    * - hit flops and class compares (four channels)
-     - about 30
+     - 4 flops, 24 gates
    * - AND gates (8 walkers x 8 bits)
      - 64
-   * - total added
-     - about 125
+   * - hit buffers (one per walker)
+     - 8
+   * - total
+     - 139
 
-This leaves about 275 of the 400 for cells moved or resized to close timing.
 The changed lane is proved equivalent to the patched RTL and signed off again
 under the same limits.
+
+Spare cells
+-----------
+
+Every level carries spare cells for metal-only changes. They are grouped in
+clusters, each with a ``TIELOx1`` that ties every input of the cluster low.
+Outputs are left open. The flow places the clusters after global placement,
+by query of the floorplan and the placed logic, and before the scan chains
+are stitched, so that each spare flop joins a ``core_clk`` leaf and a chain
+like any other flop. Spares other than flops are kept from repair, sizing and
+removal from the start. The flops are kept once the clock tree stands, since
+the tree builder does not take a kept flop. Spare instances are named
+``spare_<cluster>_<kind>_<n>`` and their tie nets ``spare_<cluster>_tie_net``.
+
+General set
+~~~~~~~~~~~
+
+A general cluster holds the kinds that a one-gate fix uses, one of each:
+``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``,
+``XNOR2x1``, ``AO22x1``, ``HB1xp67`` and ``SDFHx1``, with the tie cell 11
+cells. We give each level about one cluster per 1,000 placed cells, on a
+grid over the core. Each grid point moves to the nearest cell row, and a
+cluster that lands in a walker region joins that region's group. The grid and
+the farthest cell-row point from a cluster (the reach) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - placed cells (1.1)
+     - grid
+     - clusters, cells
+     - reach limit
+   * - lane
+     - 9,174
+     - 4 x 2
+     - 8, 88
+     - 60 um
+   * - composer
+     - 57,823
+     - 4 x 13
+     - 52, 572
+     - 35 um
+   * - top
+     - 17,686
+     - 4 x 4
+     - 16, 176
+     - 150 um
+
+The lane's grid has four columns, one over each walker channel, so the
+channel floors are covered as well as the logic strip. The reach limits are
+half the grid pitch in each direction, plus the distance to the nearest row.
+At the top the rows lie only in the channels between the partitions, so the
+snapped clusters leave longer gaps. A wire of 150 um on M4 costs a top net
+about 15 ps at SS, which a fix at the top can spend. The placement step
+fails if a row point lies beyond the reach limit.
+
+Delimiter set
+~~~~~~~~~~~~~
+
+The lane also carries the cells of the delimiter change, by kind and by
+region as the release 1.1 placement ECO built and placed them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - place
+     - kinds
+   * - ``spare_entry0`` to ``7`` (one per SRAM)
+     - middle of the SRAM's read selects (four levels of logic from
+       ``rd_out``)
+     - 8 ``AND2x2``, 2 ``BUFx2``, ``HB1xp67``
+   * - ``spare_compare0`` to ``3``
+     - middle of five address-stage class copies
+     - 5 ``XNOR2x1``, ``AND5x1``, ``AND2x2``, ``SDFHx1``, ``BUFx2``,
+       ``HB1xp67``
+   * - ``spare_register``
+     - middle of the ring station's address and write-data flops
+     - 2 ``AND5x1``, 2 ``AND4x1``, 9 ``NOR2x1``, 3 ``INVx1``, 7 ``OR2x2``,
+       5 ``AOI22x1``, ``AO22x1``, 6 ``SDFHx1``, 2 ``BUFx2``, 2 ``HB1xp67``
+
+The 1.1 change needed 14 buffers for load slew and one delay cell for hold.
+The metal-only change buffers each walker's hit from its own entry cluster
+(8 of the 22 buffers), and keeps 14 buffers and 14 delay cells of the set in
+hand, beside the general set's eight of each.
+
+Share of the placed cells
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - general set
+     - delimiter set
+     - total
+     - share limit
+   * - lane
+     - 88
+     - 180
+     - 268
+     - 3.0%
+   * - composer
+     - 572
+     -
+     - 572
+     - 1.1%
+   * - top
+     - 176
+     -
+     - 176
+     - 1.1%
+
+The top's own placed cells stay within 17,700 without its spares, so its
+sign-off goal on placed cells rises by exactly 176 to 17,876.
+
+Spare flops in the proofs and chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spares are inserted by the flow, not by an RTL wrapper. A wrapper would
+put logic into the RTL that no bench can observe, so its mutants would
+survive and its lines would need exclusions, and synthesis would need keep
+attributes to hold it. In the netlist a spare flop has its D tied low and
+its QN only on the next flop's scan input. In functional mode (``scan_en``
+low) it reaches no output and no functional register, so equivalence and the
+RTL comparison match every functional register as before and leave the spare
+flops outside every compared cone. The scan-shift check traces the chains
+with the spares in them. The four-state reset check and coverage run on the
+RTL, which has no spares, and the gate-level runs of the bench start the
+final netlist, spares included, from random states and from all ones.
+
+When a change takes a spare flop, its D leaves the tie net and its QN net
+gains the change's loads. The flop keeps its leaf and its chain position, so
+the delimiter revision's chains have the lengths of the base.
