@@ -363,6 +363,88 @@ report_worst_slack -max > $out/timing_routed_global.rpt
 report_worst_slack -min >> $out/timing_routed_global.rpt
 report_checks -path_delay max -through [get_nets eco_delimiter_*] -format full_clock_expanded >> $out/timing_routed_global.rpt
 
+# SLEW REPAIR WITH SPARES
+# A net of the change whose slew at any load exceeds ECO_MAX_SLEW ps keeps
+# its loads near the driver and its scan link, and hands the others to the
+# free spare buffer nearest to them.
+set_max_transition $::env(ECO_MAX_SLEW) [current_design]
+proc slow_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set nets {}
+  foreach line [split $report "\n"] {
+    set fields [regexp -all -inline {\S+} $line]
+    if {[lindex $fields end] ne "(VIOLATED)" || [string first / [lindex $fields 0]] <= 0} {
+      continue
+    }
+    set pin [get_pins [lindex $fields 0]]
+    set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    if {[lsearch -exact $::touched_nets $net] >= 0 && [lsearch -exact $nets $net] < 0} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+set slew_buffers 0
+set reach [expr {round(15 * [$block getDbUnitsPerMicron])}]
+for {set round 0} {$round < 3} {incr round} {
+  set nets [slow_nets]
+  if {[llength $nets] == 0} {
+    break
+  }
+  global_route -start_incremental
+  foreach net $nets {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    lassign [place_of $driver] dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+        continue
+      }
+      lassign [place_of [$iterm getInst]] x y
+      if {abs($x - $dx) + abs($y - $dy) > $reach} {
+        lappend far $iterm
+      }
+    }
+    if {[llength $far] == 0} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $far {
+      lassign [place_of [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set buffer [take_spare BUFx2 [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+    set buffered [odb::dbNet_create $block eco_delimiter_slew_$slew_buffers]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    foreach changed_net [list $net $buffered] {
+      touch $changed_net
+      if {[$changed_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$changed_net getWire]
+      }
+    }
+    lappend change_log "eco_delimiter_slew_$slew_buffers [$buffer getName] on [$net getName], [llength $far] loads"
+    incr slew_buffers
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 # HOLD REPAIR WITH SPARES
 # An end under ECO_HOLD_MARGIN ps at the fast corner gets the nearest free
 # spare delay cell in front of it, one a round.
@@ -466,6 +548,7 @@ puts $summary "cells_removed $removed"
 puts $summary "cells_resized $resized"
 puts $summary "cells_moved $moved"
 puts $summary "spares_used [llength $used] of [llength $spares]"
+puts $summary "slew_buffers $slew_buffers"
 puts $summary "hold_cells $hold_cells"
 puts $summary "chains before $chains_before"
 puts $summary "chains after $chains_after"
