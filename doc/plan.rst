@@ -898,16 +898,18 @@ the farthest cell-row point from a cluster (the reach) are:
      - 35 um
    * - top
      - 17,686
-     - 4 x 4
-     - 16, 176
-     - 150 um
+     - 6 x 3
+     - 18, 198
+     - 110 um
 
 The lane's grid has four columns, one over each walker channel, so the
 channel floors are covered as well as the logic strip. The reach limits are
 half the grid pitch in each direction, plus the distance to the nearest row.
 At the top the rows lie only in the channels between the partitions, so the
-snapped clusters leave longer gaps. A wire of 150 um on M4 costs a top net
-about 15 ps at SS, which a fix at the top can spend. The placement step
+snapped clusters leave longer gaps. A grid of 4 x 4 left a row point at the
+east edge 146 um from the nearest cluster, and 6 x 3 brings the farthest to
+about 100 um for two clusters more. A wire of 110 um on M4 costs a top net
+about 10 ps at SS, which a fix at the top can spend. The placement step
 fails if a row point lies beyond the reach limit.
 
 Delimiter set
@@ -962,13 +964,13 @@ Share of the placed cells
      - 572
      - 1.1%
    * - top
-     - 176
+     - 198
      -
-     - 176
-     - 1.1%
+     - 198
+     - 1.2%
 
 The top's own placed cells stay within 17,700 without its spares, so its
-sign-off goal on placed cells rises by exactly 176 to 17,876.
+sign-off goal on placed cells rises by exactly 198 to 17,898.
 
 Spare flops in the proofs and chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

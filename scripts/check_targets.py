@@ -21,8 +21,8 @@ IR_DROP_PCT_RAIL = 3.0
 FLAT_SETUP_MIN_PS = 20.0
 TOP_PLACED_CELLS_MAX = 17700
 # spare cells of each level, tie cells included, and their share of its placed cells
-SPARES = {"hamal_lane": 268, "hamal_composer": 572, "hamal_sfm": 176}
-SPARE_SHARE_MAX = {"hamal_lane": 0.030, "hamal_composer": 0.011, "hamal_sfm": 0.011}
+SPARES = {"hamal_lane": 268, "hamal_composer": 572, "hamal_sfm": 198}
+SPARE_SHARE_MAX = {"hamal_lane": 0.030, "hamal_composer": 0.011, "hamal_sfm": 0.012}
 SPARE_NAME = re.compile(r"^spare_")
 EDGE_TOLERANCE = 1.0
 PIN_SIDES = [

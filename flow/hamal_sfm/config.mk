@@ -27,8 +27,8 @@ export POWER_FEED_PITCH = 43.2
 export SCAN_CHAINS = core_clk 9 ring_clk 1
 export SCAN_FIRST_PORT = 62
 # spares: the general set
-export SPARE_GRID = 4 4
-export SPARE_REACH = 150
+export SPARE_GRID = 6 3
+export SPARE_REACH = 110
 
 # CLOCK TREE
 # The partitions' own hold margin covers the difference between their views
