@@ -331,6 +331,9 @@ def write_outputs(level, plan, sides, area, out):
         lines.append(f"dict set macro_slots {master} {{{entries}}}")
     lines.append("set walker_channels {" + " ".join(
         "{%.4f %.4f %.4f %.4f}" % c for c in plan["channels"]) + "}")
+    if plan.get("strips"):
+        lines.append("set logic_strips {" + " ".join(
+            "{%.4f %.4f}" % tuple(plan["strips"][name]) for name in sorted(plan["strips"])) + "}")
     (out / "macros.tcl").write_text("\n".join(lines) + "\n")
 
     lines = ["# pin sides, each list in the order placed along its edge", "set pin_sides [dict create]"]

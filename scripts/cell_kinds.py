@@ -14,6 +14,7 @@ KINDS = [
     "repeaters",
     "clock tree",
     "ties",
+    "spares",
 ]
 OUTSIDE = ["taps", "fill and decap", "macros and partitions"]
 
@@ -29,6 +30,8 @@ def kind(name, master):
         return "taps"
     if master.startswith(("hamal_", "fakeram")):
         return "macros and partitions"
+    if name.lstrip("\\").startswith("spare_"):
+        return "spares"
     if master.startswith("TIE"):
         return "ties"
     if name.startswith(("clkbuf", "clkload", "clkinv")) or master.startswith("ICG"):

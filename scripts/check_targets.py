@@ -21,9 +21,12 @@ IR_DROP_PCT_RAIL = 3.0
 FLAT_SETUP_MIN_PS = 20.0
 TOP_PLACED_CELLS_MAX = 17700
 # spare cells of each level, tie cells included, and their share of its placed cells
-SPARES = {"hamal_lane": 268, "hamal_composer": 572, "hamal_sfm": 198}
-SPARE_SHARE_MAX = {"hamal_lane": 0.030, "hamal_composer": 0.011, "hamal_sfm": 0.012}
+SPARES = {"hamal_lane": 298, "hamal_composer": 572, "hamal_sfm": 166}
+SPARE_SHARE_MAX = {"hamal_lane": 0.035, "hamal_composer": 0.011, "hamal_sfm": 0.011}
+# farthest cell-row point from a cell of the general set, in um
+SPARE_REACH_MAX = {"hamal_lane": 60.0, "hamal_composer": 35.0, "hamal_sfm": 85.0}
 SPARE_NAME = re.compile(r"^spare_")
+GENERAL_SPARE = re.compile(r"^spare_[gc][0-9]+_")
 EDGE_TOLERANCE = 1.0
 PIN_SIDES = [
     ("west", r"ingress_"),
@@ -197,6 +200,27 @@ def check_spares(report, build, level):
     report.check(f"{level} spares", len(spares) == SPARES[level] and share <= SPARE_SHARE_MAX[level],
                  f"{len(spares)} spare cells (plan {SPARES[level]}), {share:.2%} of {len(counted):,} "
                  f"placed cells (at most {SPARE_SHARE_MAX[level]:.1%})")
+
+    path = need(Path(build) / level / "final" / "final.def")
+    text = Path(path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    samples = []
+    for x, y, count, step in re.findall(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0", text, re.M):
+        start, end = int(x) / units, (int(x) + int(count) * int(step)) / units
+        samples += [(start + 5.0 * i, int(y) / units) for i in range(int((end - start) // 5.0) + 1)]
+        samples.append((end, int(y) / units))
+    general = [(c["x"], c["y"]) for c in spares if GENERAL_SPARE.match(c["name"]) and c["x"] is not None]
+    if not samples or not general:
+        report.check(f"{level} spare reach", False, "no rows or no general spares in the DEF")
+        return
+    worst, at = 0.0, None
+    for px, py in samples:
+        nearest = min(abs(px - gx) + abs(py - gy) for gx, gy in general)
+        if nearest > worst:
+            worst, at = nearest, (px, py)
+    report.check(f"{level} spare reach", worst <= SPARE_REACH_MAX[level],
+                 f"farthest row point {worst:.1f} um from a general spare at ({at[0]:.1f}, {at[1]:.1f}) "
+                 f"(at most {SPARE_REACH_MAX[level]:g} um)")
 
 
 def check_top_cells(report, signoff, build):

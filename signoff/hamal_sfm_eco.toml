@@ -180,7 +180,7 @@ figure = "setup_slack_func_SS_ns"
 min = 0.020
 
 # Release 1.1: the top's hold cells removed where they bought nothing.
-# Release 1.2 adds the top's 198 spare cells (18 clusters of 11).
+# Release 1.2 adds the top's 166 spare cells.
 [[goal]]
 figure = "placed_cells"
-max = 17898
+max = 17866

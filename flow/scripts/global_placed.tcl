@@ -1,5 +1,5 @@
 # SPARE CELLS
-if {[info exists ::env(SPARE_GRID)]} {
+if {[info exists ::env(SPARE_REACH)]} {
   source $::env(HAMAL_SCRIPTS)/spares.tcl
 }
 

@@ -11,8 +11,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 
+# A kind is a cell name without its flavour (RVT), or with _L for LVT.
 proc spare_master {kind} {
-  set master [[ord::get_db] findMaster ${kind}_ASAP7_75t_R]
+  if {[regexp {^(.*)_(L|SL)$} $kind -> base flavour]} {
+    set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
+  } else {
+    set master [[ord::get_db] findMaster ${kind}_ASAP7_75t_R]
+  }
   if {$master eq "NULL"} {
     utl::error FLW 1100 "no spare cell kind $kind"
   }
@@ -142,16 +147,89 @@ proc place_cluster {name kinds anchor} {
 
 # GENERAL SET
 # A cluster of SPARE_KINDS at the middle of each field of the SPARE_GRID
-# (columns and lines) over the core, moved to the nearest row.
+# (columns and lines) over the core, moved to the nearest row. Where the
+# floorplan names logic strips, the clusters go down the middle of each strip
+# instead, SPARE_STRIP_LINES to a strip, since plain channels hold only
+# repeaters and clock buffers.
+source $::env(FLOORPLAN_DATA)/macros.tcl
 set core [$block getCoreArea]
-lassign $::env(SPARE_GRID) columns lines
 set general 0
-for {set line 0} {$line < $lines} {incr line} {
-  for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {[$core xMin] + round(($column + 0.5) * ([$core xMax] - [$core xMin]) / $columns)}]
-    set y [expr {[$core yMin] + round(($line + 0.5) * ([$core yMax] - [$core yMin]) / $lines)}]
-    place_cluster spare_g$general $::env(SPARE_KINDS) [list $x $y]
-    incr general
+if {[info exists logic_strips]} {
+  foreach strip $logic_strips {
+    lassign $strip x1 x2
+    for {set line 0} {$line < $::env(SPARE_STRIP_LINES)} {incr line} {
+      set x [expr {round(($x1 + $x2) / 2.0 * $units)}]
+      set y [expr {[$core yMin] + round(($line + 0.5) * ([$core yMax] - [$core yMin]) / $::env(SPARE_STRIP_LINES))}]
+      place_cluster spare_g$general $::env(SPARE_KINDS) [list $x $y]
+      incr general
+    }
+  }
+} else {
+  lassign $::env(SPARE_GRID) columns lines
+  for {set line 0} {$line < $lines} {incr line} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [expr {[$core xMin] + round(($column + 0.5) * ([$core xMax] - [$core xMin]) / $columns)}]
+      set y [expr {[$core yMin] + round(($line + 0.5) * ([$core yMax] - [$core yMin]) / $lines)}]
+      place_cluster spare_g$general $::env(SPARE_KINDS) [list $x $y]
+      incr general
+    }
+  }
+}
+
+# ROW SAMPLES
+# Points every 5 um along every row and at its end, with their distance to
+# the nearest cluster of the general set.
+set samples {}
+set step [expr {round(5 * $units)}]
+foreach span $spans {
+  lassign $span x1 y x2
+  for {set x $x1} {$x < $x2} {incr x $step} {
+    lappend samples [list $x $y]
+  }
+  lappend samples [list $x2 $y]
+}
+
+proc nearest_general {x y} {
+  set nearest {}
+  foreach cluster $::spare_clusters {
+    lassign $cluster name cx cy
+    if {![regexp {^spare_[gc][0-9]+$} $name]} {
+      continue
+    }
+    set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+    if {$nearest eq {} || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  return $nearest
+}
+
+# CHANNEL SET
+# SPARE_CHANNEL_CLUSTERS clusters of repeater kinds (SPARE_CHANNEL_KINDS) go
+# where a row point lies farthest from every cluster, one at a time.
+if {[info exists ::env(SPARE_CHANNEL_CLUSTERS)]} {
+  set distances {}
+  foreach sample $samples {
+    lappend distances [nearest_general {*}$sample]
+  }
+  for {set index 0} {$index < $::env(SPARE_CHANNEL_CLUSTERS)} {incr index} {
+    set far 0
+    set position 0
+    foreach distance $distances {
+      if {$distance > [lindex $distances $far]} {
+        set far $position
+      }
+      incr position
+    }
+    lassign [lindex $samples $far] x y
+    place_cluster spare_c$index $::env(SPARE_CHANNEL_KINDS) [list [expr {$x + round(2 * $units)}] $y]
+    lassign [lindex $::spare_clusters end] name cx cy
+    set updated {}
+    foreach sample $samples distance $distances {
+      lassign $sample sx sy
+      lappend updated [expr {min($distance, abs($cx - $sx) + abs($cy - $sy))}]
+    }
+    set distances $updated
   }
 }
 
@@ -163,27 +241,14 @@ if {[info exists ::env(SPARE_CHANGE_TCL)] && $::env(SPARE_CHANGE_TCL) ne ""} {
 
 # REACH
 # Every row point must have a cluster of the general set within SPARE_REACH um.
-set step [expr {round(5 * $units)}]
 set worst 0
 set worst_at {}
-foreach span $spans {
-  lassign $span x1 y x2
-  for {set x $x1} {$x <= $x2} {incr x $step} {
-    set nearest {}
-    foreach cluster $::spare_clusters {
-      lassign $cluster name cx cy
-      if {![string match spare_g* $name]} {
-        continue
-      }
-      set distance [expr {abs($cx - $x) + abs($cy - $y)}]
-      if {$nearest eq {} || $distance < $nearest} {
-        set nearest $distance
-      }
-    }
-    if {$nearest > $worst} {
-      set worst $nearest
-      set worst_at [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
-    }
+foreach sample $samples {
+  set nearest [nearest_general {*}$sample]
+  if {$nearest > $worst} {
+    set worst $nearest
+    lassign $sample x y
+    set worst_at [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
   }
 }
 set reach [expr {$worst / double($units)}]

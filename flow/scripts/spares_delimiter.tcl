@@ -1,41 +1,46 @@
 # DELIMITER SET
-# The delimiter change as the placement ECO of release 1.1 built it, in
-# clusters where that change placed its cells: entry gates at each SRAM's read
-# selects, the hit compare beside each quarter of the address-stage class
-# copies, and the register decode beside the ring station's address and data.
+# The cells of the delimiter change by kind, in clusters where the change
+# needs them: entry gates at each walker's select outputs, a hit flop in each
+# pair's channel, the compare beside each pair's address-stage class copy,
+# and the register decode beside the ring station's address and data.
 
 proc is_register {inst} {
   expr {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} [[$inst getMaster] getName]]}
 }
 
-proc read_select_cells {sram depth} {
-  set found [dict create]
-  set pending {}
+# Cells at exactly DEPTH levels of logic from the SRAM's read data: at 2,
+# the 16:1 selects' outputs, which the change gates.
+proc read_select_level {sram depth} {
+  set level_cells {}
+  set seen [dict create]
+  set nets {}
   foreach iterm [$sram getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend pending [list [$iterm getNet] 1]
+      lappend nets [$iterm getNet]
     }
   }
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending item]
-    lassign $item net level
-    foreach load [$net getITerms] {
-      set inst [$load getInst]
-      if {![$load isInputSignal] || [is_register $inst] || [dict exists $found [$inst getName]]} {
-        continue
+  for {set level 1} {$level <= $depth} {incr level} {
+    set level_cells {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || [is_register $inst] || [dict exists $seen [$inst getName]]} {
+          continue
+        }
+        dict set seen [$inst getName] 1
+        lappend level_cells $inst
       }
-      dict set found [$inst getName] $inst
-      if {$level >= $depth} {
-        continue
-      }
+    }
+    set nets {}
+    foreach inst $level_cells {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [list [$output getNet] [expr {$level + 1}]]
+          lappend nets [$output getNet]
         }
       }
     }
   }
-  dict values $found
+  return $level_cells
 }
 
 proc centre_of {insts} {
@@ -64,26 +69,48 @@ proc named {pattern} {
 }
 
 # ENTRY GATES
-set srams {}
+# Each walker's select outputs span most of its channel's height, so its
+# gates come in two clusters, one at the middle of the lower half of its
+# selects and one at the upper half.
+set select_centres [dict create]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend srams $inst
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
+  if {![regexp {g_walker\[([0-9]+)\]} [string map {\\ {}} [$inst getName]] -> walker]} {
+    utl::error FLW 1111 "SRAM [$inst getName] belongs to no walker"
+  }
+  set selects [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} \
+    [read_select_level $inst $::env(SPARE_SELECT_DEPTH)]]
+  if {[llength $selects] < 2} {
+    utl::error FLW 1112 "walker $walker: [llength $selects] select outputs found"
+  }
+  set half [expr {[llength $selects] / 2}]
+  place_cluster spare_entry${walker}a $::env(SPARE_ENTRY_KINDS) [centre_of [lrange $selects 0 [expr {$half - 1}]]]
+  place_cluster spare_entry${walker}b $::env(SPARE_ENTRY_KINDS) [centre_of [lrange $selects $half end]]
+  dict set select_centres $walker [centre_of $selects]
 }
-set index 0
-foreach sram $srams {
-  set cells [read_select_cells $sram $::env(SPARE_SELECT_DEPTH)]
-  place_cluster spare_entry$index $::env(SPARE_ENTRY_KINDS) [centre_of $cells]
-  incr index
+
+# HIT FLOPS
+# A pair's hit flop drives both walkers' gates, so it stands in the pair's
+# channel between their selects.
+for {set pair 0} {$pair < 4} {incr pair} {
+  lassign [dict get $select_centres [expr {2 * $pair}]] x1 y1
+  lassign [dict get $select_centres [expr {2 * $pair + 1}]] x2 y2
+  place_cluster spare_hit$pair $::env(SPARE_HIT_KINDS) [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
 }
 
 # HIT COMPARE
-for {set quarter 0} {$quarter < 4} {incr quarter} {
+# The address-stage class copy of pair p is element p of an unpacked array,
+# which synthesis flattens with element 0 in the top bits: bits 5(3-p) to
+# 5(3-p)+4 of address_class.
+for {set pair 0} {$pair < 4} {incr pair} {
   set flops {}
-  for {set bit [expr {5 * $quarter}]} {$bit < 5 * $quarter + 5} {incr bit} {
+  set low [expr {5 * (3 - $pair)}]
+  for {set bit $low} {$bit < $low + 5} {incr bit} {
     lappend flops {*}[named "^u_class_stage\\.address_class\\\[$bit\\\]"]
   }
-  place_cluster spare_compare$quarter $::env(SPARE_COMPARE_KINDS) [centre_of $flops]
+  place_cluster spare_compare$pair $::env(SPARE_COMPARE_KINDS) [centre_of $flops]
 }
 
 # REGISTER DECODE
