@@ -828,7 +828,7 @@ The change itself:
 - One registered delimiter hit per walker channel compares the class copy,
   which runs a byte ahead, with the delimiter class.
 - An AND gate on each next-state bit and one on the accept bit take the
-  inverted hit, through one buffer per walker.
+  inverted hit, through a buffer in each entry cluster.
 - The six register flops and four hit flops are spare flops. These already
   sit on ``core_clk`` leaves and in the scan chains, so the tree, the chains
   and the scan ports do not change.
@@ -841,15 +841,17 @@ The change itself:
    * - cells of the change per lane
      - count
    * - ``DELIMITER`` flops, write decode and read-back
-     - 6 flops, 33 gates
-   * - hit flops and class compares (four channels)
-     - 4 flops, 24 gates
+     - 6 flops, 29 gates
+   * - class and enable buffers
+     - 6
+   * - hit flops, class compares and enable gates (four pairs)
+     - 4 flops, 28 gates
+   * - hit buffers (one per hit flop, one per entry cluster)
+     - 20
    * - AND gates (8 walkers x 8 bits)
      - 64
-   * - hit buffers (one per walker)
-     - 8
    * - total
-     - 139
+     - 157
 
 The changed lane is proved equivalent to the patched RTL and signed off again
 under the same limits.
@@ -873,50 +875,63 @@ General set
 A general cluster holds the kinds that a one-gate fix uses, one of each:
 ``INVx1``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``,
 ``XNOR2x1``, ``AO22x1``, ``HB1xp67`` and ``SDFHx1``, with the tie cell 11
-cells. We give each level about one cluster per 1,000 placed cells, on a
-grid over the core. Each grid point moves to the nearest cell row, and a
-cluster that lands in a walker region joins that region's group. The grid and
-the farthest cell-row point from a cluster (the reach) are:
+cells. We give each level about one cluster per 1,000 placed cells. In the
+partitions the clusters stand on a grid over the core. Each grid point moves
+to the nearest cell row, and a cluster that lands in a walker region joins
+that region's group. The lane's grid has four columns, one over each walker
+channel, so the channel floors are covered as well as the logic strip.
+
+At the top, logic stands only in the dispatcher and egress strips, and the
+plain channels between the partitions hold only repeaters and clock buffers.
+The full clusters therefore stand down the middle of the two strips, five to
+a strip. The channels get clusters of repeater kinds alone (``INVx1``,
+``BUFx2`` and ``HB1xp67`` with a tie cell), each placed at the row point that
+lies farthest from every cluster placed so far. A 4 x 4 grid over the whole
+top had left a row point at the east edge 146 um from the nearest cluster and
+put flops into the channels.
+
+The reach is the distance from the farthest cell-row point to the nearest
+cell of the general set. The placement step fails beyond the limit, and the
+targets check measures it again on the routed layout.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - placed cells (1.1)
-     - grid
-     - clusters, cells
+     - clusters
+     - cells
      - reach limit
    * - lane
      - 9,174
-     - 4 x 2
-     - 8, 88
+     - 8 on a 4 x 2 grid
+     - 88
      - 60 um
    * - composer
      - 57,823
-     - 4 x 13
-     - 52, 572
+     - 52 on a 4 x 13 grid
+     - 572
      - 35 um
    * - top
      - 17,686
-     - 6 x 3
-     - 18, 198
-     - 110 um
+     - 10 in the strips, 14 of repeaters in the channels
+     - 166
+     - 85 um
 
-The lane's grid has four columns, one over each walker channel, so the
-channel floors are covered as well as the logic strip. The reach limits are
-half the grid pitch in each direction, plus the distance to the nearest row.
-At the top the rows lie only in the channels between the partitions, so the
-snapped clusters leave longer gaps. A grid of 4 x 4 left a row point at the
-east edge 146 um from the nearest cluster, and 6 x 3 brings the farthest to
-about 100 um for two clusters more. A wire of 110 um on M4 costs a top net
-about 10 ps at SS, which a fix at the top can spend. The placement step
-fails if a row point lies beyond the reach limit.
+A fix pays for the detour to its spare. With the kit's M4 (about 20 ohm and
+0.19 fF a micron), a spare 40 um off the path adds about 80 um of wire and
+15 fF, which costs a ``BUFx2`` about 50 ps and an ``INVx1`` about 100 ps at
+SS. That is affordable in the composer, whose reach is 35 um, and on most
+lane paths. At the top and on the far side of a cluster the general set
+serves hold, scan and ring fixes and paths with that much slack, not the
+tightest ``core_clk`` paths.
 
 Delimiter set
 ~~~~~~~~~~~~~
 
-The lane also carries the cells of the delimiter change, by kind and by
-region as the release 1.1 placement ECO built and placed them:
+The lane also carries the cells of the delimiter change, by kind as the
+release 1.1 placement ECO built them, in clusters where the change needs
+them:
 
 .. list-table::
    :header-rows: 1
@@ -924,23 +939,29 @@ region as the release 1.1 placement ECO built and placed them:
    * - cluster
      - place
      - kinds
-   * - ``spare_entry0`` to ``7`` (one per SRAM)
-     - middle of the SRAM's read selects (four levels of logic from
-       ``rd_out``)
-     - 8 ``AND2x2``, 2 ``BUFx2``, ``HB1xp67``
-   * - ``spare_compare0`` to ``3``
-     - middle of five address-stage class copies
-     - 5 ``XNOR2x1``, ``AND5x1``, ``AND2x2``, ``SDFHx1``, ``BUFx2``,
-       ``HB1xp67``
+   * - ``spare_entry<w>a``, ``b`` (two per walker)
+     - middle of the lower and of the upper half of the walker's select
+       outputs (two levels of logic from ``rd_out``)
+     - 4 ``AND2x2`` (LVT), ``BUFx2``, ``HB1xp67``
+   * - ``spare_hit<p>`` (one per pair)
+     - in the pair's channel, between its two walkers' selects
+     - ``SDFHx1``, ``BUFx2``, ``HB1xp67``
+   * - ``spare_compare<p>`` (one per pair)
+     - middle of the pair's address-stage class copy
+     - 5 ``XNOR2x1``, ``AND5x1``, ``AND2x2``, ``BUFx2``
    * - ``spare_register``
      - middle of the ring station's address and write-data flops
      - 2 ``AND5x1``, 2 ``AND4x1``, 9 ``NOR2x1``, 3 ``INVx1``, 7 ``OR2x2``,
-       5 ``AOI22x1``, ``AO22x1``, 6 ``SDFHx1``, 2 ``BUFx2``, 2 ``HB1xp67``
+       5 ``AOI22x1``, ``AO22x1``, 6 ``SDFHx1``, 6 ``BUFx4``, 2 ``BUFx2``,
+       2 ``HB1xp67``
 
-The 1.1 change needed 14 buffers for load slew and one delay cell for hold.
-The metal-only change buffers each walker's hit from its own entry cluster
-(8 of the 22 buffers), and keeps 14 buffers and 14 delay cells of the set in
-hand, beside the general set's eight of each.
+The entry gates are LVT because each one lands in the walker loop. The 1.1
+change needed 14 buffers for load slew, all on the class, enable and hit
+nets that cross the lane. The metal-only change buffers those nets by plan:
+a ``BUFx4`` for each class bit and for the enable, a ``BUFx2`` beside each
+hit flop and one in each entry cluster. It keeps the rest of the set in hand
+for repair (4 ``BUFx2`` and 22 ``HB1xp67``), and its repair never takes a cell
+of the general set.
 
 Share of the placed cells
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -955,22 +976,22 @@ Share of the placed cells
      - share limit
    * - lane
      - 88
-     - 180
-     - 268
-     - 3.0%
+     - 210
+     - 298
+     - 3.5%
    * - composer
      - 572
      -
      - 572
      - 1.1%
    * - top
-     - 198
+     - 166
      -
-     - 198
-     - 1.2%
+     - 166
+     - 1.1%
 
 The top's own placed cells stay within 17,700 without its spares, so its
-sign-off goal on placed cells rises by exactly 198 to 17,898.
+sign-off goal on placed cells rises by exactly 166 to 17,866.
 
 Spare flops in the proofs and chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -95,9 +95,11 @@ set chains_before [chain_lengths]
 puts "ECO chains before: $chains_before"
 
 # SPARE CELLS
-# A spare is free while its inputs hang on its cluster's tie net. Each cell
-# of the change takes the free spare of its kind nearest to the pins that it
-# connects, and its inputs leave the tie net.
+# A spare is free while every data input hangs on a tie net of its cluster.
+# Each cell of the change takes the free spare of its kind nearest to the pins
+# that it connects, from the clusters that the pattern names, and its inputs
+# leave the tie net. A kind is a cell name without its flavour (RVT), or with
+# _L for LVT.
 set spares {}
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && ![string match TIE* [[$inst getMaster] getName]]} {
@@ -106,6 +108,8 @@ foreach inst [$block getInsts] {
 }
 set used {}
 set touched_nets {}
+set change_log {}
+set register_map {}
 
 proc touch {net} {
   if {[lsearch -exact $::touched_nets $net] < 0} {
@@ -137,11 +141,32 @@ proc net_centre {nets} {
        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
 }
 
-proc take_spare {kind near} {
+proc master_name {kind} {
+  if {[regexp {^(.*)_(L|SL)$} $kind -> base flavour]} {
+    return ${base}_ASAP7_75t_$flavour
+  }
+  return ${kind}_ASAP7_75t_R
+}
+
+proc is_free {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match spare_*_tie_net [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc take_spare {kind near pattern} {
   lassign $near x y
   set best NULL
   foreach inst $::spares {
-    if {[[$inst getMaster] getName] ne "${kind}_ASAP7_75t_R" || [lsearch -exact $::used $inst] >= 0} {
+    if {[[$inst getMaster] getName] ne [master_name $kind] || ![regexp $pattern [$inst getName]]
+        || [lsearch -exact $::used $inst] >= 0 || ![is_free $inst]} {
       continue
     }
     lassign [place_of $inst] sx sy
@@ -152,7 +177,7 @@ proc take_spare {kind near} {
     }
   }
   if {$best eq "NULL"} {
-    error "no free spare $kind"
+    error "no free spare $kind in the clusters $pattern"
   }
   lappend ::used $best
   $best setDoNotTouch 0
@@ -169,12 +194,12 @@ proc take_spare {kind near} {
 
 # A cell of the change: a spare with its inputs on the given nets and its
 # output on a new net of the given name.
-proc use_spare {kind name connections {extra_nets {}}} {
+proc use_spare {kind pattern name connections {extra_nets {}}} {
   set nets $extra_nets
   foreach {pin net} $connections {
     lappend nets $net
   }
-  set inst [take_spare $kind [net_centre $nets]]
+  set inst [take_spare $kind [net_centre $nets] $pattern]
   foreach {pin net} $connections {
     [$inst findITerm $pin] connect $net
     touch $net
@@ -184,6 +209,23 @@ proc use_spare {kind name connections {extra_nets {}}} {
   touch $net
   lappend ::change_log "$name [$inst getName]"
   return $net
+}
+
+# A buffer of the change: the loads move from the net to a spare buffer's
+# output.
+proc buffer_loads {net loads pattern name near {kind BUFx2}} {
+  set buffer [take_spare $kind $near $pattern]
+  set buffered [odb::dbNet_create $::block ${name}_net]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  touch $net
+  touch $buffered
+  lappend ::change_log "$name [$buffer getName]"
+  return $buffered
 }
 
 proc pin_net {instance pin} {
@@ -198,30 +240,13 @@ proc pin_net {instance pin} {
   return $net
 }
 
-# The loads of a net move to the output of a spare gate that the net drives.
-proc gate_net {net kind name other_pin other_net} {
-  if {[llength [$net getBTerms]] > 0} {
-    error "[$net getName] reaches a port"
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  set gated [use_spare $kind $name [list A $net $other_pin $other_net]]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $gated
-  }
-  return $gated
-}
-
 # A spare flop keeps its clock leaf and its place in its chain. Its QN net
-# already links the chain, and the change's loads join it.
-proc use_flop {name near_nets} {
-  set inst [take_spare SDFHx1 [net_centre $near_nets]]
+# already links the chain, and the change's loads join it. The register that
+# it stands for in the changed RTL goes into the register map.
+proc use_flop {name pattern near_nets} {
+  set inst [take_spare SDFHx1 [net_centre $near_nets] $pattern]
   lappend ::change_log "$name [$inst getName]"
+  lappend ::register_map [list [$inst getName] $name]
   return $inst
 }
 
@@ -229,7 +254,18 @@ proc connect_data {inst net} {
   [$inst findITerm D] connect $net
   touch $net
 }
-set change_log {}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set register {^spare_register_}
 
 # REGISTER DECODE
 # The station's flops give the address inverted (QN).
@@ -237,49 +273,51 @@ set station u_registers.u_station
 for {set bit 0} {$bit < 16} {incr bit} {
   set address_n($bit) [pin_net "$station.reg_address\[$bit\]\$_DFFE_PP_" QN]
 }
-set match_low [use_spare AND5x1 eco_delimiter_address_low \
+set match_low [use_spare AND5x1 $register eco_delimiter_address_low \
   [list A $address_n(0) B $address_n(1) C $address_n(2) D $address_n(3) E $address_n(6)]]
-set match_middle [use_spare AND5x1 eco_delimiter_address_middle \
+set match_middle [use_spare AND5x1 $register eco_delimiter_address_middle \
   [list A $address_n(7) B $address_n(8) C $address_n(9) D $address_n(10) E $address_n(11)]]
-set match_high [use_spare AND4x1 eco_delimiter_address_high \
+set match_high [use_spare AND4x1 $register eco_delimiter_address_high \
   [list A $address_n(12) B $address_n(13) C $address_n(14) D $address_n(15)]]
-set match_ones [use_spare NOR2x1 eco_delimiter_address_ones \
+set match_ones [use_spare NOR2x1 $register eco_delimiter_address_ones \
   [list A $address_n(4) B $address_n(5)]]
-set hit_address [use_spare AND4x1 eco_delimiter_address \
+set hit_address [use_spare AND4x1 $register eco_delimiter_address \
   [list A $match_low B $match_middle C $match_high D $match_ones]]
-set hit_address_n [use_spare INVx1 eco_delimiter_address_n [list A $hit_address]]
+set hit_address_n [use_spare INVx1 $register eco_delimiter_address_n [list A $hit_address]]
 
 set write_n [pin_net "$station.reg_write\$_DFF_P_" QN]
 set read_n [pin_net "$station.reg_read\$_DFF_P_" QN]
-set write [use_spare NOR2x1 eco_delimiter_write [list A $hit_address_n B $write_n]]
-set write_skip [use_spare INVx1 eco_delimiter_write_n [list A $write]]
-set read_skip [use_spare OR2x2 eco_delimiter_read_n [list A $hit_address_n B $read_n]]
+set write [use_spare NOR2x1 $register eco_delimiter_write [list A $hit_address_n B $write_n]]
+set write_skip [use_spare INVx1 $register eco_delimiter_write_n [list A $write]]
+set read_skip [use_spare OR2x2 $register eco_delimiter_read_n [list A $hit_address_n B $read_n]]
 
 # DELIMITER REGISTER
 # Class in bits 4:0, enable in bit 8. The flops are taken first so that
 # their QN nets exist for the feedback.
 for {set bit 0} {$bit < 5} {incr bit} {
   set data_n($bit) [pin_net "$station.reg_write_data\[$bit\]\$_DFFE_PP_" QN]
-  set class_flop($bit) [use_flop "u_registers.delimiter_class\[$bit\]" [list $data_n($bit) $write]]
+  set class_flop($bit) [use_flop "u_registers.delimiter_class\[$bit\]\$_DFFE_PP_" $register [list $data_n($bit) $write]]
   set class_n($bit) [[$class_flop($bit) findITerm QN] getNet]
+  touch $class_n($bit)
 }
 set data_n(8) [pin_net "$station.reg_write_data\[8\]\$_DFFE_PP_" QN]
-set enable_flop [use_flop "u_registers.delimiter_enable" [list $data_n(8) $write]]
+set enable_flop [use_flop "u_registers.delimiter_enable\$_DFFE_PP_" $register [list $data_n(8) $write]]
 set enable_n [[$enable_flop findITerm QN] getNet]
+touch $enable_n
 
 for {set bit 0} {$bit < 5} {incr bit} {
-  connect_data $class_flop($bit) [use_spare AOI22x1 eco_delimiter_class_next_$bit \
+  connect_data $class_flop($bit) [use_spare AOI22x1 $register eco_delimiter_class_next_$bit \
     [list A1 $write A2 $data_n($bit) B1 $write_skip B2 $class_n($bit)]]
 }
 
 # A core reset clears the enable: the synchronizer's second stage gives the
 # reset asserted on its QN.
 set reset [pin_net "u_core_reset_sync.stage2\$_DFF_P_" QN]
-set enable_keep_n [use_spare AO22x1 eco_delimiter_enable_select_n \
+set enable_keep_n [use_spare AO22x1 $register eco_delimiter_enable_select_n \
   [list A1 $write A2 $data_n(8) B1 $write_skip B2 $enable_n]]
-connect_data $enable_flop [use_spare NOR2x1 eco_delimiter_enable_next \
+connect_data $enable_flop [use_spare NOR2x1 $register eco_delimiter_enable_next \
   [list A $enable_keep_n B $reset]]
-set enable [use_spare INVx1 eco_delimiter_enable [list A $enable_n]]
+set enable [use_spare INVx1 $register eco_delimiter_enable [list A $enable_n]]
 
 # READ-BACK
 # The base read data is 0 at this address, so each field bit is ORed in
@@ -287,9 +325,9 @@ set enable [use_spare INVx1 eco_delimiter_enable [list A $enable_n]]
 proc read_back {bit field_n} {
   set hold [$::block findInst "$::station.read_hold\[$bit\]\$_DFFE_PP_"]
   set data [[$hold findITerm D] getNet]
-  set term [use_spare NOR2x1 eco_delimiter_read_$bit [list A $::read_skip B $field_n] [list $data]]
+  set term [use_spare NOR2x1 $::register eco_delimiter_read_$bit [list A $::read_skip B $field_n] [list $data]]
   [$hold findITerm D] disconnect
-  set next [use_spare OR2x2 eco_delimiter_read_next_$bit [list A $data B $term]]
+  set next [use_spare OR2x2 $::register eco_delimiter_read_next_$bit [list A $data B $term]]
   [$hold findITerm D] connect $next
 }
 for {set bit 0} {$bit < 5} {incr bit} {
@@ -297,33 +335,59 @@ for {set bit 0} {$bit < 5} {incr bit} {
 }
 read_back 8 $enable_n
 
+# CLASS AND ENABLE FAN-OUT
+# The class bits and the enable go to all four compares, across the logic
+# strip, so each leaves the register cluster through a BUFx4 of its own.
+for {set bit 0} {$bit < 5} {incr bit} {
+  set class_far($bit) [buffer_loads $class_n($bit) {} $register eco_delimiter_class_far_$bit \
+    [place_of $class_flop($bit)] BUFx4]
+}
+set enable_far [buffer_loads $enable {} $register eco_delimiter_enable_far [net_centre [list $enable]] BUFx4]
+
 # HIT FLOPS
 # Each pair compares its own address-stage copy of the class, so the hit
-# lines up with the pair's select stage. The flop's QN is the hit inverted,
-# which the entry gates take directly.
+# lines up with the pair's select stage. The compare and the enable gate
+# stand in the logic strip, and the flop in the pair's channel. Its QN is the
+# hit inverted, which the entry gates take directly, through a buffer beside
+# the flop because its QN also carries the scan link.
 for {set pair 0} {$pair < 4} {incr pair} {
+  set compare "^spare_compare${pair}_"
+  set hit "^spare_hit${pair}_"
   set address_class_n {}
   foreach flop $eco_address_flops($pair) {
     lappend address_class_n [pin_net $flop QN]
   }
-  set hit_flop($pair) [use_flop "u_class_stage.delimiter_hit\[$pair\]" $address_class_n]
   set equal {}
   for {set bit 0} {$bit < 5} {incr bit} {
-    lappend equal [use_spare XNOR2x1 eco_delimiter_equal_${pair}_$bit \
-      [list A [lindex $address_class_n $bit] B $class_n($bit)]]
+    lappend equal [use_spare XNOR2x1 $compare eco_delimiter_equal_${pair}_$bit \
+      [list A [lindex $address_class_n $bit] B $class_far($bit)]]
   }
-  set all [use_spare AND5x1 eco_delimiter_equal_$pair \
+  set all [use_spare AND5x1 $compare eco_delimiter_equal_$pair \
     [list A [lindex $equal 0] B [lindex $equal 1] C [lindex $equal 2] D [lindex $equal 3] E [lindex $equal 4]]]
-  connect_data $hit_flop($pair) [use_spare AND2x2 eco_delimiter_hit_next_$pair [list A $all B $enable]]
-  set hit_n($pair) [[$hit_flop($pair) findITerm QN] getNet]
+  set hit_next [use_spare AND2x2 $compare eco_delimiter_hit_next_$pair [list A $all B $enable_far]]
+  set hit_flop($pair) [use_flop "u_class_stage.delimiter_hit\[$pair\]\$_DFF_P_" $hit [list $hit_next]]
+  connect_data $hit_flop($pair) $hit_next
+  set hit_flop_n [[$hit_flop($pair) findITerm QN] getNet]
+  set hit_n($pair) [buffer_loads $hit_flop_n {} $hit eco_delimiter_hit_$pair [place_of $hit_flop($pair)]]
 }
 
 # ENTRY GATES
 # Every next-state bit and the accept bit of a walker go to 0 for a
-# delimiter byte. Each walker's gates take its pair's hit through a buffer
-# of their own cluster, which keeps the hit net short.
+# delimiter byte. Each of a walker's two entry clusters takes the pair's hit
+# through its own buffer, and each gate takes the hit of its cluster.
 for {set walker 0} {$walker < 8} {incr walker} {
-  set entry_nets {}
+  set pair [expr {$walker / 2}]
+  foreach half {a b} {
+    set cluster "^spare_entry${walker}${half}_"
+    set buffer [take_spare BUFx2 {0 0} $cluster]
+    [$buffer findITerm A] connect $hit_n($pair)
+    set walker_hit($half) [odb::dbNet_create $block eco_delimiter_walker_hit_${walker}${half}_n]
+    [$buffer findITerm Y] connect $walker_hit($half)
+    touch $walker_hit($half)
+    lappend change_log "eco_delimiter_walker_hit_${walker}${half} [$buffer getName]"
+  }
+  touch $hit_n($pair)
+  set index 0
   for {set bit 0} {$bit < 8} {incr bit} {
     foreach root $eco_entry($walker,$bit) {
       lassign $root net_name sense
@@ -334,53 +398,73 @@ for {set walker 0} {$walker < 8} {incr walker} {
       if {$net eq "NULL"} {
         error "no net $net_name"
       }
-      lappend entry_nets $net
+      if {[llength [$net getBTerms]] > 0} {
+        error "$net_name reaches a port"
+      }
+      set loads [loads_of $net]
+      set gate [take_spare AND2x2_L [net_centre [list $net]] "^spare_entry${walker}\[ab\]_"]
+      regexp "^spare_entry${walker}(\[ab\])_" [$gate getName] -> half
+      [$gate findITerm A] connect $net
+      [$gate findITerm B] connect $walker_hit($half)
+      set gated [odb::dbNet_create $block eco_delimiter_entry_${walker}_${index}_net]
+      [$gate findITerm Y] connect $gated
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $gated
+      }
+      touch $net
+      touch $gated
+      lappend change_log "eco_delimiter_entry_${walker}_$index [$gate getName]"
+      incr index
     }
-  }
-  set hit_buffer [take_spare BUFx2 [net_centre $entry_nets]]
-  lappend change_log "eco_delimiter_hit_buffer_$walker [$hit_buffer getName]"
-  [$hit_buffer findITerm A] connect $hit_n([expr {$walker / 2}])
-  touch $hit_n([expr {$walker / 2}])
-  set walker_hit [odb::dbNet_create $block eco_delimiter_hit_${walker}_n]
-  [$hit_buffer findITerm Y] connect $walker_hit
-  touch $walker_hit
-  set index 0
-  foreach net $entry_nets {
-    gate_net $net AND2x2 eco_delimiter_entry_${walker}_$index B $walker_hit
-    incr index
   }
 }
 
 # GLOBAL ROUTE OF THE CHANGE
-foreach net $touched_nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc reroute {nets} {
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
+reroute $touched_nets
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max > $out/timing_routed_global.rpt
 report_worst_slack -min >> $out/timing_routed_global.rpt
 report_checks -path_delay max -through [get_nets eco_delimiter_*] -format full_clock_expanded >> $out/timing_routed_global.rpt
 
+# Repair takes spares from the delimiter set only, so the general set stays
+# whole for later fixes.
+set delimiter_set {^spare_(entry|hit|compare|register)}
+
+proc report_lines {command} {
+  sta::redirect_string_begin
+  eval $command
+  split [sta::redirect_string_end] "\n"
+}
+
+# The iterm of a pin named by the timer.
+proc pin_iterm {name} {
+  set pin [get_pins $name]
+  set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+  $inst findITerm [get_property $pin lib_pin_name]
+}
+
 # SLEW REPAIR WITH SPARES
-# A net of the change whose slew at any load exceeds ECO_MAX_SLEW ps keeps
-# its loads near the driver and its scan link, and hands the others to the
-# free spare buffer nearest to them.
+# A net of the change whose slew at any load exceeds ECO_MAX_SLEW ps at
+# global routing keeps its loads near the driver and its scan link, and hands
+# the others to the free spare buffer nearest to them.
 set_max_transition $::env(ECO_MAX_SLEW) [current_design]
 proc slow_nets {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set report [sta::redirect_string_end]
   set nets {}
-  foreach line [split $report "\n"] {
+  foreach line [report_lines {report_check_types -max_slew -violators}] {
     set fields [regexp -all -inline {\S+} $line]
     if {[lindex $fields end] ne "(VIOLATED)" || [string first / [lindex $fields 0]] <= 0} {
       continue
     }
-    set pin [get_pins [lindex $fields 0]]
-    set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
-    set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+    set net [[pin_iterm [lindex $fields 0]] getNet]
     if {[lsearch -exact $::touched_nets $net] >= 0 && [lsearch -exact $nets $net] < 0} {
       lappend nets $net
     }
@@ -404,8 +488,8 @@ for {set round 0} {$round < 3} {incr round} {
     }
     lassign [place_of $driver] dx dy
     set far {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+    foreach iterm [loads_of $net] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
         continue
       }
       lassign [place_of [$iterm getInst]] x y
@@ -416,48 +500,30 @@ for {set round 0} {$round < 3} {incr round} {
     if {[llength $far] == 0} {
       continue
     }
-    set xs {}
-    set ys {}
+    set far_nets {}
     foreach iterm $far {
-      lassign [place_of [$iterm getInst]] x y
-      lappend xs $x
-      lappend ys $y
+      lappend far_nets [$iterm getNet]
     }
-    set buffer [take_spare BUFx2 [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
-    set buffered [odb::dbNet_create $block eco_delimiter_slew_$slew_buffers]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $buffered
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $buffered
-    }
-    foreach changed_net [list $net $buffered] {
-      touch $changed_net
-      if {[$changed_net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$changed_net getWire]
-      }
-    }
-    lappend change_log "eco_delimiter_slew_$slew_buffers [$buffer getName] on [$net getName], [llength $far] loads"
+    buffer_loads $net $far $delimiter_set eco_delimiter_slew_$slew_buffers [net_centre [lsort -unique $far_nets]]
     incr slew_buffers
   }
+  reroute $touched_nets
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
 
 # HOLD REPAIR WITH SPARES
-# An end under ECO_HOLD_MARGIN ps at the fast corner gets the nearest free
-# spare delay cell in front of it, one a round.
+# An end of a path through the change (through a pin of a spare in use) under
+# ECO_HOLD_MARGIN ps at the fast corner gets the nearest free spare delay cell
+# in front of it.
 proc hold_ends {margin} {
   set ends {}
-  sta::redirect_string_begin
-  report_checks -path_delay min -group_path_count 50 -endpoint_path_count 1 \
-    -format end -slack_max $margin -corner fast
-  set report [sta::redirect_string_end]
-  foreach line [split $report "\n"] {
+  set changed [get_pins [lmap inst $::used {string cat [$inst getName] /*}]]
+  foreach line [report_lines [list report_checks -path_delay min -through $changed -group_path_count 100000 \
+      -endpoint_path_count 1 -format end -slack_max $margin -corner fast]] {
     set fields [regexp -all -inline {\S+} $line]
-    if {[llength $fields] >= 4 && [string first / [lindex $fields 0]] > 0 && [string is double [lindex $fields 3]]} {
-      lappend ends [list [lindex $fields 0] [lindex $fields 3]]
+    if {[lindex $fields end] in {(MET) (VIOLATED)} && [string first / [lindex $fields 0]] > 0} {
+      lappend ends [list [lindex $fields 0] [lindex $fields end-1]]
     }
   }
   return $ends
@@ -465,37 +531,27 @@ proc hold_ends {margin} {
 set hold_cells 0
 for {set round 0} {$round < 4} {incr round} {
   set ends [hold_ends $::env(ECO_HOLD_MARGIN)]
-  set changed 0
-  foreach end $ends {
-    lassign $end pin_name slack
-    set pin [get_pins $pin_name]
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-    set net [$iterm getNet]
-    if {[lsearch -exact $touched_nets $net] < 0} {
-      continue
-    }
-    global_route -start_incremental
-    set delay [take_spare HB1xp67 [place_of $inst]]
-    $iterm disconnect
-    [$delay findITerm A] connect $net
-    set delayed [odb::dbNet_create $block eco_delimiter_hold_$hold_cells]
-    [$delay findITerm Y] connect $delayed
-    $iterm connect $delayed
-    foreach changed_net [list $net $delayed] {
-      touch $changed_net
-      if {[$changed_net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$changed_net getWire]
-      }
-    }
-    global_route -end_incremental
-    lappend change_log "eco_delimiter_hold_$hold_cells [$delay getName] before $pin_name ($slack ps)"
-    incr hold_cells
-    set changed 1
-  }
-  if {!$changed} {
+  if {[llength $ends] == 0} {
     break
   }
+  global_route -start_incremental
+  foreach end $ends {
+    lassign $end pin_name slack
+    set iterm [pin_iterm $pin_name]
+    set net [$iterm getNet]
+    set delay [take_spare HB1xp67 [place_of [$iterm getInst]] $delimiter_set]
+    $iterm disconnect
+    [$delay findITerm A] connect $net
+    set delayed [odb::dbNet_create $block eco_delimiter_hold_${hold_cells}_net]
+    [$delay findITerm Y] connect $delayed
+    $iterm connect $delayed
+    touch $net
+    touch $delayed
+    lappend change_log "eco_delimiter_hold_$hold_cells [$delay getName] before $pin_name ($slack ps)"
+    incr hold_cells
+  }
+  reroute $touched_nets
+  global_route -end_incremental
   estimate_parasitics -global_routing
 }
 
@@ -534,37 +590,15 @@ foreach name [dict keys $base_instances] {
 set chains_after [chain_lengths]
 puts "ECO chains after: $chains_after"
 
-set kinds {}
+# Spares stay kept from repair, the ones in use too, and so do the tie nets
+# that still have loads.
 foreach inst $spares {
-  set kind [regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] {}]
-  dict incr kinds $kind
-  if {[lsearch -exact $used $inst] >= 0} {
-    dict incr used_kinds $kind
+  $inst setDoNotTouch 1
+}
+foreach net [$block getNets] {
+  if {[string match spare_*_tie_net [$net getName]]} {
+    $net setDoNotTouch 1
   }
-}
-set summary [open $out/summary.txt w]
-puts $summary "cells_added $added"
-puts $summary "cells_removed $removed"
-puts $summary "cells_resized $resized"
-puts $summary "cells_moved $moved"
-puts $summary "spares_used [llength $used] of [llength $spares]"
-puts $summary "slew_buffers $slew_buffers"
-puts $summary "hold_cells $hold_cells"
-puts $summary "chains before $chains_before"
-puts $summary "chains after $chains_after"
-foreach kind [lsort [dict keys $kinds]] {
-  set taken [expr {[info exists used_kinds] && [dict exists $used_kinds $kind] ? [dict get $used_kinds $kind] : 0}]
-  puts $summary "spare $kind $taken of [dict get $kinds $kind]"
-}
-puts $summary [join $change_log "\n"]
-close $summary
-set names [open $out/spares_used.txt w]
-foreach inst $used {
-  puts $names [$inst getName]
-}
-close $names
-if {$added || $removed || $resized || $moved || $chains_before ne $chains_after} {
-  error "the change moved, resized, added or removed cells, or changed a scan chain (see $out/summary.txt)"
 }
 
 write_db $out/final.odb
@@ -587,3 +621,81 @@ report_worst_slack -min >> $out/timing_after.rpt
 report_tns >> $out/timing_after.rpt
 report_checks -path_delay max -group_path_count 5 -format end >> $out/timing_after.rpt
 report_checks -path_delay min -group_path_count 5 -format end >> $out/timing_after.rpt
+
+# JUDGEMENT
+# On the routed extraction: no slew or capacitance violation, setup at least
+# ECO_SETUP_GOAL ps, and hold through the change at least 0 at the fast
+# corner.
+set faults {}
+set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+set violators 0
+foreach line [report_lines {report_check_types -max_slew -max_capacitance -violators}] {
+  if {[lindex [regexp -all -inline {\S+} $line] end] eq "(VIOLATED)"} {
+    incr violators
+  }
+}
+if {$violators > 0} {
+  lappend faults "$violators slew or capacitance violations"
+}
+set setup [lindex [regexp -all -inline {\S+} [lindex [report_lines {report_worst_slack -max}] 0]] end]
+if {![string is double -strict $setup] || $setup < $::env(ECO_SETUP_GOAL)} {
+  lappend faults "setup at the slow corner $setup ps"
+}
+set hold [hold_ends 0]
+if {[llength $hold] > 0} {
+  lappend faults "[llength $hold] hold misses through the change"
+}
+
+set kinds {}
+set used_kinds {}
+foreach inst $spares {
+  set kind [regsub {_ASAP7_75t_R$} [[$inst getMaster] getName] {}]
+  set kind [regsub {_ASAP7_75t_L$} $kind {_L}]
+  dict incr kinds $kind
+  if {[lsearch -exact $used $inst] >= 0} {
+    dict incr used_kinds $kind
+  }
+}
+set summary [open $out/summary.txt w]
+puts $summary "cells_added $added"
+puts $summary "cells_removed $removed"
+puts $summary "cells_resized $resized"
+puts $summary "cells_moved $moved"
+puts $summary "spares_used [llength $used] of [llength $spares]"
+puts $summary "slew_buffers $slew_buffers"
+puts $summary "hold_cells $hold_cells"
+puts $summary "setup $setup"
+puts $summary "chains before $chains_before"
+puts $summary "chains after $chains_after"
+puts $summary "faults [expr {[llength $faults] ? [join $faults {; }] : {none}}]"
+foreach kind [lsort [dict keys $kinds]] {
+  set taken [expr {[dict exists $used_kinds $kind] ? [dict get $used_kinds $kind] : 0}]
+  puts $summary "spare $kind $taken of [dict get $kinds $kind]"
+}
+puts $summary [join $change_log "\n"]
+close $summary
+
+set names [open $out/spares_used.txt w]
+foreach inst $used {
+  puts $names [$inst getName]
+}
+close $names
+set registers [open $out/registers.txt w]
+foreach entry $register_map {
+  puts $registers [join $entry " "]
+}
+close $registers
+set lengths [open $out/chains.txt w]
+set chain 0
+foreach length $chains_after {
+  puts $lengths "$chain $length"
+  incr chain
+}
+close $lengths
+
+if {$added || $removed || $resized || $moved || $chains_before ne $chains_after} {
+  lappend faults "cells added, removed, resized or moved, or a scan chain changed"
+}
+if {[llength $faults] > 0} {
+  error "the change fails: [join $faults {; }] (see $out/summary.txt)"
+}
