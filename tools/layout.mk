@@ -167,6 +167,8 @@ ECO_LANE = build/hamal_lane_eco
 ECO_TOP = build/hamal_sfm_eco
 ECO_HOLD_MARGIN ?= 15
 ECO_MAX_SLEW ?= 250
+ECO_SLEW_LIMIT ?= 320
+ECO_SETUP_GOAL ?= 20
 ECO_FLOW_VARIABLES = SLOW_LIB_FILES FAST_LIB_FILES MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTE_HOLD_SLACK_MARGIN \
   SCAN_CHAINS HOLD_DELAY_CELLS FILL_CELLS RCX_RULES DONT_USE_CELLS PLATFORM_DIR HAMAL_SCRIPTS SDC_HELPERS
 ECO_POINT_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO OA SIMPLE INVBUF,\
@@ -196,12 +198,12 @@ $(ECO_LANE)/final/final.odb: $(ECO_LANE)/eco/points.tcl eco/delimiter.tcl build/
 	ECO_START_SPEF=$(CURDIR)/build/hamal_lane/final/final.spef \
 	ECO_SDC=$(CURDIR)/constraints/hamal_lane.func.sdc \
 	ECO_POINTS=$(CURDIR)/$(ECO_LANE)/eco/points.tcl \
-	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_SLEW=$(ECO_MAX_SLEW) ECO_THREADS=$(LAYOUT_THREADS) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_SLEW=$(ECO_MAX_SLEW) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SETUP_GOAL=$(ECO_SETUP_GOAL) ECO_THREADS=$(LAYOUT_THREADS) \
 	ECO_OUT=$(CURDIR)/$(ECO_LANE)/final \
 	  $(LAYOUT_PNR) -exit -no_init -threads $(LAYOUT_THREADS) eco/delimiter.tcl \
 	  > $(ECO_LANE)/eco/eco.log 2>&1 || { tail -n 30 $(ECO_LANE)/eco/eco.log; exit 1; }
 	grep -E '^ECO chains|DRT-0199' $(ECO_LANE)/eco/eco.log | tail -n 3
-	head -n 8 $(ECO_LANE)/final/summary.txt
+	head -n 12 $(ECO_LANE)/final/summary.txt
 
 # The flow streams the GDS from the DEF, as for the base lane.
 $(ECO_LANE)/final/final.gds: $(ECO_LANE)/final/final.odb

@@ -26,6 +26,8 @@ RTL_hamal_sfm = $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv rtl/composer/*.sv 
 TOP_hamal_lane_eco := hamal_lane
 RTL_hamal_lane_eco = $(addprefix build/eco/src/,$(RTL_hamal_lane))
 level_top = $(or $(TOP_$(1)),$(1))
+# spare flops that the delimiter change took, with the registers they stand for
+EQ_REGISTER_MAP_hamal_lane_eco = build/hamal_lane_eco/final/registers.txt
 
 build/eco/src/rtl/%: build/eco/src/applied ;
 
@@ -89,7 +91,7 @@ eqcheck-$(1): build/$(1)/eqcheck/eqcheck.ok
 # and synthesis against the RTL above.
 EQ_ROUTED_$(1) ?= build/$(1)/final/final.v
 
-build/$(1)/eqcheck-routed/eqcheck.ok: $$(EQ_ROUTED_$(1)) build/$(1)/synth/synth.v tools/eqcheck/job.py
+build/$(1)/eqcheck-routed/eqcheck.ok: $$(EQ_ROUTED_$(1)) $$(EQ_REGISTER_MAP_$(1)) build/$(1)/synth/synth.v tools/eqcheck/job.py
 	rm -rf build/$(1)/eqcheck-routed
 	mkdir -p build/$(1)/eqcheck-routed/in
 	$(GATESYN) ref --top $(call level_top,$(1)) $$(addprefix --blackbox ,$$(BLACKBOXES_$(1))) $$(addprefix --lib ,$$(CELL_LIBS) $$(SRAM_LIBS)) \
@@ -99,6 +101,7 @@ build/$(1)/eqcheck-routed/eqcheck.ok: $$(EQ_ROUTED_$(1)) build/$(1)/synth/synth.
 	mkdir -p build/$(1)/eqcheck-routed/in/stages
 	$(PYTHON) tools/eqcheck/job.py --top $(call level_top,$(1)) --work build/$(1)/eqcheck-routed --netlist $$(EQ_ROUTED_$(1)) \
 	  --golden-netlist build/$(1)/synth/synth.v --clock core_clk --clock ring_clk --threads $(TOOL_THREADS) \
+	  $$(addprefix --register-map ,$$(EQ_REGISTER_MAP_$(1))) \
 	  --drop-output scan_out $$(addprefix --liberty ,$$(CELL_LIBS) $$(SRAM_LIBS))
 	cd -P build/$(1)/eqcheck-routed && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
 	  tail -n 3 eqcheck.out; echo "eqcheck exit $$$$status"; test $$$$status -eq 0

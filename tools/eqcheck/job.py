@@ -36,6 +36,22 @@ def has_input(text, top, port):
     return re.search(r"\binput\s+(?:\[[^\]]*\]\s*)?" + re.escape(port) + r"\s*;", body) is not None
 
 
+def rename_instances(text, register_map):
+    """The prover pairs registers by name, and a spare flop keeps its own."""
+    entries = [line.split() for line in register_map.read_text().splitlines() if line.strip()]
+    if not entries:
+        sys.exit(f"job.py: {register_map} is empty")
+    for fields in entries:
+        if len(fields) != 2:
+            sys.exit(f"job.py: unreadable line in {register_map}: {' '.join(fields)}")
+        instance, register = fields
+        text, count = re.subn(r"(\b\w+\s+)" + re.escape(instance) + r"(\s*\()",
+                              lambda match: match.group(1) + "\\" + register + " " + match.group(2), text)
+        if count != 1:
+            sys.exit(f"job.py: instance {instance} found {count} times in the netlist")
+    return text
+
+
 def quoted(items):
     return "[" + ", ".join(f"'{item}'" for item in items) + "]"
 
@@ -52,6 +68,9 @@ def main():
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("--golden-netlist", type=pathlib.Path,
                         help="prove against this netlist of the level instead of the RTL reference")
+    parser.add_argument("--register-map", type=pathlib.Path,
+                        help="lines of 'instance register': spare flops that a change took, renamed in the copy "
+                             "to the registers that they stand for")
     args = parser.parse_args()
 
     inputs = args.work / "in"
@@ -62,6 +81,8 @@ def main():
     netlist = args.netlist.read_text()
     for port in args.drop_output:
         netlist = drop_output(netlist, args.top, port)
+    if args.register_map:
+        netlist = rename_instances(netlist, args.register_map)
     (inputs / "net.v").write_text(netlist)
 
     # A routed netlist against the synthesized one: both are cells, so the
