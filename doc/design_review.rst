@@ -382,10 +382,9 @@ test runs after the reset_core run) and its layout checks.
      - Each scan flop inverts, so a chain that gains an odd number of flops
        flips its output.
      - moderate
-     - The new flops join the chains in pairs, so every chain keeps its
-       inversion. The hand-off lists the new chain lengths.
-     - scan shift of the ECO lane and the revision's top against the new
-       lengths
+     - The change's flops are spare flops that already sit in the base's
+       chains, so every chain keeps its length and inversion.
+     - scan shift of the ECO lane and the revision's top
      - fixed in the design
    * - D9
      - A broadcast write followed at once by clearing hold can leave lanes
@@ -434,9 +433,8 @@ test runs after the reset_core run) and its layout checks.
      - specified
 
 The review also recomputed the walker loop with the gate: 41 of the 60 ps
-kept (estimate, with the gate's OCV). The routed ECO spent 20.2 ps of
-walker-loop slack at SS (91.5 to 71.3 ps, the walker-loop check of the
-delimiter revision's record).
+kept (estimate, with the gate's OCV). The metal-only change takes at most
+37.7 ps of it at any address pin (delimiter ECO 3 record).
 
 Review of the hold budgets
 --------------------------
@@ -515,3 +513,128 @@ the SDCs, the top's locked budgets unchanged, no scan chain leaving one
 partition for another, shift mode at FF equal to ``func``, and the top-driven
 inputs at 0. Not worked: the TT corner, shift at SS, and the hand-off SDCs and
 timing views with the new budgets.
+
+Review of the spare cells and the metal-only change
+---------------------------------------------------
+
+The first spare plan and the first metal-only delimiter script were read
+against the requirements and the plan by a reader who had no part in them.
+The reader worked the walker loop with the spares where they stood, repair
+without new cells, the spare flops in the chains and the proofs, the ring
+station's address 0x30, the fill, IR drop, and a later one-gate fix in the
+composer and at the top, on the routed layouts of that build. The plan and
+scripts as they now stand are the answer to these rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 18 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - C1
+     - The walker-loop check subtracted the base's worst path from the
+       changed lane's worst, and the two were different paths. Pin by pin,
+       the first change took up to 80.0 ps of the 60 ps kept
+       (``select_class`` and ``rd_out`` into walker 6 ``addr_in[1]``).
+     - serious
+     - The check compares the worst path at each of the 64 address pins and
+       fails if the change takes more than 60 ps at any of them. With C2 the
+       change takes at most 37.7 ps.
+     - walker-loop check (delimiter ECO 3 record)
+     - fixed
+   * - C2
+     - The entry clusters stood at the middle of a four-level cone from
+       ``rd_out``, but the 16:1 select ends at level two. The clusters sat at
+       the top of the select column, and a gate cost up to 62 um of detour.
+     - serious
+     - Two entry clusters per walker, at the lower and upper half of its
+       select outputs (level two), with LVT ``AND2x2``.
+     - walker-loop check
+     - fixed
+   * - C3
+     - The hit flops stood in the logic strip, 92 um from their loads. The
+       first script left 40 slew violations at SS and passed; the second
+       chained three buffers on each hit net and took eight cells of the
+       general set.
+     - serious
+     - A hit cluster in each pair's channel, the compare and enable gate
+       beside the pair's own class copy, ``BUFx4`` fan-out for the class
+       and enable, each pair bound to its own clusters, and repair limited
+       to the delimiter set. The change now needs no repair.
+     - ECO summary (0 slew buffers), sign-off electrical of the revision
+     - fixed
+   * - C4
+     - The project's routed equivalence job of the changed lane was
+       inconclusive, because the prover pairs registers by name and the
+       spare flops keep theirs. With the ten used spares renamed it proved
+       equal in about 20 s.
+     - serious
+     - The ECO writes a register map, and the job renames the used spare
+       flops in its copy of the netlist. The sign-off's own ``equiv`` and
+       ``rtl`` pair them unaided.
+     - routed equivalence of the changed lane, sign-off equiv and rtl
+     - fixed
+   * - C5
+     - The script no longer wrote the chain lengths that the revision's
+       scan-shift check and the hand-off read.
+     - serious
+     - It writes them again (equal to the base's).
+     - scan-shift check of the revision, hand-off
+     - fixed
+   * - C6
+     - The script wrote its database without judging it, its hold repair
+       looked at 50 ends a group and only at ends on changed nets, and it
+       read the arrival time as the slack.
+     - minor
+     - Hold ends are all paths through a pin of a spare in use, the slack is
+       the last figure of the line, and the script fails on any slew or
+       capacitance violation, setup under 20 ps or a hold miss through the
+       change.
+     - ECO run (faults line of its summary)
+     - fixed
+   * - C7
+     - A spare counted as free if this session had not taken it, so a later
+       change on the delimiter lane would take cells already in use.
+     - minor
+     - A spare is free only while every data input is on a tie net. Tie
+       nets and spares are kept from repair again after the change.
+     - none
+     - fixed
+   * - C8
+     - The plan priced 110 um of wire at 10 ps. With the kit's RC and a
+       ``BUFx2`` it is about 90 to 150 ps at SS, and half the top clusters
+       stood in plain channels, which hold only repeaters.
+     - minor
+     - Full clusters stand in the top's logic strips and repeater clusters
+       in the channels (reach 85 um). The plan prices the detour and limits
+       the top's set to hold, scan, ring and slack-rich fixes.
+     - targets check (spare reach)
+     - fixed
+   * - C9
+     - The plan, this review, the integration notes and the hand-off notes
+       still gave the 1.1 change (146 cells added, new chain lengths).
+     - minor
+     - Brought up to the metal-only change.
+     - none
+     - fixed
+   * - C10
+     - The cell tables counted spares as logic and flops, and the reach was
+       measured from the clusters' anchors, not the placed cells.
+     - note
+     - Spares are a kind of their own, and the targets check measures the
+       reach on the routed layout.
+     - targets check
+     - fixed
+
+The reader found sound: the spare counts, names and shares, every spare input
+on its own cluster's tie net and every output open, every spare flop on a
+``core_clk`` leaf and in a chain, dont-touch kept through every stage,
+utilization, SLVT share and channel density, the address decode of 0x30 and
+the read-back, hold on the chain links through the used spare flops, and IR
+drop and power (a spare leaks 0.5 to 4 nW at SS, and a clocked spare flop
+draws about 0.6 uW). Not worked: gate-level and scan-shift simulation of the
+revision, and its composer and top.

@@ -21,9 +21,10 @@ ports, which the integration notes state as the partition port contract.
      - ``build/handoff/delimiter/``
      - ``DELIMITER`` holds a 5-bit delimiter class (bits 4:0) and an enable
        (bit 8). A byte of that class sends every walker of the lane to state
-       0 and raises no match. The lane is the base lane's routed layout with
-       146 cells added by an ECO (release 1.1), and every lane instance
-       carries it.
+       0 and raises no match. The lane is the base lane's routed layout
+       with a metal-only ECO that wires the base's spare cells into the
+       change, and every lane instance carries it. Every cell and every
+       layer below M1 is the base's.
 
 Choosing a revision
 -------------------
@@ -66,7 +67,8 @@ What each folder holds
      - the run table and the run records
    * - ``eco/`` (delimiter only)
      - the ECO script, its point finder, the RTL, model and testbench
-       patches, the lane's new scan chain lengths and the ECO's cell counts
+       patches, the lane's scan chain lengths and the ECO's summary of the
+       spares it took
 
 The integration notes give the ports, clocks, resets and the use of the
 constraint files.
@@ -74,11 +76,12 @@ constraint files.
 Scan chains
 -----------
 
-The delimiter revision's lane adds ten flops to its ``core_clk`` chains, in
-pairs, so every chain keeps its inversion. The chain lengths of each lane
-are then 368, 367, 367, 366, 365, 365 and 365 on ``core_clk`` and 133 on
-``ring_clk`` (base: 364, 365, 365, 364, 365, 365, 365 and 133). Test
-patterns must be generated again for the delimiter revision.
+The delimiter change uses ten spare flops that stand in the base's chains,
+so both revisions have the same chains: in each lane 367, 367, 367, 368, 367,
+367 and 368 flops on ``core_clk`` and 133 on ``ring_clk``. The spare flops
+that the change takes now load functional logic, and their D inputs leave the
+tie cells, so test patterns must still be generated again for the delimiter
+revision.
 
 Figures
 -------

@@ -191,7 +191,7 @@ Each view is delivered for both revisions. ``make handoff`` gathers them from
 the routed levels into ``build/handoff/base/`` and
 ``build/handoff/delimiter/``, one file per level in each folder, with the run
 records and, for the delimiter revision, the ECO script, its patches and the
-new scan chain lengths. The hand-off notes say how to choose a revision.
+scan chain lengths, which equal the base's. The hand-off notes say how to choose a revision.
 
 .. list-table::
    :header-rows: 1
