@@ -106,6 +106,15 @@ own-checks:
 	done; \
 	exit $$status
 
+# SHARED MASKS
+# The delimiter revision changes metal only, so its merged top GDS must equal
+# the base's on every layer below M1.
+.PHONY: shared-masks
+shared-masks:
+	mkdir -p build/checks
+	$(LAYOUT_PYTHON) scripts/check_shared_masks.py build/hamal_sfm/final/final.gds build/hamal_sfm_eco/final/final.gds \
+	  --threads 4 --report build/checks/shared_masks.rpt
+
 # DELIMITER REVISION
 # The revision's RTL, model, testbench and cases are the base ones with the
 # patches in eco/ applied, in name order, to a copy. The copy is made again

@@ -883,12 +883,15 @@ channel, so the channel floors are covered as well as the logic strip.
 
 At the top, logic stands only in the dispatcher and egress strips, and the
 plain channels between the partitions hold only repeaters and clock buffers.
-The full clusters therefore stand down the middle of the two strips, five to
-a strip. The channels get clusters of repeater kinds alone (``INVx1``,
+The full clusters therefore stand down the middle of the two strips, three
+to a strip. The channels get clusters of repeater kinds alone (``INVx1``,
 ``BUFx2`` and ``HB1xp67`` with a tie cell), each placed at the row point that
 lies farthest from every cluster placed so far. A 4 x 4 grid over the whole
 top had left a row point at the east edge 146 um from the nearest cluster and
-put flops into the channels.
+put flops into the channels. Five full clusters a strip, with 14 in the
+channels, cost the dispatcher's ingress registers about 200 hold cells more
+and took the top over its 17,700 cells (17,816), where three a strip with 26
+in the channels gave 17,627 and a reach of 59 um.
 
 The reach is the distance from the farthest cell-row point to the nearest
 cell of the general set. The placement step fails beyond the limit, and the
@@ -914,9 +917,9 @@ targets check measures it again on the routed layout.
      - 35 um
    * - top
      - 17,686
-     - 10 in the strips, 14 of repeaters in the channels
-     - 166
-     - 85 um
+     - 6 in the strips, 26 of repeaters in the channels
+     - 170
+     - 65 um
 
 A fix pays for the detour to its spare. With the kit's M4 (about 20 ohm and
 0.19 fF a micron), a spare 40 um off the path adds about 80 um of wire and
@@ -985,13 +988,13 @@ Share of the placed cells
      - 572
      - 1.1%
    * - top
-     - 166
+     - 170
      -
-     - 166
+     - 170
      - 1.1%
 
 The top's own placed cells stay within 17,700 without its spares, so its
-sign-off goal on placed cells rises by exactly 166 to 17,866.
+sign-off goal on placed cells rises by exactly 170 to 17,870.
 
 Spare flops in the proofs and chains
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

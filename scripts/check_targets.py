@@ -21,10 +21,10 @@ IR_DROP_PCT_RAIL = 3.0
 FLAT_SETUP_MIN_PS = 20.0
 TOP_PLACED_CELLS_MAX = 17700
 # spare cells of each level, tie cells included, and their share of its placed cells
-SPARES = {"hamal_lane": 298, "hamal_composer": 572, "hamal_sfm": 166}
+SPARES = {"hamal_lane": 298, "hamal_composer": 572, "hamal_sfm": 170}
 SPARE_SHARE_MAX = {"hamal_lane": 0.035, "hamal_composer": 0.011, "hamal_sfm": 0.011}
 # farthest cell-row point from a cell of the general set, in um
-SPARE_REACH_MAX = {"hamal_lane": 60.0, "hamal_composer": 35.0, "hamal_sfm": 85.0}
+SPARE_REACH_MAX = {"hamal_lane": 60.0, "hamal_composer": 35.0, "hamal_sfm": 65.0}
 SPARE_NAME = re.compile(r"^spare_")
 GENERAL_SPARE = re.compile(r"^spare_[gc][0-9]+_")
 EDGE_TOLERANCE = 1.0

@@ -180,7 +180,7 @@ figure = "setup_slack_func_SS_ns"
 min = 0.020
 
 # Release 1.1: the top's hold cells removed where they bought nothing.
-# Release 1.2 adds the top's 166 spare cells.
+# Release 1.2 adds the top's 170 spare cells.
 [[goal]]
 figure = "placed_cells"
-max = 17866
+max = 17870

@@ -27,10 +27,10 @@ export POWER_FEED_PITCH = 43.2
 export SCAN_CHAINS = core_clk 9 ring_clk 1
 export SCAN_FIRST_PORT = 62
 # spares: the general set in the two logic strips, repeaters in the channels
-export SPARE_STRIP_LINES = 5
-export SPARE_CHANNEL_CLUSTERS = 14
+export SPARE_STRIP_LINES = 3
+export SPARE_CHANNEL_CLUSTERS = 26
 export SPARE_CHANNEL_KINDS = INVx1 BUFx2 HB1xp67
-export SPARE_REACH = 85
+export SPARE_REACH = 65
 
 # CLOCK TREE
 # The partitions' own hold margin covers the difference between their views
