@@ -198,6 +198,7 @@ eco-own-checks: eco-levels
 	  SCAN_LENGTHS=hamal_lane=build/hamal_lane_eco/final/chains.txt || status=1; \
 	$(MAKE) xcheck XCHECK_RTL_DIR=build/eco/src/rtl XCHECK_DIR=build/xcheck-eco || status=1; \
 	$(MAKE) frozen-grid CHECKS_DIR=build/checks/eco || status=1; \
+	$(MAKE) shared-masks || status=1; \
 	$(MAKE) walker-loop CHECKS_DIR=build/checks/eco || status=1; \
 	$(MAKE) sram-pins SRAM_LEVEL=hamal_lane_eco CHECKS_DIR=build/checks/eco || status=1; \
 	$(MAKE) sram-pins SRAM_LEVEL=hamal_sfm SRAM_BUILD=$(ECO_LEVELS) CHECKS_DIR=build/checks/eco || status=1; \
