@@ -434,7 +434,7 @@ test runs after the reset_core run) and its layout checks.
 
 The review also recomputed the walker loop with the gate: 41 of the 60 ps
 kept (estimate, with the gate's OCV). The metal-only change takes at most
-37.7 ps of it at any address pin (delimiter ECO 3 record).
+37.7 ps of it at any address pin (metal-only ECO record).
 
 Review of the hold budgets
 --------------------------
@@ -544,7 +544,7 @@ scripts as they now stand are the answer to these rows.
      - The check compares the worst path at each of the 64 address pins and
        fails if the change takes more than 60 ps at any of them. With C2 the
        change takes at most 37.7 ps.
-     - walker-loop check (delimiter ECO 3 record)
+     - walker-loop check (metal-only ECO record)
      - fixed
    * - C2
      - The entry clusters stood at the middle of a four-level cone from

@@ -395,6 +395,42 @@ flow's own reports. Area is the die area.
      - 0
      - 0
      - 151,042
+   * - spares-1
+     - lane
+     - sign-off logic, timing, layout; 298 spares
+     - +32.8
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 23,291
+   * - spares-1
+     - composer
+     - sign-off logic, timing, layout; 572 spares
+     - +27.6
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 26,706
+   * - spares-1
+     - top
+     - sign-off timing, placement, routing; 170 spares, 17,627 cells without
+     - +43.3
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 151,042
+   * - metal-eco
+     - lane (ECO)
+     - sign-off logic, timing, layout; 0 cells changed, 157 spares taken
+     - +32.2
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 23,291
 
 The records:
 
@@ -421,3 +457,6 @@ The records:
 - flat-view.rst
 - delimiter-eco-2.rst
 - release-1.1.rst
+- shared-masks.rst
+- spares-1.rst
+- metal-eco.rst
