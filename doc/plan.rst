@@ -431,11 +431,13 @@ and we want one budget for all paths into ``addr_in``. LVT cells in the
 loop would free about 80 ps more.
 
 The 60 ps kept for the delimiter change must still be there at sign-off of the
-base revision, as walker-loop setup slack of at least 60 ps at SS. The gate
-that the change adds on each next-state bit (``AND2x2``, 39 ps) fits in it.
-The walker-loop check of the delimiter revision measures it on both routed
-lanes: 91.5 ps in the base and 71.3 ps after the ECO, so the change spent
-20.2 ps of the 60 (delimiter ECO record).
+base revision, as walker-loop setup slack of at least 60 ps at SS at every
+SRAM address pin. The gate that the change adds on each next-state bit (an
+LVT ``AND2x2`` from the spares, 39 ps for an RVT one) fits in it. The
+walker-loop check compares the worst path into each of the 64 address pins
+in both routed lanes. In the release 1.2 layouts the base keeps 149.6 ps at
+its worst pin, and the metal-only change takes at most 37.7 ps at any pin
+(metal-only ECO record).
 
 Partition ports
 ~~~~~~~~~~~~~~~

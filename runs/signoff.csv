@@ -4,19 +4,19 @@ hamal_composer,bench_chain_cycles_per_map,1
 hamal_composer,bench_compose_latency_cycles,12
 hamal_composer,bench_cycles,12204
 hamal_composer,bench_lane_cycles_1500,1504
-hamal_composer,cell_area_um2,9570.38
+hamal_composer,cell_area_um2,9641.68
 hamal_composer,core_area_um2,26705.9
 hamal_composer,die_area_um2,26705.9
 hamal_composer,excepted_endpoints,192
 hamal_composer,exceptions,34
-hamal_composer,hold_slack_ns,0.00844
+hamal_composer,hold_slack_ns,0.00648
 hamal_composer,max_delays_ns,11.112
 hamal_composer,period_ns,0.943
-hamal_composer,power_mw,34.0425
-hamal_composer,setup_slack_ns,0.031289
+hamal_composer,power_mw,34.1597
+hamal_composer,setup_slack_ns,0.027603
 hamal_composer,synth_cells,47099
-hamal_composer,timed_endpoints,50148
-hamal_composer,wire_length_um,538528
+hamal_composer,timed_endpoints,50252
+hamal_composer,wire_length_um,542178
 hamal_composer_eco,bench_bytes_per_cycle,3.989
 hamal_composer_eco,bench_chain_cycles_per_map,1
 hamal_composer_eco,bench_compose_latency_cycles,12
@@ -40,73 +40,72 @@ hamal_lane,bench_chain_cycles_per_map,1
 hamal_lane,bench_compose_latency_cycles,12
 hamal_lane,bench_cycles,12204
 hamal_lane,bench_lane_cycles_1500,1504
-hamal_lane,cell_area_um2,1671.61
+hamal_lane,cell_area_um2,1714.13
 hamal_lane,core_area_um2,23290.7
 hamal_lane,die_area_um2,23290.7
 hamal_lane,excepted_endpoints,512
 hamal_lane,exceptions,34
-hamal_lane,hold_slack_ns,0.008434
+hamal_lane,hold_slack_ns,0.006936
 hamal_lane,max_delays_ns,11.112
 hamal_lane,period_ns,0.943
-hamal_lane,power_mw,57.5715
-hamal_lane,setup_slack_ns,0.036437
+hamal_lane,power_mw,58.0592
+hamal_lane,setup_slack_ns,0.032787
 hamal_lane,synth_cells,7200
-hamal_lane,timed_endpoints,13788
-hamal_lane,wire_length_um,152718
+hamal_lane,timed_endpoints,13824
+hamal_lane,wire_length_um,154604
 hamal_lane_eco,bench_bytes_per_cycle,3.989
 hamal_lane_eco,bench_chain_cycles_per_map,1
 hamal_lane_eco,bench_compose_latency_cycles,12
 hamal_lane_eco,bench_cycles,12204
 hamal_lane_eco,bench_lane_cycles_1500,1504
-hamal_lane_eco,cell_area_um2,1689.18
+hamal_lane_eco,cell_area_um2,1714.13
 hamal_lane_eco,core_area_um2,23290.7
 hamal_lane_eco,die_area_um2,23290.7
-hamal_lane_eco,eco_cells_changed,146
 hamal_lane_eco,excepted_endpoints,512
 hamal_lane_eco,exceptions,34
-hamal_lane_eco,hold_slack_ns,0.008468
+hamal_lane_eco,hold_slack_ns,0.007179
 hamal_lane_eco,max_delays_ns,11.112
 hamal_lane_eco,period_ns,0.943
-hamal_lane_eco,power_mw,57.6035
-hamal_lane_eco,setup_slack_ns,0.036464
+hamal_lane_eco,power_mw,58.0668
+hamal_lane_eco,setup_slack_ns,0.032217
 hamal_lane_eco,synth_cells,7273
-hamal_lane_eco,timed_endpoints,13828
-hamal_lane_eco,wire_length_um,155730
+hamal_lane_eco,timed_endpoints,13844
+hamal_lane_eco,wire_length_um,157153
 hamal_sfm,bench_bytes_per_cycle,3.989
 hamal_sfm,bench_chain_cycles_per_map,1
 hamal_sfm,bench_compose_latency_cycles,12
 hamal_sfm,bench_cycles,12204
 hamal_sfm,bench_lane_cycles_1500,1504
-hamal_sfm,cell_area_um2,2528.45
+hamal_sfm,cell_area_um2,2482.36
 hamal_sfm,core_area_um2,151042
 hamal_sfm,die_area_um2,151042
 hamal_sfm,die_aspect_ratio,1.62837
 hamal_sfm,excepted_endpoints,228
 hamal_sfm,exceptions,34
-hamal_sfm,hold_slack_ns,0.006287
+hamal_sfm,hold_slack_ns,0.008451
 hamal_sfm,max_delays_ns,11.489
 hamal_sfm,period_ns,0.943
 hamal_sfm,power_mw,270.902
-hamal_sfm,setup_slack_ns,0.042259
+hamal_sfm,setup_slack_ns,0.043271
 hamal_sfm,synth_cells,10996
-hamal_sfm,timed_endpoints,15728
-hamal_sfm,wire_length_um,330911
+hamal_sfm,timed_endpoints,15740
+hamal_sfm,wire_length_um,330331
 hamal_sfm_eco,bench_bytes_per_cycle,3.989
 hamal_sfm_eco,bench_chain_cycles_per_map,1
 hamal_sfm_eco,bench_compose_latency_cycles,12
 hamal_sfm_eco,bench_cycles,12204
 hamal_sfm_eco,bench_lane_cycles_1500,1504
-hamal_sfm_eco,cell_area_um2,2528.45
+hamal_sfm_eco,cell_area_um2,2482.36
 hamal_sfm_eco,core_area_um2,151042
 hamal_sfm_eco,die_area_um2,151042
 hamal_sfm_eco,die_aspect_ratio,1.62837
 hamal_sfm_eco,excepted_endpoints,228
 hamal_sfm_eco,exceptions,34
-hamal_sfm_eco,hold_slack_ns,0.006287
+hamal_sfm_eco,hold_slack_ns,0.008451
 hamal_sfm_eco,max_delays_ns,11.489
 hamal_sfm_eco,period_ns,0.943
 hamal_sfm_eco,power_mw,271.03
-hamal_sfm_eco,setup_slack_ns,0.042259
+hamal_sfm_eco,setup_slack_ns,0.043271
 hamal_sfm_eco,synth_cells,10996
-hamal_sfm_eco,timed_endpoints,15728
-hamal_sfm_eco,wire_length_um,330911
+hamal_sfm_eco,timed_endpoints,15740
+hamal_sfm_eco,wire_length_um,330331
