@@ -300,6 +300,11 @@ $(ECO_TOP)/final/final.gds: $(ECO_LANE)/final/final.gds $(ECO_LANE)/flow/abstrac
 	$(call layout_top_pictures,hamal_sfm_eco)
 
 # HAND-OFF CONSTRAINTS
+# The files are written in openroad, the sign-off's own timer. laypnr ranked
+# the registers' clock arrivals a little differently and took another
+# register nearest the mean as the reference of the lane's TT ports, which put
+# the read-back hold 1.16 ps from sign-off (release 1.2).
+HANDOFF_WRITE_PNR ?= openroad
 # One session a level, mode and corner, on the routed database and the
 # sign-off's parasitics of that corner. The sequential libraries are read
 # without the clock gates' condition on SE and ENA, as sign-off reads them, so
@@ -322,7 +327,7 @@ HANDOFF_SPEF=$(HANDOFF_SIGNOFF_$(1))/parasitics/$(handoff_corner_$(3)).spef \
 HANDOFF_SDC=constraints/$(1).$(2).sdc \
 HANDOFF_OUT=$(HANDOFF)/sdc/$(1).$(2).$(3).sdc \
 SDC_HELPERS=/opt/signoff/sdc.tcl \
-  $(LAYOUT_PNR) -exit -no_init -threads $(LAYOUT_THREADS) scripts/handoff_sdc.tcl \
+  $(HANDOFF_WRITE_PNR) -no_splash -exit -no_init -threads $(LAYOUT_THREADS) scripts/handoff_sdc.tcl \
   > $(handoff_logs)/$(1).$(2).$(3).log 2>&1 || { tail -n 20 $(handoff_logs)/$(1).$(2).$(3).log; exit 1; }
 if grep -E '$(subst $() ,|,$(SDC_UNMATCHED_MESSAGES))' $(handoff_logs)/$(1).$(2).$(3).log; then \
   echo "$(1) $(2) $(3): a constraint matches nothing"; exit 1; fi
