@@ -26,6 +26,14 @@ ports, which the integration notes state as the partition port contract.
        change, and every lane instance carries it. Every cell and every
        layer below M1 is the base's.
 
+Masks
+-----
+
+The delimiter revision changes connections and wires only. Its merged GDS
+equals the base's on every layer below M1 and on M1 itself, and from V5 up.
+The two revisions differ in eight masks: V1, M2, V2, M3, V3, M4, V4 and M5
+(shared-mask record).
+
 Choosing a revision
 -------------------
 
@@ -96,31 +104,39 @@ Figures
    * - sign-off
      - SIGNOFF PASS at every level, release bars
      - SIGNOFF PASS at every level, release bars
-     - make-signoff-3
+     - release-1.2
    * - setup slack at SS, lane / composer / top
-     - +1.0 / +5.1 / +11.2 ps
-     - +0.8 / +5.1 / +11.2 ps
-     - make-signoff-3
+     - +32.8 / +27.6 / +43.3 ps
+     - +32.2 / +27.6 / +43.3 ps
+     - release-1.2
    * - hold slack at FF, lane / composer / top
-     - +10.2 / +11.2 / +11.6 ps
-     - +10.4 / +11.2 / +11.6 ps
-     - make-signoff-3
+     - +6.9 / +6.5 / +8.5 ps
+     - +7.2 / +6.5 / +8.5 ps
+     - release-1.2
    * - flat timing across the top, func SS setup / FF hold
-     - +9.1 / +11.4 ps
-     - +9.5 / +11.4 ps
-     - make-signoff-3
-   * - walker-loop setup slack at SS
-     - +91.5 ps
-     - +71.3 ps
-     - make-signoff-3
+     - +37.7 / +8.5 ps
+     - +36.9 / +8.5 ps
+     - release-1.2
+   * - walker-loop setup slack at SS, worst address pin
+     - +149.6 ps
+     - at most 37.7 ps less at any pin
+     - metal-eco
+   * - cells added, removed, resized, moved by the change
+     -
+     - 0, 0, 0, 0 (157 spares taken)
+     - release-1.2
    * - static IR drop, lane / composer / top
-     - 0.51% / 0.56% / 0.98%
-     - 0.47% / 0.56% / 0.98%
-     - make-signoff-3
+     - 0.82% / 0.56% / 0.92%
+     - 0.82% / 0.56% / 0.92%
+     - release-1.2
    * - power, lane / top
-     - 57.6 / 270.9 mW
-     - 57.6 / 271.0 mW
-     - make-signoff-3
+     - 58.1 / 272.8 mW
+     - 58.1 / 272.8 mW
+     - release-1.2
+   * - spare cells, lane / composer / top
+     - 298 / 572 / 170
+     - the lane's 157 of 265 (tie cells not counted) taken, the rest free
+     - spares-1, metal-eco
 
 Routing at the SRAM pins
 ------------------------
@@ -140,12 +156,9 @@ What is open and what was not run
   each port delay, chosen per corner, so a file must not be used at another
   corner.
 - DRC runs on the windows that the sign-off command samples, not on the
-  whole die: a fifth of them in each run, and four more draws at each
-  partition level of both revisions (make-signoff-3). The tops had one draw
-  each, which takes about half an hour.
-- The lane's setup slack at SS is +1.0 ps in the base and +0.8 ps in the
-  delimiter revision, on the ``map_ready`` input path
-  (``runs/worst-paths.rst``).
+  whole die: a fifth of them in each run. Each top had five draws in
+  release 1.2 (the release run's and seeds 2 to 5, DRC seed record), and
+  which windows they covered together was not counted.
 - The mutation runs leave survivors, listed in ``runs/bench-closure.rst``.
 - The top's drop analysis takes each partition as one load spread over its
   supply pins.

@@ -431,6 +431,78 @@ flow's own reports. Area is the die area.
      - 0
      - 0
      - 23,291
+   * - release-1.2
+     - lane
+     - SIGNOFF PASS, release bars
+     - +32.79
+     - 0
+     - +6.94
+     - 0
+     - 0
+     - 23,291
+   * - release-1.2
+     - composer
+     - SIGNOFF PASS, release bars
+     - +27.60
+     - 0
+     - +6.48
+     - 0
+     - 0
+     - 26,706
+   * - release-1.2
+     - top
+     - SIGNOFF PASS, release bars
+     - +43.27
+     - 0
+     - +8.45
+     - 0
+     - 0
+     - 151,042
+   * - release-1.2
+     - lane (ECO)
+     - SIGNOFF PASS, release bars
+     - +32.22
+     - 0
+     - +7.18
+     - 0
+     - 0
+     - 23,291
+   * - release-1.2
+     - composer (ECO)
+     - SIGNOFF PASS, release bars
+     - +27.60
+     - 0
+     - +6.48
+     - 0
+     - 0
+     - 26,706
+   * - release-1.2
+     - top (ECO)
+     - SIGNOFF PASS, release bars
+     - +43.27
+     - 0
+     - +8.45
+     - 0
+     - 0
+     - 151,042
+   * - drc-seeds
+     - top
+     - drc seeds 2 to 5, 310 of 1,550 windows each
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 judged markers
+     - 151,042
+   * - drc-seeds
+     - top (ECO)
+     - drc seeds 2 to 5, 310 of 1,550 windows each
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 judged markers
+     - 151,042
 
 The records:
 
@@ -460,3 +532,5 @@ The records:
 - shared-masks.rst
 - spares-1.rst
 - metal-eco.rst
+- drc-seeds.rst
+- release-1.2.rst

@@ -176,12 +176,40 @@ Equal files
 The same run with the base GDS on both sides passed in 287 s, with all 19
 compared layers the same.
 
+Release 1.2 layouts
+-------------------
+
+On the release 1.2 layouts (``make shared-masks`` on the working build of the
+release commit, whose layouts equal the release run's), all 19 layers below
+M1 are the same in both revisions, in 284 s on 4 threads. The metal-only ECO
+keeps the lane's partial blockages, so 31/0 and 32/0 match too.
+
+To list the masks that do differ, the same script ran once with
+``--first-changed-layer V9`` (all layers up to M9 compared, 2 threads):
+
+.. code-block:: text
+
+   19/0    M1 drawing    same
+   20/0    M2 drawing    DIFFERS
+   21/0    V1 drawing    DIFFERS
+   25/0    V2 drawing    DIFFERS
+   30/0    M3 drawing    DIFFERS
+   35/0    V3 drawing    DIFFERS
+   40/0    M4 drawing    DIFFERS
+   45/0    V4 drawing    DIFFERS
+   50/0    M5 drawing    DIFFERS
+   55/0    V5 drawing    same (and every layer above)
+   FAIL 8 compared layers differ: 20/0, 21/0, 25/0, 30/0, 35/0, 40/0, 45/0, 50/0
+
+The two revisions therefore differ in eight masks, V1 to M5, the lane's
+routing layers. M1 and every layer from V5 up are shared with the base.
+
 Open
 ----
 
-- A metal-only revision whose lane again loses the partial blockages will
-  fail on 31/0 and 32/0 although every mask is shared. Either the ECO keeps
-  the blockages, or the merge leaves those two DEF layers out.
+- A metal-only revision whose lane loses the partial blockages will fail
+  on 31/0 and 32/0 although every mask is shared. The metal-only ECO keeps
+  them.
 - Markers are written for polygons only (50 per layer). Text differences are
   counted, not marked.
 - The check says nothing about M1 and above, which the revision's own
