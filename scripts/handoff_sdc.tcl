@@ -1,11 +1,16 @@
 # LIBRARIES AND LAYOUT
 # The port budgets count from the register nearest the mean clock arrival,
 # and that register differs from corner to corner. Each session therefore
-# loads one corner, with the sign-off's parasitics of that corner.
+# loads one corner, with the sign-off's parasitics of that corner, on the
+# handed-off netlist.
 foreach library $::env(HANDOFF_LIBS) {
   read_liberty $library
 }
-read_db $::env(HANDOFF_DB)
+foreach lef $::env(HANDOFF_LEFS) {
+  read_lef $lef
+}
+read_verilog $::env(HANDOFF_NETLIST)
+link_design $::env(HANDOFF_LEVEL)
 read_spef $::env(HANDOFF_SPEF)
 
 # CONSTRAINTS AFTER THE TREE
