@@ -300,10 +300,11 @@ $(ECO_TOP)/final/final.gds: $(ECO_LANE)/final/final.gds $(ECO_LANE)/flow/abstrac
 	$(call layout_top_pictures,hamal_sfm_eco)
 
 # HAND-OFF CONSTRAINTS
-# The files are written in openroad, the sign-off's own timer. laypnr ranked
-# the registers' clock arrivals a little differently and took another
-# register nearest the mean as the reference of the lane's TT ports, which put
-# the read-back hold 1.16 ps from sign-off (release 1.2).
+# The files are written in openroad, the sign-off's own timer, from the
+# handed-off netlist, since openroad reads no database that laypnr writes.
+# laypnr ranked the registers' clock arrivals a little differently and took
+# another register nearest the mean as the reference of the lane's TT ports,
+# which put the read-back hold 1.16 ps from sign-off (release 1.2).
 HANDOFF_WRITE_PNR ?= openroad
 # One session a level, mode and corner, on the routed database and the
 # sign-off's parasitics of that corner. The sequential libraries are read
@@ -322,7 +323,9 @@ handoff_logs = build/handoff/logs/$(REVISION)
 
 define handoff_sdc_session
 HANDOFF_LIBS="$(call handoff_cells,$(handoff_corner_$(3))) $(call handoff_views,$(1),$(3))" \
-HANDOFF_DB=$(HANDOFF_DB_$(1)) \
+HANDOFF_LEVEL=$(1) \
+HANDOFF_LEFS="$(call handoff_check_lefs,$(1))" \
+HANDOFF_NETLIST=$(HANDOFF)/netlist/$(1).v \
 HANDOFF_SPEF=$(HANDOFF_SIGNOFF_$(1))/parasitics/$(handoff_corner_$(3)).spef \
 HANDOFF_SDC=constraints/$(1).$(2).sdc \
 HANDOFF_OUT=$(HANDOFF)/sdc/$(1).$(2).$(3).sdc \
