@@ -107,6 +107,33 @@ Own checks
    equivalence:        patched RTL to its synthesis, and that synthesis to the routed delimiter
                        lane with the ECO's register map: eqcheck exit 0 (both)
 
+While the revision's own checks ran (the shared-mask comparison and those
+after it), the release checkout was moved on to commit 5e99ce3 for the
+hand-off. The commits between change only ``tools/README.rst`` and the tool
+that writes the hand-off constraints in ``tools/layout.mk``, which none of
+those checks runs.
+
 Not run in this release run: DRC seeds 2 to 5 at both tops, which ran beside
 it on the same layouts (DRC seed record), and the hand-off, which ran after
 it on its build (see below).
+
+Hand-off
+--------
+
+``make handoff`` then wrote both revisions' views from this build. The first
+attempt wrote the constraints in laypnr, as release 1.1 did, and 34 of the 36
+files read back within 0.82 ps of sign-off. The lane's two TT files (``func``
+and ``shift``) read hold 1.16 ps from sign-off, because laypnr took another
+register nearest the mean clock arrival as the reference of the lane's ports
+(``u_class_stage.g_word[56].word[14]`` where sign-off took
+``u_class_stage.address_last``). The writer now runs in openroad, the
+sign-off's own timer, on the handed-off netlist (commits 5e99ce3 to
+3902a95), and takes the sign-off's reference registers. The hand-off
+rules rebuilt the partitions' GDS merges and views, and with them the top's
+and the revision's layouts, since those depend on the views. Every rebuilt
+DEF equals the signed-off one (same checksums at all five levels).
+
+.. code-block:: text
+
+   base:       18 of 18 SDCs within 0.001 ps of sign-off
+   delimiter:  18 of 18 SDCs within 0.000 ps of sign-off

@@ -15,85 +15,88 @@ four times with 8 SRAMs each, and `hamal_composer` with 4 SRAMs) and the top
 The routed top, M4 to M6: four lanes in two rows with the north row mirrored,
 the composer at the east end, and the dispatcher and egress strips along the
 west and east edges (drawn by `scripts/layout_picture.py` from the merged
-GDS, then reduced to 640 pixels). `doc/lane_routed.png` shows one lane, and
-`doc/lane_eco_routed.png` the delimiter lane with the change's cells in red.
+GDS). `doc/lane_routed.png` shows one lane with its wiring, and
+`doc/lane_eco_routed.png` the delimiter lane with the spare cells that the
+change takes in red.
 
-**Status: release 1.1, both revisions signed off.** The block is delivered
-in two revisions: the base, and the delimiter revision, whose lanes carry the
-delimiter reset as an ECO on the routed base lane (`doc/handoff.rst` says
-which to choose). Release 1.1 is commit a2a0f35. `make signoff
-SIGNOFF_FLAGS=--release`, run end to end from a clean checkout of it with an
-empty build folder (run record `runs/release-1.1.rst`), rebuilt both
-revisions and gave SIGNOFF PASS at all six levels in one call, and every own
-check of both revisions passed. `make handoff` then wrote both revisions'
-views from that build, and all 36 hand-off SDCs read back within 0.72 ps of
-sign-off. The figures that moved were recorded
-beforehand by runs of their own (`runs/hold-budgets.rst`). The commits after
-a2a0f35 add the run's records and this page. Each figure below names
-the run record under `runs/` that made it.
+**Status: release 1.2, both revisions signed off; the delimiter revision is
+metal-only.** The block is delivered in two revisions: the base, and the
+delimiter revision, whose lanes carry the delimiter reset (`doc/handoff.rst`
+says which to choose). In release 1.2 every level carries planned spare
+cells (the plan, spare cells), and the delimiter revision is made from the
+base lane's spares by a change of connections and wires alone: no cell is
+added, removed, resized or moved, the fill stays, and the two revisions'
+merged top GDS files are identical on every layer below M1. The delimiter
+revision can therefore share every base-layer mask with the base.
 
-Release 1.1 gives the block a setup guard band of 20 ps at SS at every level
-and across the hierarchy, and removes the hold cells that bought nothing:
+Release 1.2 is commit 8a2fefb. `make signoff SIGNOFF_FLAGS=--release`, run
+end to end from a clean checkout of it with an empty build folder (run record
+`runs/release-1.2.rst`), rebuilt both revisions and gave SIGNOFF PASS at all
+six levels in one call, and every own check of both revisions passed. The
+delimiter lane's sign-off holds `cells_added`, `cells_removed`,
+`cells_resized` and `cells_moved` at 0, and its frozen check keeps
+`base_layers` with no exception. `make handoff` then wrote both revisions' views from that build, and all 36 hand-off SDCs read back within 0.001 ps of sign-off, once the writer ran in the sign-off's own timer (commits 5e99ce3 to 3902a95, `runs/release-1.2.rst`). The DRC seeds 2 to 5 ran at
+both tops on the same layouts (`runs/drc-seeds.rst`). The figures that moved
+were recorded beforehand by runs of their own (`runs/spares-1.rst`,
+`runs/metal-eco.rst`). The commits after 8a2fefb add the run's records and
+this page. Each figure below names the run record under `runs/` that made it.
 
-- The partition ports have hold budgets derived from what the other side
-  guarantees at FF (the plan, hold budgets). Every output holds its data 25
-  ps after its reference (55 ps on ring_clk), and no input takes credit,
-  because the reference skew between a lane and the composer leaves at most
-  6 ps. The integration notes state them as the partition port contract, and
-  flat timing checks the skew they rest on.
-- The flow's repair aims at 25 ps of setup (30 at the top), so hold repair no
-  longer spends the port paths' setup; hold repair at global routing only
-  mends misses; the output port buffers are kept strong; and a hold step after
-  routing gives every end 5 ps on the routed layout's own extraction.
-- Flat timing reads each level's sign-off extraction, which gives the
-  composer's worst internal path the margin of its own sign-off
-  (`runs/flat-view.rst`).
+Release 1.1 is commit a2a0f35 and release 1.0 commit 1301d82. Each is
+rebuilt, with its own figures, by `make signoff` from a clean checkout of
+its commit (records `runs/release-1.1.rst` and `runs/make-signoff-3.rst`).
 
-Release 1.0 is commit 1301d82. It is rebuilt, with its own figures, by
-`make signoff` from a clean checkout of that commit.
-
-| target | limit | release 1.1, base | release 1.1, delimiter | release 1.0, base / delimiter | run |
+| target | limit | release 1.2, base | release 1.2, delimiter | release 1.1, base / delimiter | run |
 |---|---|---|---|---|---|
-| setup at SS in func, lane / composer / top | at least +20 ps (1.1 goal) | +36.4 / +31.3 / +42.3 ps | +36.5 / +31.3 / +42.3 ps | +1.0 / +5.1 / +11.2 ps, +0.8 / +5.1 / +11.2 ps | release-1.1 |
-| hold at FF, lane / composer / top | at least 0 | +8.4 / +8.4 / +6.3 ps | +8.5 / +8.4 / +6.3 ps | +10.2 / +11.2 / +11.6 ps, +10.4 / +11.2 / +11.6 ps | release-1.1 |
-| flat timing across the hierarchy: setup at SS in func, hold at FF and SS in both modes | at least +20 ps setup, 0 hold | +30.0 ps setup; hold +7.2 ps (FF), +28.7 ps (SS) | +29.5 ps setup; hold +7.2 ps (FF), +28.7 ps (SS) | +9.1 ps, +11.4 ps (the flow's extraction) | flat-timing check, release-1.1 |
-| reference skew between a lane and the composer at FF (hold budgets) | at least -25 ps | -22.6 ps (lane 2 to the composer) | -22.1 ps (lane 2 to the composer) | not checked | flat-timing check, release-1.1 |
-| the top's placed cells | at most 17,700 (1.1 goal) | 17,686 | 17,686 | 19,732 | release-1.1, targets check |
-| hold and delay cells, lane / composer / top | counted | 358 / 2,473 / 336 | lane 359 | 406 / 2,787 / 2,530 | hold-budgets, egress-paths |
-| walker-loop setup slack at SS | the base keeps 60 ps for the change | +172.9 ps | +132.2 ps (40.7 ps spent) | +91.5 ps, +71.3 ps | walker-loop check, delimiter-eco-2 |
-| cells the ECO changed in the lane | at most 400 | | 146 added, none moved, resized or removed | 168 added | delimiter-eco-2 |
-| utilization, lane / composer | 56% | 55.9% / 55.2% | same layouts | 55.9% / 55.4% | targets check, release-1.1 |
-| SLVT share, lane / composer / top | at most 32% | 6.0% / 14.0% / 7.8% | not measured | 7.4% / 11.6% / 6.9% | targets check, release-1.1 |
-| static IR drop, lane / composer / top | 1% / 1% / 2% | 0.65% / 0.56% / 0.91% | 0.67% / 0.56% / 0.91% | 0.51% / 0.56% / 0.98% | release-1.1 |
-| power, lane / top | | 57.6 / 270.7 mW | 57.6 / 270.8 mW | 57.6 / 270.9 mW | release-1.1 |
+| setup at SS in func, lane / composer / top | at least +20 ps | +32.8 / +27.6 / +43.3 ps | +32.2 / +27.6 / +43.3 ps | +36.4 / +31.3 / +42.3 ps, +36.5 / +31.3 / +42.3 ps | release-1.2 |
+| hold at FF, lane / composer / top | at least 0 | +6.9 / +6.5 / +8.5 ps | +7.2 / +6.5 / +8.5 ps | +8.4 / +8.4 / +6.3 ps, +8.5 / +8.4 / +6.3 ps | release-1.2 |
+| flat timing across the hierarchy: setup at SS in func, hold at FF and SS in both modes | at least +20 ps setup, 0 hold | +37.7 ps setup; hold +8.5 ps (FF), +33.4 ps (SS) | +36.9 ps setup; hold +8.5 ps (FF), +33.4 ps (SS) | +30.0 ps, +7.2 ps; +29.5 ps, +7.2 ps | flat-timing check, release-1.2 |
+| reference skew between a lane and the composer at FF | at least -25 ps | -16.9 ps (the composer to lane 0) | -16.9 ps (the composer to lane 0) | -22.6 ps, -22.1 ps | flat-timing check, release-1.2 |
+| cells the delimiter change adds, removes, resizes or moves | 0 (1.2 goal) | | 0, 0, 0, 0; 157 spares taken | 146 added | metal-eco, release-1.2 |
+| merged top GDS, layers below M1 | identical in both revisions | 19 of 19 layers equal | | 13 layers differ | shared-mask check, release-1.2 |
+| scan chains of the lane | the same lengths in both revisions | 367, 367, 367, 368, 367, 367, 368 and 133 | the same | 364 to 365; 365 to 368 | scan-shift check, release-1.2 |
+| walker loop at SS | the base keeps 60 ps at every address pin, the change takes at most 60 | +149.6 ps at the worst pin | at most 37.7 ps taken at one pin | +172.9 ps; 40.7 ps (worst paths compared) | walker-loop check, metal-eco |
+| spare cells, lane / composer / top | share within the plan (3.5%, 1.1%, 1.1%) | 298 / 572 / 170 (3.1%, 1.0%, 1.0%) | 157 of the lane's 265 (ties not counted) taken, 108 free | none | targets check, spares-1 |
+| spare reach, lane / composer / top | 60 / 35 / 65 um | 53.0 / 21.3 / 56.8 um | | | targets check |
+| the top's placed cells without its spares | at most 17,700 | 17,627 (17,797 with them) | the same | 17,686 | release-1.2, targets check |
+| utilization, lane / composer | 56%, within 1% | 56.0% / 55.5% | same layouts | 55.9% / 55.2% | targets check |
+| SLVT share, lane / composer / top | at most 32% | 4.2% / 14.2% / 9.0% | not measured | 6.0% / 14.0% / 7.8% | targets check |
+| static IR drop, lane / composer / top | 1% / 1% / 2% | 0.82% / 0.56% / 0.92% | 0.82% / 0.56% / 0.92% | 0.65% / 0.56% / 0.91% | release-1.2 |
+| power, lane / top | | 58.1 / 272.8 mW | 58.1 / 272.8 mW | 57.6 / 270.7 mW | release-1.2 |
 | top outline and aspect | 1.52 to 1.68 | 495.9 x 304.6 um, 1.628 | same | same | top back end |
 | throughput, lane cycles for 1,500 bytes, compose latency, chain cycles per map | 3.95 bytes a cycle, 1,515, 13, 1.0 | 3.989, 1,504, 12, 1.0 | same | same | bench |
-| mutants caught, lane / composer / top | 85% of 30, 70% of 20 in control | 93%, 90% / 93%, 100% / 93%, 95% (release runs) | same | same | release-1.1 |
-| line and branch coverage | 90% | 100% at every level | same | same | release-1.1 |
-| scan chains | about 400 flops at most | 8 lane chains (at most 365 flops), 30 composer (396), 10 top (329); all 72 shift through at the top | lane chains 368 at most; all 72 shift through | same | scan-shift check, release-1.1 |
-| routing at the SRAM pins | no router marker | every SRAM pin reached, 0 router markers, at all three levels | same in the delimiter lane | 2,136 lane and 1,159 composer pins | SRAM pin check, release-1.1 |
+| mutants caught, lane / composer / top | 85% of 30, 70% of 20 in control | 93%, 90% / 93%, 100% / 93%, 95% | same | 93%, 90% / 93%, 100% / 93%, 95% | release-1.2 |
+| line and branch coverage | 90% | 100% at every level | same | same | release-1.2 |
+| routing at the SRAM pins | no router marker | every pin reached, 0 router markers (lane 2,136, composer 1,159, top 2,799 pins) | same | every pin reached | SRAM pin check, release-1.2 |
+| DRC at both tops, seeds 2 to 5 | no marker | seeds 2 to 5 and the release's draw: 0 judged markers, 310 of 1,550 windows each | the same at `hamal_sfm_eco` | seed 2 only | drc-seeds |
 
 What is open:
 
-- DRC: each sign-off run judges one draw of the windows (a fifth at
-  each level). Seed 2 ran at both tops (`hamal_sfm` and `hamal_sfm_eco`, 310
-  of 1,550 windows each, 66 and 71 minutes on 3 cores, no marker in a judged rule);
-  seeds 3 to 5 at the tops were not run, since one seed takes over an hour
-  on the cores left beside the release run (`runs/release-1.1.rst`).
-- The composer keeps 2,473 hold cells, most of them on its map inputs, because
-  the derivation leaves those inputs no credit (the design review, B1).
-- The hold step after routing is a repair on the flow's own extraction; the
-  sign-off reads a few ps less (lane +9.6 ps in the flow's report, +8.4 ps at
-  sign-off).
-- The port registers' clock arrival was not moved: in mean arrival they lie
-  within 15 ps of the reference, and the rest of the 42 to 73 ps that the
-  release 1.0 reports showed is the 5% derate on both latencies. Two tree
-  moves were tried and dropped (hold-budgets b3, egress-paths).
-- From release 1.0 and still open: the mutation survivors
-  (`runs/bench-closure.rst`), the lane port testbench left out of release
-  runs, the testbench runs near their 40 s budget, the DRC judged on sampled
-  windows, the top's drop analysis with one load per partition, and the
-  routed-netlist proof through the synthesized netlist.
+- DRC: each draw judges 310 of the 1,550 windows of a top. Five draws a top
+  passed (the release run's and seeds 2 to 5); which windows they covered
+  together was not counted, so about a third of each top may never have
+  been judged by the deck (an estimate).
+- The delimiter set is sized for this change: all 64 LVT `AND2x2` of the
+  entry clusters are taken, and a second change on the entry bits would
+  need cells of the general set. Test patterns must be generated again for
+  the delimiter revision, whose ten spare flops now carry logic.
+- At the top the general set serves hold, scan, ring and slack-rich fixes.
+  A detour to a spare up to 57 um away costs a path roughly 50 to 150 ps at SS (the
+  plan, general set).
+- The top has 73 cells left under its 17,700 without spares, and the new
+  lane views cost it about 370 (`runs/spares-1.rst`).
+- The lane's drop rose from 0.65% to 0.82% of VDD, its hold at FF from +8.4
+  to +6.9 ps and its setup from +36.4 to +32.8 ps, all within their limits.
+- The delimiter composer's record rows keep release 1.1's figures (within
+  2% of the composer's new ones), and the top's power row keeps release
+  1.0's whole-run figure, since a partial run counts no partition power.
+- Carried from release 1.1: the composer keeps most of its hold cells on its
+  map inputs, the port registers' clock arrival was not moved, and the SRAM
+  pin check reads the main route's report rather than the post-route hold
+  step's.
+- Carried from release 1.0: the mutation survivors (`runs/bench-closure.rst`),
+  the lane port testbench left out of release runs, the testbench runs near
+  their 40 s budget, the top's drop analysis with one load per partition, and
+  the routed-netlist proof through the synthesized netlist.
 
 The lane comes out at 40% of its cell estimate even with the largest allowed
 `NUM_WALKERS`, and the composer at 2.2 times its estimate; the design plan
@@ -122,16 +125,18 @@ chain assertion check (the composer's tag store with a forced double hit,
 which must fail exactly once), and the early sign-off run of every level.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS: every
-base level, then the delimiter lane by its ECO script (`eco/delimiter.tcl`)
-on the base lane's routed database, with the RTL, model and testbench
+base level with its spare cells, then the delimiter lane by its metal-only
+ECO script (`eco/delimiter.tcl`) on the base lane's routed database, with the
+RTL, model and testbench
 patches of `eco/` applied to a copy under `build/eco/src`, and the
 revision's composer and top. It then runs the sign-off command on each level
 of both revisions, one at a time, and the own checks (flat timing, scan
 shift, targets, four-state reset and SRAM pins for both; the grid and macro
-comparison, the walker loop and the equivalence proofs for the ECO lane),
+comparison, the shared-mask comparison of the two merged tops, the walker
+loop and the equivalence proofs for the ECO lane),
 which run even where a level fails. `SIGNOFF_FLAGS=--release` applies the
 release bars, and a level's first run needs `--record` in a run of its own.
-Both revisions took 130 minutes with `SIGNOFF_CORES=12` (release-1.1).
+Both revisions took 176 minutes with `SIGNOFF_CORES=10` beside other runs (release-1.2), and 130 with 12 cores alone (release-1.1).
 `make handoff` gathers the views of both revisions for chip integration into
 `build/handoff/base` and `build/handoff/delimiter`, and reads their
 constraints back against the sign-off runs (`runs/handoff-sdc.rst`).
