@@ -6,6 +6,19 @@ SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
+# SPEED GRADE
+# GRADE=g1150 builds the 1.15 GHz grade in its own folders, from its own
+# constraints, and signs it off with the configurations named LEVEL-g1150.
+# Without it, make builds and signs off the 1.06 GHz grade.
+GRADE ?=
+GRADE_PERIOD_g1150 = 869
+BUILD = build$(if $(GRADE),/$(GRADE))
+CONSTRAINTS = constraints$(if $(GRADE),/$(GRADE))
+GRADE_SUFFIX = $(if $(GRADE),-$(GRADE))
+export HAMAL_BUILD = $(BUILD)
+export HAMAL_CONSTRAINTS = $(CONSTRAINTS)
+export HAMAL_GRADE = $(GRADE)
+
 include tools/tools.mk
 include tools/layout.mk
 include tools/checks.mk
@@ -39,17 +52,17 @@ eco-bench-check: eco-sources
 ci-flow: $(MAIN_PARTITION)-placed-def floorplan-check equivalence-$(MAIN_PARTITION) xcheck chain-assertion
 
 floorplan-check: $(MAIN_PARTITION)-placed-def
-	$(PYTHON) scripts/check_floorplan.py --def build/$(MAIN_PARTITION)/flow/placed.def \
-	  --lef $(LAYOUT_LEFS) $(wildcard $(CURDIR)/build/*/flow/abstract/*.lef) \
-	  --plan build/$(MAIN_PARTITION)/flow/floorplan --config flow/$(MAIN_PARTITION)/config.mk \
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/$(MAIN_PARTITION)/flow/placed.def \
+	  --lef $(LAYOUT_LEFS) $(wildcard $(CURDIR)/$(BUILD)/*/flow/abstract/*.lef) \
+	  --plan $(BUILD)/$(MAIN_PARTITION)/flow/floorplan --config flow/$(MAIN_PARTITION)/config.mk \
 	  --top-layer $$(sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/$(MAIN_PARTITION)/config.mk)
 
 # The composer and the top are judged on their synthesized netlists. The top
 # then has no views of its partitions, so paths into them wait for sign-off.
 early-check: $(MAIN_PARTITION)-placed-def synth-hamal_composer synth-hamal_sfm
-	$(SIGNOFF) run signoff/$(MAIN_PARTITION).toml --early build/$(MAIN_PARTITION)/flow/placed.def --out build/signoff/$(MAIN_PARTITION).early
-	$(SIGNOFF) run signoff/hamal_composer.toml --early build/hamal_composer/synth/synth.v --out build/signoff/hamal_composer.early
-	$(SIGNOFF) run signoff/hamal_sfm.toml --early build/hamal_sfm/synth/synth.v -D views=no-views --out build/signoff/hamal_sfm.early
+	$(SIGNOFF) run signoff/$(MAIN_PARTITION)$(GRADE_SUFFIX).toml --early $(BUILD)/$(MAIN_PARTITION)/flow/placed.def --out build/signoff/$(MAIN_PARTITION)$(GRADE_SUFFIX).early
+	$(SIGNOFF) run signoff/hamal_composer$(GRADE_SUFFIX).toml --early $(BUILD)/hamal_composer/synth/synth.v --out build/signoff/hamal_composer$(GRADE_SUFFIX).early
+	$(SIGNOFF) run signoff/hamal_sfm$(GRADE_SUFFIX).toml --early $(BUILD)/hamal_sfm/synth/synth.v -D views=no-views --out build/signoff/hamal_sfm$(GRADE_SUFFIX).early
 
 # BUILD
 synth: $(addprefix synth-,$(LEVELS))
@@ -85,14 +98,14 @@ signoff:
 signoff-levels:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	  $(SIGNOFF) run signoff/$$level$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	exit $$status
 
 eco-signoff-levels:
 	@status=0; \
 	for level in $(ECO_LEVELS_SIGNOFF); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS) || status=1; \
+	  $(SIGNOFF) run signoff/$$level$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	done; \
 	exit $$status
 
@@ -111,9 +124,25 @@ own-checks:
 # the base's on every layer below M1.
 .PHONY: shared-masks
 shared-masks:
-	mkdir -p build/checks
-	$(LAYOUT_PYTHON) scripts/check_shared_masks.py build/hamal_sfm/final/final.gds build/hamal_sfm_eco/final/final.gds \
-	  --threads 4 --report build/checks/shared_masks.rpt
+	mkdir -p $(CHECKS_DIR)
+	$(LAYOUT_PYTHON) scripts/check_shared_masks.py $(BUILD)/hamal_sfm/final/final.gds $(BUILD)/hamal_sfm_eco/final/final.gds \
+	  --threads 4 --report $(CHECKS_DIR)/shared_masks.rpt
+
+# GRADE FILES
+# A grade's constraints, sign-off configurations and design descriptions are
+# written from the 1.06 GHz files. grade-check fails when one is out of date.
+GRADES = g1150
+
+.PHONY: grade-sdc grade-configs grade-check
+grade-sdc:
+	$(foreach grade,$(GRADES),$(PYTHON) scripts/grade_sdc.py --grade $(grade) --period $(GRADE_PERIOD_$(grade)) &&) true
+
+grade-configs:
+	$(foreach grade,$(GRADES),$(PYTHON) scripts/grade_configs.py --grade $(grade) --period $(GRADE_PERIOD_$(grade)) &&) true
+
+grade-check:
+	$(foreach grade,$(GRADES),$(PYTHON) scripts/grade_sdc.py --grade $(grade) --period $(GRADE_PERIOD_$(grade)) --check &&) true
+	$(foreach grade,$(GRADES),$(PYTHON) scripts/grade_configs.py --grade $(grade) --period $(GRADE_PERIOD_$(grade)) --check &&) true
 
 # DELIMITER REVISION
 # The revision's RTL, model, testbench and cases are the base ones with the
@@ -141,11 +170,11 @@ $(ECO_SOURCES)/applied: $(ECO_PATCHES) $(ECO_BASE_FILES)
 # HAND-OFF VIEWS
 # Every level's routed views, gathered for chip integration by revision. Each
 # level is read from the folders below, which a later revision sets to its own
-# (HANDOFF_FINAL_hamal_lane=build/hamal_lane_eco/final, say). The constraints are
+# (HANDOFF_FINAL_hamal_lane=$(BUILD)/hamal_lane_eco/final, say). The constraints are
 # written from the sign-off's parasitics, one file a mode and corner, and then
 # read back against that sign-off run.
 REVISION ?= base
-HANDOFF = build/handoff/$(REVISION)
+HANDOFF = $(BUILD)/handoff/$(REVISION)
 HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_PREREQUISITES ?= $(addsuffix -abstract,$(LEVELS))
@@ -153,24 +182,24 @@ HANDOFF_PREREQUISITES ?= $(addsuffix -abstract,$(LEVELS))
 # The delimiter revision takes its lane and its top from the ECO's folders
 # and its sign-off runs from the revision's configurations.
 ifeq ($(REVISION),delimiter)
-HANDOFF_FINAL_hamal_lane = build/hamal_lane_eco/final
-HANDOFF_VIEWS_hamal_lane = build/hamal_lane_eco/flow/abstract
-HANDOFF_FINAL_hamal_sfm = build/hamal_sfm_eco/final
-HANDOFF_FINAL_hamal_composer = build/hamal_composer_eco/final
-HANDOFF_VIEWS_hamal_composer = build/hamal_composer_eco/flow/abstract
-HANDOFF_VIEWS_hamal_sfm = build/hamal_sfm_eco/flow/abstract
-HANDOFF_SIGNOFF_hamal_lane = build/signoff/hamal_lane_eco
-HANDOFF_SIGNOFF_hamal_composer = build/signoff/hamal_composer_eco
-HANDOFF_SIGNOFF_hamal_sfm = build/signoff/hamal_sfm_eco
+HANDOFF_FINAL_hamal_lane = $(BUILD)/hamal_lane_eco/final
+HANDOFF_VIEWS_hamal_lane = $(BUILD)/hamal_lane_eco/flow/abstract
+HANDOFF_FINAL_hamal_sfm = $(BUILD)/hamal_sfm_eco/final
+HANDOFF_FINAL_hamal_composer = $(BUILD)/hamal_composer_eco/final
+HANDOFF_VIEWS_hamal_composer = $(BUILD)/hamal_composer_eco/flow/abstract
+HANDOFF_VIEWS_hamal_sfm = $(BUILD)/hamal_sfm_eco/flow/abstract
+HANDOFF_SIGNOFF_hamal_lane = build/signoff/hamal_lane_eco$(GRADE_SUFFIX)
+HANDOFF_SIGNOFF_hamal_composer = build/signoff/hamal_composer_eco$(GRADE_SUFFIX)
+HANDOFF_SIGNOFF_hamal_sfm = build/signoff/hamal_sfm_eco$(GRADE_SUFFIX)
 HANDOFF_PREREQUISITES = hamal_sfm_eco-abstract
 endif
 
 define handoff_folders
-HANDOFF_FINAL_$(1) ?= build/$(1)/final
+HANDOFF_FINAL_$(1) ?= $(BUILD)/$(1)/final
 HANDOFF_DB_$(1) ?= $$(HANDOFF_FINAL_$(1))/final.odb
 HANDOFF_SPEF_$(1) ?= $$(HANDOFF_FINAL_$(1))/final.spef
-HANDOFF_VIEWS_$(1) ?= build/$(1)/flow/abstract
-HANDOFF_SIGNOFF_$(1) ?= build/signoff/$(1)
+HANDOFF_VIEWS_$(1) ?= $(BUILD)/$(1)/flow/abstract
+HANDOFF_SIGNOFF_$(1) ?= build/signoff/$(1)$(GRADE_SUFFIX)
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_folders,$(level))))
 
@@ -183,7 +212,7 @@ $(foreach corner,SS TT FF,cp $(HANDOFF_SIGNOFF_$(1))/parasitics/$(corner).spef $
 )
 endef
 
-# Both revisions, each in build/handoff/REVISION, with the records and, for
+# Both revisions, each in $(BUILD)/handoff/REVISION, with the records and, for
 # the delimiter revision, the ECO script, its patches and the new chain lengths.
 handoff:
 	$(MAKE) handoff-revision REVISION=base
@@ -195,7 +224,7 @@ handoff-revision: $(HANDOFF_PREREQUISITES)
 	$(foreach level,$(LEVELS),$(call handoff_level,$(level)))
 	cp doc/handoff.rst doc/integration.rst doc/interface.rst $(HANDOFF)/
 	cp runs/*.rst runs/signoff.csv $(HANDOFF)/records/
-	$(if $(filter delimiter,$(REVISION)),mkdir -p $(HANDOFF)/eco && cp eco/* build/hamal_lane_eco/final/chains.txt build/hamal_lane_eco/final/summary.txt $(HANDOFF)/eco/)
+	$(if $(filter delimiter,$(REVISION)),mkdir -p $(HANDOFF)/eco && cp eco/* $(BUILD)/hamal_lane_eco/final/chains.txt $(BUILD)/hamal_lane_eco/final/summary.txt $(HANDOFF)/eco/)
 	$(MAKE) handoff-sdc
 	$(MAKE) check-handoff-sdc
 

@@ -1,10 +1,13 @@
 HAMAL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 export HAMAL_SCRIPTS = $(HAMAL_ROOT)/flow/scripts
+# build and constraints folders of the speed grade being built
+HAMAL_BUILD ?= build
+HAMAL_CONSTRAINTS ?= constraints
 
 # DESIGN
 export PLATFORM = asap7
 export DESIGN_NICKNAME = $(DESIGN_NAME)
-export SDC_FILE = $(HAMAL_ROOT)/constraints/$(DESIGN_NAME).func.sdc
+export SDC_FILE = $(HAMAL_ROOT)/$(HAMAL_CONSTRAINTS)/$(DESIGN_NAME).func.sdc
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 override export PLATFORM_TCL = $(HAMAL_SCRIPTS)/platform.tcl
@@ -29,7 +32,7 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export POST_SYNTH_TCL = $(HAMAL_SCRIPTS)/check_constraints.tcl
 
 # FLOORPLAN
-export FLOORPLAN_DATA = $(HAMAL_ROOT)/build/$(DESIGN_NAME)/flow/floorplan
+export FLOORPLAN_DATA = $(HAMAL_ROOT)/$(HAMAL_BUILD)/$(DESIGN_NAME)/flow/floorplan
 -include $(FLOORPLAN_DATA)/outline.mk
 export FOOTPRINT_TCL = $(HAMAL_SCRIPTS)/place_pins.tcl
 export PIN_LAYERS_HORIZONTAL = M4

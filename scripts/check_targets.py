@@ -19,6 +19,9 @@ STRIP_WIDTH_MIN = 14.0
 IR_DROP_PCT_MAX = {"hamal_lane": 1.0, "hamal_composer": 1.0, "hamal_sfm": 2.0}
 IR_DROP_PCT_RAIL = 3.0
 FLAT_SETUP_MIN_PS = 20.0
+# A speed grade signs off at 0 ps of setup, with core_clk at its own period
+# and every other clock as in the 1.06 GHz constraints.
+GRADE_FLAT_SETUP_MIN_PS = 0.0
 TOP_PLACED_CELLS_MAX = 17700
 # spare cells of each level, tie cells included, and their share of its placed cells
 SPARES = {"hamal_lane": 298, "hamal_composer": 572, "hamal_sfm": 170}
@@ -148,10 +151,10 @@ def check_top_floorplan(report, build, sizes):
                  + (f"; no side for " + ", ".join(unknown[:5]) if unknown else ""))
 
 
-def check_ir(report, signoff):
+def check_ir(report, signoff, suffix):
     drops = {}
     for level, limit in IR_DROP_PCT_MAX.items():
-        path = Path(signoff) / level / "report.json"
+        path = Path(signoff) / (level + suffix) / "report.json"
         figure = None
         if path.is_file():
             figure = json.loads(path.read_text()).get("figures", {}).get("ir_drop_pct")
@@ -169,7 +172,7 @@ def check_ir(report, signoff):
                          f"{total:.3f}% (at most {IR_DROP_PCT_RAIL:g}%)")
 
 
-def check_flat(report, flat):
+def check_flat(report, flat, setup_min):
     for mode in ("func", "shift"):
         for corner in ("SS", "FF"):
             path = Path(flat) / f"{mode}.{corner}.rpt"
@@ -182,8 +185,8 @@ def check_flat(report, flat):
             report.check(f"flat {mode} {corner} hold", found["hold"] >= 0.0,
                          f"{found['hold']:+.2f} ps (at least 0)")
             if mode == "func" and corner == "SS":
-                report.check(f"flat {mode} {corner} setup", found["setup"] >= FLAT_SETUP_MIN_PS,
-                             f"{found['setup']:+.2f} ps (at least {FLAT_SETUP_MIN_PS:+g})")
+                report.check(f"flat {mode} {corner} setup", found["setup"] >= setup_min,
+                             f"{found['setup']:+.2f} ps (at least {setup_min:+g})")
 
 
 def spare_cells(build, level):
@@ -223,8 +226,8 @@ def check_spares(report, build, level):
                  f"(at most {SPARE_REACH_MAX[level]:g} um)")
 
 
-def check_top_cells(report, signoff, build):
-    path = Path(signoff) / TOP / "report.json"
+def check_top_cells(report, signoff, build, suffix):
+    path = Path(signoff) / (TOP + suffix) / "report.json"
     figure = json.loads(path.read_text()).get("figures", {}).get("placed_cells") if path.is_file() else None
     if figure is None:
         report.check(f"{TOP} placed cells", False, f"no placed_cells in {path}")
@@ -235,15 +238,41 @@ def check_top_cells(report, signoff, build):
                  f"{own:,} without its {spares} spare cells (at most {TOP_PLACED_CELLS_MAX:,})")
 
 
+CLOCK = re.compile(r"^create_clock -name (\w+) -period ([0-9.]+) ", re.M)
+
+
+def check_grade(report, constraints, grade, period):
+    """core_clk at the grade's period in func mode, all other clocks as in the base files."""
+    for level in PARTITIONS + (TOP,):
+        for mode in ("func", "shift"):
+            base = dict(CLOCK.findall(Path(need(Path(constraints) / f"{level}.{mode}.sdc")).read_text()))
+            graded = dict(CLOCK.findall(Path(need(Path(constraints) / grade / f"{level}.{mode}.sdc")).read_text()))
+            expected = dict(base)
+            if mode == "func":
+                expected["core_clk"] = f"{period:g}"
+            passed = bool(graded) and graded == expected
+            report.check(f"{grade} {level} {mode} clocks", passed,
+                         ", ".join(f"{name} {value} ps" for name, value in sorted(graded.items()))
+                         + ("" if passed else " (expected " + ", ".join(
+                             f"{name} {value} ps" for name, value in sorted(expected.items())) + ")"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build", help="folder of LEVEL/final/")
     parser.add_argument("--signoff", default="build/signoff", help="folder of LEVEL/report.json")
     parser.add_argument("--flat", default="build/checks/flat_timing/hamal_sfm",
                         help="folder of the flat timing reports, MODE.CORNER.rpt")
+    parser.add_argument("--grade", help="speed grade: sign-off folders are LEVEL-GRADE")
+    parser.add_argument("--period", type=float, help="the grade's core_clk period in ps")
+    parser.add_argument("--constraints", default="constraints", help="folder of the 1.06 GHz constraints")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    if bool(args.grade) != bool(args.period):
+        parser.error("--grade and --period go together")
+    suffix = f"-{args.grade}" if args.grade else ""
+    setup_min = GRADE_FLAT_SETUP_MIN_PS if args.grade else FLAT_SETUP_MIN_PS
 
     report = Report()
     lines = []
@@ -260,9 +289,11 @@ def main():
     steps += [(level, lambda level=level: check_utilization(report, args.build, level, sizes))
               for level in PARTITIONS]
     steps += [(TOP, lambda: check_top_floorplan(report, args.build, sizes)),
-              ("IR drop", lambda: check_ir(report, args.signoff)),
-              ("flat timing", lambda: check_flat(report, args.flat)),
-              (TOP, lambda: check_top_cells(report, args.signoff, args.build))]
+              ("IR drop", lambda: check_ir(report, args.signoff, suffix)),
+              ("flat timing", lambda: check_flat(report, args.flat, setup_min)),
+              (TOP, lambda: check_top_cells(report, args.signoff, args.build, suffix))]
+    if args.grade:
+        steps.append(("grade clocks", lambda: check_grade(report, args.constraints, args.grade, args.period)))
     steps += [(level, lambda level=level: check_spares(report, args.build, level))
               for level in PARTITIONS + (TOP,)]
     for name, step in steps:

@@ -25,3 +25,8 @@ export SPARE_REACH = 35
 
 # ROUTE
 export MAX_ROUTING_LAYER = M6
+
+# SPEED GRADE
+ifneq ($(HAMAL_GRADE),)
+-include $(HAMAL_ROOT)/flow/$(DESIGN_NAME)/$(HAMAL_GRADE).mk
+endif

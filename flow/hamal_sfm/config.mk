@@ -5,7 +5,7 @@ export MACRO_MASTERS =
 PARTITIONS = hamal_lane hamal_composer
 # PARTITION_BUILD_<name> names another build of a partition, such as the
 # delimiter revision's lane.
-PARTITION_BUILD = $(or $(PARTITION_BUILD_$(1)),$(HAMAL_ROOT)/build/$(1))
+PARTITION_BUILD = $(or $(PARTITION_BUILD_$(1)),$(HAMAL_ROOT)/$(HAMAL_BUILD)/$(1))
 PARTITION_VIEWS = $(call PARTITION_BUILD,$(1))/flow/abstract
 export BLOCK_LEFS = $(foreach b,$(PARTITIONS),$(call PARTITION_VIEWS,$(b))/$(b).lef)
 export BLOCK_SLOW_LIBS = $(foreach b,$(PARTITIONS),$(call PARTITION_VIEWS,$(b))/$(b)_slow.lib)
@@ -40,7 +40,7 @@ export HOLD_SLACK_MARGIN = 8
 # registers must keep, because the routed layout reads those paths 2 to 6 ps
 # below the flow's estimate at global routing.
 export SETUP_SLACK_MARGIN = 30
-export PARTITION_CLOCK_REPORTS = $(foreach b,$(PARTITIONS),$(HAMAL_ROOT)/build/$(b)/flow/reports/asap7/$(b)/base/6_final_clocks.rpt)
+export PARTITION_CLOCK_REPORTS = $(foreach b,$(PARTITIONS),$(HAMAL_ROOT)/$(HAMAL_BUILD)/$(b)/flow/reports/asap7/$(b)/base/6_final_clocks.rpt)
 
 # ROUTE
 export MAX_ROUTING_LAYER = M7
@@ -50,6 +50,11 @@ export MAX_ROUTING_LAYER = M7
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
 export POST_FINAL_REPORT_TCL = $(HAMAL_SCRIPTS)/report_final_top.tcl
-export PARTITION_POWER_REPORTS = $(foreach b,$(PARTITIONS),$(HAMAL_ROOT)/build/$(b)/flow/logs/asap7/$(b)/base/6_report.json)
+export PARTITION_POWER_REPORTS = $(foreach b,$(PARTITIONS),$(HAMAL_ROOT)/$(HAMAL_BUILD)/$(b)/flow/logs/asap7/$(b)/base/6_report.json)
 # 8 x 4 mW a lane; 2 x 4, 5 and 2.5 mW in the composer
 export PARTITION_SRAM_MW = hamal_lane 32 hamal_composer 15.5
+
+# SPEED GRADE
+ifneq ($(HAMAL_GRADE),)
+-include $(HAMAL_ROOT)/flow/$(DESIGN_NAME)/$(HAMAL_GRADE).mk
+endif
