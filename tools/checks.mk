@@ -1,7 +1,7 @@
 # FOUR-STATE RESET CHECK
 POPPY ?= poppy
 XCHECK_SEED ?= $(or $(SIM_SEED),1)
-XCHECK_DIR ?= build/xcheck
+XCHECK_DIR ?= $(BUILD)/xcheck
 XCHECK_RTL_DIR ?= rtl
 XCHECK_BENCH := tests/xcheck/hamal_sfm_xcheck_tb.sv
 XCHECK_ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -31,7 +31,7 @@ xcheck:
 # The unit bench stores two pending tags of one flow. With double_hit=0 they
 # start apart and the run must pass. With double_hit=1 both are found by one
 # chain search, and the run must fail on the chain_single assertion, once.
-CHAIN_DIR ?= build/chain_assertion
+CHAIN_DIR ?= $(BUILD)/chain_assertion
 chain_files = rtl/common/hamal_clock_gate.sv rtl/composer/hamal_composer_first.sv rtl/composer/hamal_composer_tags.sv \
   -nospecify -v $(XCHECK_ICG_MODEL) tests/tags/chain_single_tb.sv
 

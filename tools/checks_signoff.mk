@@ -1,5 +1,5 @@
 # CHECKS BESIDE SIGN-OFF
-CHECKS_DIR ?= build/checks
+CHECKS_DIR ?= $(BUILD)/checks
 CHECKS_PNR ?= laypnr
 CHECKS_SIM ?= poppy
 CHECKS_PYTHON ?= python3
@@ -14,11 +14,12 @@ CHECKS_LEVELS = hamal_lane hamal_composer hamal_sfm
 # parasitics. FLAT_LEVEL=hamal_lane or hamal_composer times a partition alone,
 # and FLAT_BUILD names another folder of LEVEL/final/ results. The parasitics
 # are the sign-off runs' in FLAT_SIGNOFF, each level's folder named with
-# FLAT_SIGNOFF_SUFFIX (_eco for the delimiter revision).
+# FLAT_SIGNOFF_SUFFIX (_eco for the delimiter revision, and the grade's suffix
+# after it).
 FLAT_LEVEL ?= hamal_sfm
-FLAT_BUILD ?= build
+FLAT_BUILD ?= $(BUILD)
 FLAT_SIGNOFF ?= build/signoff
-FLAT_SIGNOFF_SUFFIX ?=
+FLAT_SIGNOFF_SUFFIX ?= $(GRADE_SUFFIX)
 # Top ports that the netlist leaves unconnected (the two spare ingress_tuser
 # bits) stand in the sign-off extraction's port list, which the timer reports
 # as a name it cannot find. Only these names may be reported so.
@@ -71,7 +72,7 @@ flat-timing:
 	    BOUNDARY_CLOCKS=$(FLAT_DIR)/boundary.clocks.txt BOUNDARY_SKEW=$(FLAT_DIR)/boundary.skew.txt \
 	    FLAT_LEVEL=$(FLAT_LEVEL) FLAT_PARTITIONS="$(flat_partitions)" FLAT_MODE=$$mode FLAT_CORNER=$$corner \
 	    FLAT_BUILD=$(FLAT_BUILD) FLAT_SIGNOFF=$(FLAT_SIGNOFF) FLAT_SIGNOFF_SUFFIX=$(FLAT_SIGNOFF_SUFFIX) \
-	    FLAT_SDC_DIR=constraints FLAT_LEFS="$(flat_lefs)" FLAT_LIBS="$$libraries" \
+	    FLAT_SDC_DIR=$(CONSTRAINTS) FLAT_LEFS="$(flat_lefs)" FLAT_LIBS="$$libraries" \
 	    FLAT_REPORT=$(FLAT_DIR)/$$mode.$$corner.rpt \
 	      timeout 1800 $(CHECKS_PNR) -no_splash -no_init -threads $(CHECKS_THREADS) -exit scripts/flat_timing.tcl \
 	      > $(FLAT_DIR)/$$mode.$$corner.log 2>&1 || status=1; \
@@ -100,7 +101,7 @@ flat-timing:
 # SCAN SHIFT
 # SCAN_BUILD names another folder of LEVEL/final/final.v netlists, such as a
 # copy with a broken chain.
-SCAN_BUILD ?= build
+SCAN_BUILD ?= $(BUILD)
 SCAN_LEVELS ?= $(CHECKS_LEVELS)
 SCAN_SEED ?= 1
 # LEVEL=FILE: exact chain lengths of a level after an ECO
@@ -140,23 +141,24 @@ scan-shift:
 # TARGETS
 # TARGETS_BUILD and TARGETS_SIGNOFF name other folders of layouts and sign-off
 # reports, such as copies that miss a target.
-TARGETS_BUILD ?= build
+TARGETS_BUILD ?= $(BUILD)
 TARGETS_SIGNOFF ?= build/signoff
 TARGETS_FLAT ?= $(CHECKS_DIR)/flat_timing/hamal_sfm
 targets_lefs = $(foreach vt,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(addprefix $(CHECKS_PLATFORM)/lef/,fakeram_256x128.lef fakeram7_64x256.lef fakeram_256x64.lef) \
-  $(foreach level,hamal_lane hamal_composer,build/$(level)/flow/abstract/$(level).lef)
+  $(foreach level,hamal_lane hamal_composer,$(BUILD)/$(level)/flow/abstract/$(level).lef)
 
 check-targets:
 	mkdir -p $(CHECKS_DIR)
 	$(CHECKS_PYTHON) scripts/check_targets.py --build $(TARGETS_BUILD) --signoff $(TARGETS_SIGNOFF) --flat $(TARGETS_FLAT) \
+	  $(if $(GRADE),--grade $(GRADE) --period $(GRADE_PERIOD_$(GRADE))) \
 	  --lef $(targets_lefs) --report $(CHECKS_DIR)/targets.rpt
 
 # DELIMITER REVISION
 # The revision's levels are gathered as links in one folder, so that the flat
 # timing and scan checks read them as they read the base. The composer's
 # results are the base ones, carried into the revision.
-ECO_LEVELS = build/eco/levels
+ECO_LEVELS = $(BUILD)/eco/levels
 LOOP_RESERVE = 60
 loop_libs = $(call flat_cells,SS) $(call flat_sequential,SS) $(flat_srams)
 
@@ -175,9 +177,9 @@ eco-levels:
 walker-loop:
 	mkdir -p $(CHECKS_DIR)
 	for role in base changed; do \
-	  case $$role in base) build=build/hamal_lane;; changed) build=build/hamal_lane_eco;; esac; \
+	  case $$role in base) build=$(BUILD)/hamal_lane;; changed) build=$(BUILD)/hamal_lane_eco;; esac; \
 	  LOOP_ROLE=$$role LOOP_DEF=$$build/final/final.def LOOP_SPEF=$$build/final/final.spef \
-	  LOOP_LEFS="$(flat_lefs)" LOOP_LIBS="$(loop_libs)" LOOP_SDC=constraints/hamal_lane.func.sdc \
+	  LOOP_LEFS="$(flat_lefs)" LOOP_LIBS="$(loop_libs)" LOOP_SDC=$(CONSTRAINTS)/hamal_lane.func.sdc \
 	  LOOP_RESERVE=$(LOOP_RESERVE) LOOP_REPORT=$(CHECKS_DIR)/walker_loop.rpt SDC_HELPERS=/opt/signoff/sdc.tcl \
 	    $(CHECKS_PNR) -no_splash -no_init -threads $(CHECKS_THREADS) -exit scripts/walker_loop.tcl \
 	    > $(CHECKS_DIR)/walker_loop.$$role.log 2>&1 || exit 1; \
@@ -187,21 +189,21 @@ walker-loop:
 
 frozen-grid:
 	mkdir -p $(CHECKS_DIR)
-	$(CHECKS_PYTHON) scripts/check_frozen_grid.py --base build/hamal_lane/final/final.def \
-	  --changed build/hamal_lane_eco/final/final.def --report $(CHECKS_DIR)/frozen_grid.rpt
+	$(CHECKS_PYTHON) scripts/check_frozen_grid.py --base $(BUILD)/hamal_lane/final/final.def \
+	  --changed $(BUILD)/hamal_lane_eco/final/final.def --report $(CHECKS_DIR)/frozen_grid.rpt
 
 # Each runs even where another fails, and the target fails at the end.
 eco-own-checks: eco-levels
 	@status=0; \
-	$(MAKE) flat-timing FLAT_BUILD=$(ECO_LEVELS) FLAT_SIGNOFF_SUFFIX=_eco CHECKS_DIR=build/checks/eco || status=1; \
-	$(MAKE) scan-shift SCAN_BUILD=$(ECO_LEVELS) CHECKS_DIR=build/checks/eco \
-	  SCAN_LENGTHS=hamal_lane=build/hamal_lane_eco/final/chains.txt || status=1; \
-	$(MAKE) xcheck XCHECK_RTL_DIR=build/eco/src/rtl XCHECK_DIR=build/xcheck-eco || status=1; \
-	$(MAKE) frozen-grid CHECKS_DIR=build/checks/eco || status=1; \
+	$(MAKE) flat-timing FLAT_BUILD=$(ECO_LEVELS) FLAT_SIGNOFF_SUFFIX=_eco$(GRADE_SUFFIX) CHECKS_DIR=$(BUILD)/checks/eco || status=1; \
+	$(MAKE) scan-shift SCAN_BUILD=$(ECO_LEVELS) CHECKS_DIR=$(BUILD)/checks/eco \
+	  SCAN_LENGTHS=hamal_lane=$(BUILD)/hamal_lane_eco/final/chains.txt || status=1; \
+	$(MAKE) xcheck XCHECK_RTL_DIR=build/eco/src/rtl XCHECK_DIR=$(BUILD)/xcheck-eco || status=1; \
+	$(MAKE) frozen-grid CHECKS_DIR=$(BUILD)/checks/eco || status=1; \
 	$(MAKE) shared-masks || status=1; \
-	$(MAKE) walker-loop CHECKS_DIR=build/checks/eco || status=1; \
-	$(MAKE) sram-pins SRAM_LEVEL=hamal_lane_eco CHECKS_DIR=build/checks/eco || status=1; \
-	$(MAKE) sram-pins SRAM_LEVEL=hamal_sfm SRAM_BUILD=$(ECO_LEVELS) CHECKS_DIR=build/checks/eco || status=1; \
+	$(MAKE) walker-loop CHECKS_DIR=$(BUILD)/checks/eco || status=1; \
+	$(MAKE) sram-pins SRAM_LEVEL=hamal_lane_eco CHECKS_DIR=$(BUILD)/checks/eco || status=1; \
+	$(MAKE) sram-pins SRAM_LEVEL=hamal_sfm SRAM_BUILD=$(ECO_LEVELS) CHECKS_DIR=$(BUILD)/checks/eco || status=1; \
 	$(MAKE) eqcheck-hamal_lane_eco || status=1; \
 	$(MAKE) eqcheck-routed-hamal_lane_eco || status=1; \
 	exit $$status
@@ -301,7 +303,7 @@ hold-cells:
 # SRAM_DEF, SRAM_DRC and SRAM_LOG name single files, such as a copy of a
 # report with a marker on a pin.
 SRAM_LEVEL ?= hamal_lane
-SRAM_BUILD ?= build
+SRAM_BUILD ?= $(BUILD)
 SRAM_LEFS ?= $(addprefix $(CHECKS_PLATFORM)/lef/,fakeram_256x128.lef fakeram7_64x256.lef fakeram_256x64.lef)
 SRAM_MACROS ?= fakeram_256x128 fakeram7_64x256 fakeram_256x64
 ifeq ($(SRAM_LEVEL),hamal_lane_eco)

@@ -4,14 +4,15 @@ LAYOUT_THREADS ?= 4
 LAYOUT_PNR = /usr/local/bin/laypnr
 LAYOUT_PLATFORM = $(FLOW_HOME)/platforms/asap7
 LAYOUT_PYTHON ?= python3
+CLASSIFY_STAGE ?= place
 
 # messages of a constraint that names nothing in the netlist
 export SDC_UNMATCHED_MESSAGES = STA-0349 STA-0351 STA-0361 STA-0363 STA-0366 STA-0471 STA-0472 STA-0473
 
-layout_build = $(CURDIR)/build/$(1)/flow
+layout_build = $(CURDIR)/$(BUILD)/$(1)/flow
 layout_results = $(call layout_build,$(1))/results/asap7/$(1)/base
-layout_netlist = $(or $(LAYOUT_NETLIST_$(1)),build/$(1)/synth/synth.v)
-layout_sdc = $(or $(LAYOUT_SDC_$(1)),$(CURDIR)/constraints/$(1).func.sdc)
+layout_netlist = $(or $(LAYOUT_NETLIST_$(1)),$(BUILD)/$(1)/synth/synth.v)
+layout_sdc = $(or $(LAYOUT_SDC_$(1)),$(CURDIR)/$(CONSTRAINTS)/$(1).func.sdc)
 
 # The tree builder of laypnr takes a bound on skew that the stock settings
 # cannot pass, and without one it spends skew on timing. These arguments
@@ -41,12 +42,12 @@ LAYOUT_LEFS = $(LAYOUT_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 # pictures keep M4 to M6 and the outlines (GDS layers 40, 50, 60 and 235):
 # the walker channels, the lanes' straps and the buses that cross the lanes.
 LAYOUT_TOP_PICTURE_LAYERS = 40/,50/,60/,235/
-layout_picture = $(LAYOUT_PYTHON) scripts/layout_picture.py build/$(1)/final/final.def build/$(1)/final/final.png \
+layout_picture = $(LAYOUT_PYTHON) scripts/layout_picture.py $(BUILD)/$(1)/final/final.def $(BUILD)/$(1)/final/final.png \
   --lef $(LAYOUT_PLATFORM)/lef/asap7_tech_1x_201209.lef $(LAYOUT_LEFS)
 layout_top_pictures = \
-  $(LAYOUT_PYTHON) scripts/layout_picture.py build/$(1)/final/final.gds build/$(1)/final/final.png \
+  $(LAYOUT_PYTHON) scripts/layout_picture.py $(BUILD)/$(1)/final/final.gds $(BUILD)/$(1)/final/final.png \
     --layers $(LAYOUT_TOP_PICTURE_LAYERS) && \
-  $(LAYOUT_PYTHON) scripts/layout_picture.py build/$(1)/final/final.gds build/$(1)/final/final_small.png \
+  $(LAYOUT_PYTHON) scripts/layout_picture.py $(BUILD)/$(1)/final/final.gds $(BUILD)/$(1)/final/final_small.png \
     --layers $(LAYOUT_TOP_PICTURE_LAYERS) --width 800
 
 # FLOORPLAN DATA
@@ -61,29 +62,29 @@ layout_plan_update = \
   fi; \
   mkdir -p $(@D) && cp $(@D).new/* $(@D)/ && rm -rf $(@D).new
 
-$(CURDIR)/build/hamal_lane/flow/floorplan/outline.mk: $(call layout_netlist,hamal_lane) flow/floorplan.py
+$(CURDIR)/$(BUILD)/hamal_lane/flow/floorplan/outline.mk: $(call layout_netlist,hamal_lane) flow/floorplan.py
 	$(LAYOUT_PYTHON) flow/floorplan.py --level hamal_lane --netlist $< \
 	  --lef $(LAYOUT_LEFS) --out $(@D).new
 	$(call layout_plan_update,hamal_lane)
 
-$(CURDIR)/build/hamal_composer/flow/floorplan/outline.mk: $(call layout_netlist,hamal_composer) \
+$(CURDIR)/$(BUILD)/hamal_composer/flow/floorplan/outline.mk: $(call layout_netlist,hamal_composer) \
     $(call layout_netlist,hamal_lane) flow/floorplan.py
 	$(LAYOUT_PYTHON) flow/floorplan.py --level hamal_composer --netlist $< \
 	  --lane-netlist $(call layout_netlist,hamal_lane) --lef $(LAYOUT_LEFS) --out $(@D).new
 	$(call layout_plan_update,hamal_composer)
 
-$(CURDIR)/build/hamal_sfm/flow/floorplan/outline.mk: $(call layout_netlist,hamal_sfm) flow/floorplan.py \
-    $(CURDIR)/build/hamal_lane/flow/abstract/hamal_lane.lef \
-    $(CURDIR)/build/hamal_composer/flow/abstract/hamal_composer.lef
+$(CURDIR)/$(BUILD)/hamal_sfm/flow/floorplan/outline.mk: $(call layout_netlist,hamal_sfm) flow/floorplan.py \
+    $(CURDIR)/$(BUILD)/hamal_lane/flow/abstract/hamal_lane.lef \
+    $(CURDIR)/$(BUILD)/hamal_composer/flow/abstract/hamal_composer.lef
 	$(LAYOUT_PYTHON) flow/floorplan.py --level hamal_sfm --netlist $< \
 	  --lef $(LAYOUT_LEFS) $(filter %.lef,$^) --out $(@D).new
 	rm -f $(call layout_results,hamal_sfm)/[2-6]_*
 	$(call layout_plan_update,hamal_sfm)
 
-$(CURDIR)/build/hamal_lane/flow/abstract/hamal_lane.lef:
+$(CURDIR)/$(BUILD)/hamal_lane/flow/abstract/hamal_lane.lef:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) hamal_lane-abstract
 
-$(CURDIR)/build/hamal_composer/flow/abstract/hamal_composer.lef:
+$(CURDIR)/$(BUILD)/hamal_composer/flow/abstract/hamal_composer.lef:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) hamal_composer-abstract
 
 # SYNTHESIS RESULTS
@@ -100,7 +101,7 @@ $(call layout_results,$(1))/1_2_yosys.sdc: $(call layout_sdc,$(1))
 	cmp -s $$< $$@ || { rm -f $$(@D)/1_synth.* $$(@D)/[2-6]_*; cp $$< $$@; }
 	touch $$@
 
-.PHONY: $(1)-floorplan $(1)-place $(1)-detail-place $(1)-placed-def $(1)-cts $(1)-route $(1)-final $(1)-abstract $(1)-clean-layout
+.PHONY: $(1)-floorplan $(1)-place $(1)-detail-place $(1)-placed-def $(1)-cts $(1)-route $(1)-final $(1)-abstract $(1)-classify $(1)-clean-layout
 $(1)-floorplan: $(call layout_build,$(1))/floorplan/outline.mk \
     $(call layout_results,$(1))/1_2_yosys.v $(call layout_results,$(1))/1_2_yosys.sdc
 	$(call layout_flow,$(1)) $(call layout_results,$(1))/2_floorplan.odb
@@ -129,11 +130,11 @@ $(1)-route: $(1)-floorplan
 # routed layout, GDS and netlist for sign-off and the top
 $(1)-final: $(1)-floorplan
 	$(call layout_flow,$(1)) $(call layout_results,$(1))/6_final.gds $(call layout_results,$(1))/6_final.sdc
-	mkdir -p build/$(1)/final
+	mkdir -p $(BUILD)/$(1)/final
 	for kind in odb def v sdc spef gds; do \
-	  cp $(call layout_results,$(1))/6_final.$$$$kind build/$(1)/final/final.$$$$kind || exit 1; \
+	  cp $(call layout_results,$(1))/6_final.$$$$kind $(BUILD)/$(1)/final/final.$$$$kind || exit 1; \
 	done
-	$(if $(filter hamal_sfm,$(1)),cp $(call layout_results,$(1))/power_feeds.txt build/$(1)/final/)
+	$(if $(filter hamal_sfm,$(1)),cp $(call layout_results,$(1))/power_feeds.txt $(BUILD)/$(1)/final/)
 	$(if $(filter hamal_sfm,$(1)),$(call layout_top_pictures,$(1)),$(call layout_picture,$(1)))
 
 # partition views from the routed layout, one corner per session
@@ -144,14 +145,26 @@ $(1)-abstract: $(1)-final
 	  ABSTRACT_LIBS="$$$$libs" ABSTRACT_CORNER=$$$$corner \
 	  ABSTRACT_SUPPLY_SEGMENT="$$$$($(call layout_flow,$(1)) print-ABSTRACT_SUPPLY_SEGMENT | sed -n 's/^ABSTRACT_SUPPLY_SEGMENT: //p')" \
 	  PDN_PIN_LAYER="$$$$($(call layout_flow,$(1)) print-PDN_PIN_LAYER | sed -n 's/^PDN_PIN_LAYER: //p')" \
-	  ABSTRACT_ODB=$(CURDIR)/build/$(1)/final/final.odb \
-	  ABSTRACT_SPEF=$(CURDIR)/build/$(1)/final/final.spef \
+	  ABSTRACT_ODB=$(CURDIR)/$(BUILD)/$(1)/final/final.odb \
+	  ABSTRACT_SPEF=$(CURDIR)/$(BUILD)/$(1)/final/final.spef \
 	  ABSTRACT_SDC=$(call layout_sdc,$(1)) \
 	  ABSTRACT_DIR=$(call layout_build,$(1))/abstract \
 	  SDC_HELPERS=/opt/signoff/sdc.tcl PLATFORM_DIR=$(LAYOUT_PLATFORM) \
 	    $(LAYOUT_PNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/scripts/write_abstract.tcl \
 	    > $(call layout_build,$(1))/abstract/$$$$corner.log 2>&1 || exit 1; \
 	done
+
+# failing setup ends at SS by cause, after placement or after the tree
+$(1)-classify:
+	mkdir -p $(call layout_build,$(1))/classify
+	CLASSIFY_LIBS="$$$$($(call layout_flow,$(1)) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')" \
+	CLASSIFY_ODB=$(call layout_results,$(1))/$$(if $$(filter cts,$$(CLASSIFY_STAGE)),4_cts,3_place).odb \
+	CLASSIFY_SDC=$(call layout_sdc,$(1)) CLASSIFY_LEVEL=$(1) CLASSIFY_STAGE=$$(CLASSIFY_STAGE) \
+	CLASSIFY_REPORT=$(call layout_build,$(1))/classify/$$(CLASSIFY_STAGE).txt \
+	SDC_HELPERS=/opt/signoff/sdc.tcl PLATFORM_DIR=$(LAYOUT_PLATFORM) \
+	  $(LAYOUT_PNR) -exit -no_init -threads $(LAYOUT_THREADS) scripts/classify_paths.tcl \
+	  > $(call layout_build,$(1))/classify/$$(CLASSIFY_STAGE).log 2>&1 || { tail -n 20 $(call layout_build,$(1))/classify/$$(CLASSIFY_STAGE).log; exit 1; }
+	cat $(call layout_build,$(1))/classify/$$(CLASSIFY_STAGE).txt
 
 $(1)-clean-layout:
 	rm -rf $(call layout_build,$(1))
@@ -163,8 +176,8 @@ $(foreach level,$(LAYOUT_LEVELS),$(eval $(call layout_level,$(level))))
 # The revision's lane is the base lane's routed database with the ECO script
 # applied. Its views are written as the base lane's are, and the revision's
 # top is the base top's database with these views and its GDS merged again.
-ECO_LANE = build/hamal_lane_eco
-ECO_TOP = build/hamal_sfm_eco
+ECO_LANE = $(BUILD)/hamal_lane_eco
+ECO_TOP = $(BUILD)/hamal_sfm_eco
 ECO_HOLD_MARGIN ?= 15
 ECO_MAX_SLEW ?= 250
 ECO_SLEW_LIMIT ?= 320
@@ -182,21 +195,21 @@ eco_lane_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: hamal_lane_eco-final hamal_lane_eco-abstract hamal_composer_eco-final hamal_sfm_eco-final hamal_sfm_eco-abstract
 
-$(ECO_LANE)/eco/points.tcl: build/hamal_lane/final/final.v eco/delimiter_points.py
+$(ECO_LANE)/eco/points.tcl: $(BUILD)/hamal_lane/final/final.v eco/delimiter_points.py
 	mkdir -p $(@D)
 	$(LAYOUT_PYTHON) eco/delimiter_points.py --netlist $< --liberty $(ECO_POINT_LIBS) --out $@
 
-$(ECO_LANE)/final/final.odb: $(ECO_LANE)/eco/points.tcl eco/delimiter.tcl build/hamal_lane/final/final.odb \
-    build/hamal_lane/final/final.spef constraints/hamal_lane.func.sdc
+$(ECO_LANE)/final/final.odb: $(ECO_LANE)/eco/points.tcl eco/delimiter.tcl $(BUILD)/hamal_lane/final/final.odb \
+    $(BUILD)/hamal_lane/final/final.spef $(CONSTRAINTS)/hamal_lane.func.sdc
 	rm -rf $(ECO_LANE)/final $(ECO_LANE)/flow
 	mkdir -p $(ECO_LANE)/final
 	$(call layout_flow,hamal_lane) $(addprefix print-,$(ECO_FLOW_VARIABLES)) \
 	  | sed -n 's/^\([A-Z_]*\): \(.*\)$$/export \1="\2"/p' > $(ECO_LANE)/eco/flow.env
 	. ./$(ECO_LANE)/eco/flow.env && \
 	ECO_SLOW_LIBS="$$SLOW_LIB_FILES" ECO_FAST_LIBS="$$FAST_LIB_FILES" \
-	ECO_START_ODB=$(CURDIR)/build/hamal_lane/final/final.odb \
-	ECO_START_SPEF=$(CURDIR)/build/hamal_lane/final/final.spef \
-	ECO_SDC=$(CURDIR)/constraints/hamal_lane.func.sdc \
+	ECO_START_ODB=$(CURDIR)/$(BUILD)/hamal_lane/final/final.odb \
+	ECO_START_SPEF=$(CURDIR)/$(BUILD)/hamal_lane/final/final.spef \
+	ECO_SDC=$(CURDIR)/$(CONSTRAINTS)/hamal_lane.func.sdc \
 	ECO_POINTS=$(CURDIR)/$(ECO_LANE)/eco/points.tcl \
 	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_MAX_SLEW=$(ECO_MAX_SLEW) ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) ECO_SETUP_GOAL=$(ECO_SETUP_GOAL) ECO_THREADS=$(LAYOUT_THREADS) \
 	ECO_OUT=$(CURDIR)/$(ECO_LANE)/final \
@@ -239,18 +252,18 @@ $(ECO_LANE)/flow/abstract/hamal_lane_fast.lib: $(ECO_LANE)/final/final.gds
 
 # The composer is the base one. Its database is written again as the
 # revision's own DEF, beside copies of its other results and views.
-ECO_COMPOSER = build/hamal_composer_eco
+ECO_COMPOSER = $(BUILD)/hamal_composer_eco
 
 hamal_composer_eco-final: $(ECO_COMPOSER)/final/final.def
 
-$(ECO_COMPOSER)/final/final.def: build/hamal_composer/final/final.odb build/hamal_composer/flow/abstract/hamal_composer_fast.lib
+$(ECO_COMPOSER)/final/final.def: $(BUILD)/hamal_composer/final/final.odb $(BUILD)/hamal_composer/flow/abstract/hamal_composer_fast.lib
 	rm -rf $(ECO_COMPOSER)
 	mkdir -p $(ECO_COMPOSER)/final $(ECO_COMPOSER)/flow
 	for kind in odb gds v sdc spef png; do \
-	  cp build/hamal_composer/final/final.$$kind $(ECO_COMPOSER)/final/ || exit 1; \
+	  cp $(BUILD)/hamal_composer/final/final.$$kind $(ECO_COMPOSER)/final/ || exit 1; \
 	done
-	cp -r build/hamal_composer/flow/abstract $(ECO_COMPOSER)/flow/
-	CARRY_ODB=$(CURDIR)/build/hamal_composer/final/final.odb CARRY_DEF=$(CURDIR)/$@ \
+	cp -r $(BUILD)/hamal_composer/flow/abstract $(ECO_COMPOSER)/flow/
+	CARRY_ODB=$(CURDIR)/$(BUILD)/hamal_composer/final/final.odb CARRY_DEF=$(CURDIR)/$@ \
 	  $(LAYOUT_PNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/scripts/carry_database.tcl > $(ECO_COMPOSER)/carry.log 2>&1
 
 # The top keeps its database, netlist and parasitics; only the lanes' GDS in
@@ -282,14 +295,14 @@ $(ECO_TOP)/flow/abstract/hamal_sfm_fast.lib: $(ECO_TOP)/final/final.gds
 	done
 
 $(ECO_TOP)/final/final.gds: $(ECO_LANE)/final/final.gds $(ECO_LANE)/flow/abstract/hamal_lane_fast.lib \
-    $(ECO_COMPOSER)/final/final.def build/hamal_sfm/final/final.def
+    $(ECO_COMPOSER)/final/final.def $(BUILD)/hamal_sfm/final/final.def
 	rm -rf $(ECO_TOP)
 	mkdir -p $(ECO_TOP)/final $(ECO_TOP)/flow/results/asap7/hamal_sfm/base $(ECO_TOP)/flow/logs/asap7/hamal_sfm/base
 	for kind in odb v sdc spef; do \
-	  cp build/hamal_sfm/final/final.$$kind $(ECO_TOP)/final/ || exit 1; \
+	  cp $(BUILD)/hamal_sfm/final/final.$$kind $(ECO_TOP)/final/ || exit 1; \
 	done
-	cp build/hamal_sfm/final/power_feeds.txt $(ECO_TOP)/final/
-	CARRY_ODB=$(CURDIR)/build/hamal_sfm/final/final.odb CARRY_DEF=$(CURDIR)/$(ECO_TOP)/final/final.def \
+	cp $(BUILD)/hamal_sfm/final/power_feeds.txt $(ECO_TOP)/final/
+	CARRY_ODB=$(CURDIR)/$(BUILD)/hamal_sfm/final/final.odb CARRY_DEF=$(CURDIR)/$(ECO_TOP)/final/final.def \
 	  $(LAYOUT_PNR) -exit -no_init -threads $(LAYOUT_THREADS) flow/scripts/carry_database.tcl > $(ECO_TOP)/carry.log 2>&1
 	cp $(ECO_TOP)/final/final.def $(ECO_TOP)/flow/results/asap7/hamal_sfm/base/6_final.def
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -313,13 +326,13 @@ HANDOFF_WRITE_PNR ?= openroad
 handoff_corner_slow = SS
 handoff_corner_typical = TT
 handoff_corner_fast = FF
-handoff_liberty = $(CURDIR)/build/handoff/liberty
+handoff_liberty = $(CURDIR)/$(BUILD)/handoff/liberty
 handoff_cells = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE,\
   $(firstword $(sort $(wildcard $(LAYOUT_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib.gz))))) \
   $(foreach vt,RVT LVT SLVT,$(handoff_liberty)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
   $(addprefix $(LAYOUT_PLATFORM)/lib/NLDM/,fakeram_256x128.lib fakeram7_64x256.lib fakeram_256x64.lib)
 handoff_views = $(if $(filter hamal_sfm,$(1)),$(foreach partition,hamal_lane hamal_composer,$(HANDOFF_VIEWS_$(partition))/$(partition)_$(2).lib))
-handoff_logs = build/handoff/logs/$(REVISION)
+handoff_logs = $(BUILD)/handoff/logs/$(REVISION)
 
 define handoff_sdc_session
 HANDOFF_LIBS="$(call handoff_cells,$(handoff_corner_$(3))) $(call handoff_views,$(1),$(3))" \
@@ -327,7 +340,7 @@ HANDOFF_LEVEL=$(1) \
 HANDOFF_LEFS="$(call handoff_check_lefs,$(1))" \
 HANDOFF_NETLIST=$(HANDOFF)/netlist/$(1).v \
 HANDOFF_SPEF=$(HANDOFF_SIGNOFF_$(1))/parasitics/$(handoff_corner_$(3)).spef \
-HANDOFF_SDC=constraints/$(1).$(2).sdc \
+HANDOFF_SDC=$(CONSTRAINTS)/$(1).$(2).sdc \
 HANDOFF_OUT=$(HANDOFF)/sdc/$(1).$(2).$(3).sdc \
 SDC_HELPERS=/opt/signoff/sdc.tcl \
   $(HANDOFF_WRITE_PNR) -no_splash -exit -no_init -threads $(LAYOUT_THREADS) scripts/handoff_sdc.tcl \

@@ -27,7 +27,7 @@ TOP_hamal_lane_eco := hamal_lane
 RTL_hamal_lane_eco = $(addprefix build/eco/src/,$(RTL_hamal_lane))
 level_top = $(or $(TOP_$(1)),$(1))
 # spare flops that the delimiter change took, with the registers they stand for
-EQ_REGISTER_MAP_hamal_lane_eco = build/hamal_lane_eco/final/registers.txt
+EQ_REGISTER_MAP_hamal_lane_eco = $(BUILD)/hamal_lane_eco/final/registers.txt
 
 build/eco/src/rtl/%: build/eco/src/applied ;
 
@@ -39,12 +39,12 @@ SRAM_LIBS := $(addprefix $(ASAP7_LIB)/,fakeram_256x128.lib fakeram7_64x256.lib f
 CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(firstword $(sort $(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
 
 # SYNTHESIS AND EQUIVALENCE
-# Synthesis: build/LEVEL/synth/ holds synth.v, the stages for eqcheck, the
+# Synthesis: $(BUILD)/LEVEL/synth/ holds synth.v, the stages for eqcheck, the
 # reports, synth.log and the copy of the RTL that both synthesis and the
 # equivalence reference read, so that an edit between the two runs is no
 # difference.
 # Equivalence: eqcheck refuses links and inputs in its own folder, so it runs
-# in the physical build/LEVEL/eqcheck/ with its inputs in in/. EQ_NETLIST
+# in the physical $(BUILD)/LEVEL/eqcheck/ with its inputs in in/. EQ_NETLIST
 # names another netlist of the level, and EQ_STITCHED=1 takes the scan outputs
 # off both sides for a netlist with stitched chains.
 EQ_STITCHED ?= 0
@@ -52,62 +52,62 @@ EQ_STITCHED ?= 0
 define level_rules
 # A netlist whose inputs have the same content as at its last run is kept,
 # with a new date, so that a fresh checkout does not redo the layout.
-build/$(1)/synth/synth.v: tools/synth.tcl constraints/$(call level_top,$(1)).func.sdc $$(RTL_$(1))
+$(BUILD)/$(1)/synth/synth.v: tools/synth.tcl $(CONSTRAINTS)/$(call level_top,$(1)).func.sdc $$(RTL_$(1))
 	if [ -f $$@ ] && sha256sum $$^ | cmp -s - $$@.inputs; then touch $$@; exit 0; fi; \
 	rm -rf $$(@D)/stages $$(@D)/rtl $$@ $$@.inputs
 	mkdir -p $$(@D)
 	cp --parents $$(RTL_$(1)) $$(@D)
 	printf '%s\n' $$(addprefix $$(@D)/,$$(RTL_$(1))) > $$(@D)/files.f
-	SYNTH_THREADS=$(TOOL_THREADS) $(GATESYN) tools/synth.tcl $(call level_top,$(1)) $$(@D) $$(@D)/files.f constraints/$(call level_top,$(1)).func.sdc $$(BLACKBOXES_$(1)) > $$(@D)/synth.log 2>&1 \
+	SYNTH_THREADS=$(TOOL_THREADS) $(GATESYN) tools/synth.tcl $(call level_top,$(1)) $$(@D) $$(@D)/files.f $(CONSTRAINTS)/$(call level_top,$(1)).func.sdc $$(BLACKBOXES_$(1)) > $$(@D)/synth.log 2>&1 \
 	  || { tail -n 30 $$(@D)/synth.log; exit 1; }
 	grep -E '^Note: \[(FLOW-040|PROOF-001)\]' $$(@D)/synth.log
 	cat $$(@D)/synth_vt.txt
 	sha256sum $$^ > $$@.inputs
 
-synth-$(1): build/$(1)/synth/synth.v
+synth-$(1): $(BUILD)/$(1)/synth/synth.v
 
-EQ_NETLIST_$(1) ?= build/$(1)/synth/synth.v
+EQ_NETLIST_$(1) ?= $(BUILD)/$(1)/synth/synth.v
 
-build/$(1)/eqcheck/eqcheck.ok: $$(EQ_NETLIST_$(1)) build/$(1)/synth/synth.v tools/eqcheck/job.py
-	rm -rf build/$(1)/eqcheck
-	mkdir -p build/$(1)/eqcheck/in
+$(BUILD)/$(1)/eqcheck/eqcheck.ok: $$(EQ_NETLIST_$(1)) $(BUILD)/$(1)/synth/synth.v tools/eqcheck/job.py
+	rm -rf $(BUILD)/$(1)/eqcheck
+	mkdir -p $(BUILD)/$(1)/eqcheck/in
 	$(GATESYN) ref --top $(call level_top,$(1)) $$(addprefix --blackbox ,$$(BLACKBOXES_$(1))) $$(addprefix --lib ,$$(CELL_LIBS) $$(SRAM_LIBS)) \
 	  $$(if $$(filter 1,$$(EQ_STITCHED)),--remove-port scan_out) \
-	  --findings build/$(1)/eqcheck/in/ref.findings -o build/$(1)/eqcheck/in/ref.v $$$$(cat build/$(1)/synth/files.f) > build/$(1)/eqcheck/ref.log 2>&1 \
-	  || { tail -n 30 build/$(1)/eqcheck/ref.log; exit 1; }
-	cp -r build/$(1)/synth/stages build/$(1)/eqcheck/in/stages
-	$(PYTHON) tools/eqcheck/job.py --top $(call level_top,$(1)) --work build/$(1)/eqcheck --netlist $$(EQ_NETLIST_$(1)) \
+	  --findings $(BUILD)/$(1)/eqcheck/in/ref.findings -o $(BUILD)/$(1)/eqcheck/in/ref.v $$$$(cat $(BUILD)/$(1)/synth/files.f) > $(BUILD)/$(1)/eqcheck/ref.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/eqcheck/ref.log; exit 1; }
+	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/in/stages
+	$(PYTHON) tools/eqcheck/job.py --top $(call level_top,$(1)) --work $(BUILD)/$(1)/eqcheck --netlist $$(EQ_NETLIST_$(1)) \
 	  --clock core_clk --clock ring_clk --threads $(TOOL_THREADS) \
 	  $$(if $$(filter 1,$$(EQ_STITCHED)),--drop-output scan_out) $$(addprefix --liberty ,$$(CELL_LIBS) $$(SRAM_LIBS))
-	cd -P build/$(1)/eqcheck && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
+	cd -P $(BUILD)/$(1)/eqcheck && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
 	  tail -n 3 eqcheck.out; echo "eqcheck exit $$$$status"; test $$$$status -eq 0
 	touch $$@
 
-eqcheck-$(1): build/$(1)/eqcheck/eqcheck.ok
+eqcheck-$(1): $(BUILD)/$(1)/eqcheck/eqcheck.ok
 
 # The routed netlist against the synthesized one. Against the RTL the proof
 # stays undecided once the clock tree has copied the clock gates (base and
 # delimiter lanes alike), so the routed netlist is proved against synthesis,
 # and synthesis against the RTL above.
-EQ_ROUTED_$(1) ?= build/$(1)/final/final.v
+EQ_ROUTED_$(1) ?= $(BUILD)/$(1)/final/final.v
 
-build/$(1)/eqcheck-routed/eqcheck.ok: $$(EQ_ROUTED_$(1)) $$(EQ_REGISTER_MAP_$(1)) build/$(1)/synth/synth.v tools/eqcheck/job.py
-	rm -rf build/$(1)/eqcheck-routed
-	mkdir -p build/$(1)/eqcheck-routed/in
+$(BUILD)/$(1)/eqcheck-routed/eqcheck.ok: $$(EQ_ROUTED_$(1)) $$(EQ_REGISTER_MAP_$(1)) $(BUILD)/$(1)/synth/synth.v tools/eqcheck/job.py
+	rm -rf $(BUILD)/$(1)/eqcheck-routed
+	mkdir -p $(BUILD)/$(1)/eqcheck-routed/in
 	$(GATESYN) ref --top $(call level_top,$(1)) $$(addprefix --blackbox ,$$(BLACKBOXES_$(1))) $$(addprefix --lib ,$$(CELL_LIBS) $$(SRAM_LIBS)) \
 	  --remove-port scan_out \
-	  --findings build/$(1)/eqcheck-routed/in/ref.findings -o build/$(1)/eqcheck-routed/in/ref.v $$$$(cat build/$(1)/synth/files.f) > build/$(1)/eqcheck-routed/ref.log 2>&1 \
-	  || { tail -n 30 build/$(1)/eqcheck-routed/ref.log; exit 1; }
-	mkdir -p build/$(1)/eqcheck-routed/in/stages
-	$(PYTHON) tools/eqcheck/job.py --top $(call level_top,$(1)) --work build/$(1)/eqcheck-routed --netlist $$(EQ_ROUTED_$(1)) \
-	  --golden-netlist build/$(1)/synth/synth.v --clock core_clk --clock ring_clk --threads $(TOOL_THREADS) \
+	  --findings $(BUILD)/$(1)/eqcheck-routed/in/ref.findings -o $(BUILD)/$(1)/eqcheck-routed/in/ref.v $$$$(cat $(BUILD)/$(1)/synth/files.f) > $(BUILD)/$(1)/eqcheck-routed/ref.log 2>&1 \
+	  || { tail -n 30 $(BUILD)/$(1)/eqcheck-routed/ref.log; exit 1; }
+	mkdir -p $(BUILD)/$(1)/eqcheck-routed/in/stages
+	$(PYTHON) tools/eqcheck/job.py --top $(call level_top,$(1)) --work $(BUILD)/$(1)/eqcheck-routed --netlist $$(EQ_ROUTED_$(1)) \
+	  --golden-netlist $(BUILD)/$(1)/synth/synth.v --clock core_clk --clock ring_clk --threads $(TOOL_THREADS) \
 	  $$(addprefix --register-map ,$$(EQ_REGISTER_MAP_$(1))) \
 	  --drop-output scan_out $$(addprefix --liberty ,$$(CELL_LIBS) $$(SRAM_LIBS))
-	cd -P build/$(1)/eqcheck-routed && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
+	cd -P $(BUILD)/$(1)/eqcheck-routed && $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; status=$$$$?; \
 	  tail -n 3 eqcheck.out; echo "eqcheck exit $$$$status"; test $$$$status -eq 0
 	touch $$@
 
-eqcheck-routed-$(1): build/$(1)/eqcheck-routed/eqcheck.ok
+eqcheck-routed-$(1): $(BUILD)/$(1)/eqcheck-routed/eqcheck.ok
 
 equivalence-$(1): eqcheck-$(1)
 
