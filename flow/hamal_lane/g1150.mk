@@ -3,8 +3,30 @@
 # 1.06 GHz margin went into hold cells on port paths, which at SS cost 2.5
 # times their FF delay out of the 209 ps inside a port.
 export HOLD_SLACK_MARGIN = 8
-# The skid entry's gate checks map_ready against a clock that arrives about
-# 80 ps ahead of the reference. Its 264 registers keep over 250 ps of setup on
-# both sides, so the gate and its copies go two buffers later.
-export LATE_CLOCK_GATES = u_map_builder.u_skid_gate.u_icg*
-export LATE_CLOCK_GATE_BUFFERS = BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R
+# The grade signs off at 0 ps of setup, so repair aims a little above that
+# and hold repair may spend setup down to it.
+export SETUP_SLACK_MARGIN = 10
+# Gates and registers that map_ready reaches check it against clocks that
+# arrive up to 80 ps ahead of the reference. The skid entry's 264 registers
+# keep over 250 ps of setup on both sides, so its gate goes two buffers
+# later, as does skid_valid (370 ps out). The output gate, frag_ready, idle,
+# map_valid and ends_pending go one buffer later, which their outgoing paths
+# (37 to 360 ps of setup after the tree) can give.
+export LATE_CLOCK_BUFFER = BUFx2_ASAP7_75t_R
+export LATE_CLOCK_CELLS = u_map_builder.u_skid_gate.u_icg*:2 u_map_builder.skid_valid*:2 u_map_builder.u_output_gate.u_icg*:1 \
+  u_map_builder.frag_ready*:1 u_map_builder.idle*:1 u_map_builder.map_valid*:1 u_map_builder.ends_pending*:1
+
+# PORT DRIVERS AND FLOPS
+# Outputs have 209 ps inside at the grade, and frag_ready crosses the lane
+# from its register by map_ready to the west edge. The output buffers are the
+# faster SLVT BUFx6f, and repair may size scan flops (SDFH only: the falling
+# edge ones stay out).
+export PORT_DRIVER_CELL = BUFx6f_ASAP7_75t_SL
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+
+# FINISH
+# Ends under 6 ps on the routed extraction get faster flavours of their
+# cells where hold keeps 3 ps (setup_eco.tcl).
+export SETUP_ECO_PASSES = 3
+export SETUP_ECO_TARGET = 6
+export SETUP_ECO_HOLD_MARGIN = 3

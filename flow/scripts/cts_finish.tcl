@@ -10,27 +10,28 @@ source $::env(HAMAL_SCRIPTS)/report_clocks.tcl
 source $::env(HAMAL_SCRIPTS)/sram_branch.tcl
 report_clocks 4_tree
 
-# LATE CLOCK GATES
-# A gate whose enable comes from a ready input checks it against a clock that
-# arrives well ahead of the port budgets' reference. Where the gate's
-# registers have setup to spare on both sides, buffers ahead of the clock pin
-# of the gate and of each of its copies move them all later.
-if {[info exists ::env(LATE_CLOCK_GATES)] && $::env(LATE_CLOCK_GATES) ne ""} {
-  set late_gates 0
-  foreach pattern $::env(LATE_CLOCK_GATES) {
-    foreach gate [get_cells $pattern] {
-      set load [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
-      set place [[[ord::get_db_block] findInst [get_full_name $gate]] getLocation]
+# LATE CLOCKS
+# A gate or register that a ready input reaches checks it against its own
+# clock, which may arrive well ahead of the port budgets' reference. Where the
+# paths out of it have setup to spare, buffers ahead of its clock pin move it
+# later. Each entry is PATTERN:BUFFERS, and a gate's pattern covers its copies.
+if {[info exists ::env(LATE_CLOCK_CELLS)] && $::env(LATE_CLOCK_CELLS) ne ""} {
+  set late_cells 0
+  foreach entry $::env(LATE_CLOCK_CELLS) {
+    lassign [split $entry :] pattern count
+    foreach cell [get_cells $pattern] {
+      set load [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+      set place [[[ord::get_db_block] findInst [get_full_name $cell]] getLocation]
       set location [list [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]]
-      foreach cell $::env(LATE_CLOCK_GATE_BUFFERS) {
-        set buffer [insert_buffer -buffer_cell $cell -load_pins $load -location $location \
-          -buffer_name late_gate_buffer -net_name late_gate_clock]
+      for {set step 0} {$step < $count} {incr step} {
+        set buffer [insert_buffer -buffer_cell $::env(LATE_CLOCK_BUFFER) -load_pins $load -location $location \
+          -buffer_name late_clock_buffer -net_name late_clock]
         set load [get_pins -of_objects [get_cells [get_full_name $buffer]] -filter "direction == input"]
       }
-      incr late_gates
+      incr late_cells
     }
   }
-  utl::info FLW 1032 "$late_gates clock gates moved later by [llength $::env(LATE_CLOCK_GATE_BUFFERS)] buffers each"
+  utl::info FLW 1032 "$late_cells gates and registers clocked later by $::env(LATE_CLOCK_BUFFER) buffers"
   estimate_parasitics -placement
 }
 

@@ -85,3 +85,7 @@ check_placement
 
 read_sdc $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
+
+if {[info exists ::env(SETUP_ECO_PASSES)] && $::env(SETUP_ECO_PASSES) > 0} {
+  source $::env(HAMAL_SCRIPTS)/setup_eco.tcl
+}

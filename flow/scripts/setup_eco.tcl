@@ -1,0 +1,68 @@
+# SETUP AFTER ROUTING
+# Ends under SETUP_ECO_TARGET ps of setup on the routed layout's extraction,
+# which reads up to 4 ps above the sign-off's, get faster threshold flavours
+# of the cells on their worst paths. A flavour keeps the
+# footprint and pins, so no wire changes. A swap stays only where the end's
+# setup gains and hold through the cell keeps SETUP_ECO_HOLD_MARGIN at the
+# fast corner.
+set setup_spef $::env(RESULTS_DIR)/6_setup_eco.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $setup_spef
+read_spef $setup_spef
+
+set faster {R L L SL}
+set hold_margin $::env(SETUP_ECO_HOLD_MARGIN)
+set target $::env(SETUP_ECO_TARGET)
+set swapped 0
+set refused 0
+for {set pass 1} {$pass <= $::env(SETUP_ECO_PASSES)} {incr pass} {
+  set tried [dict create]
+  set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $target]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set pass_swaps 0
+  foreach path $paths {
+    set end [get_property $path endpoint]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[dict exists $tried $name]} {
+        continue
+      }
+      dict set tried $name 1
+      set inst [[ord::get_db_block] findInst $name]
+      if {$inst eq "NULL" || [$inst isDoNotTouch]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour] || $flavour eq "SL"} {
+        continue
+      }
+      set next [dict get $faster $flavour]
+      if {[get_lib_cells -quiet */$stem$next] eq ""} {
+        continue
+      }
+      set before [get_property [lindex [find_timing_paths -to $end -path_delay max] 0] slack]
+      replace_cell $cell [lindex [get_lib_cells */$stem$next] 0]
+      set after [get_property [lindex [find_timing_paths -to $end -path_delay max] 0] slack]
+      set hold [find_timing_paths -through $pin -path_delay min]
+      if {$after > $before && ([llength $hold] == 0 || [get_property [lindex $hold 0] slack] >= $hold_margin)} {
+        incr swapped
+        incr pass_swaps
+      } else {
+        replace_cell $cell [lindex [get_lib_cells */$master] 0]
+        incr refused
+      }
+    }
+  }
+  if {$pass_swaps == 0} {
+    break
+  }
+}
+set remaining [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $target]]
+utl::info FLW 1041 "setup after routing: $swapped cells to a faster flavour, $refused swaps taken back, $remaining ends still under $::env(SETUP_ECO_TARGET) ps"
