@@ -503,6 +503,15 @@ flow's own reports. Area is the die area.
      - not run
      - 0 judged markers
      - 151,042
+   * - top-g1150-scan-ports
+     - top, 1.15 GHz grade
+     - routed, sign-off timing only
+     - +33.2
+     - 0
+     - +2.7
+     - 0
+     - router 0, sign-off not run
+     - 151,042
 
 The records:
 
@@ -534,3 +543,4 @@ The records:
 - metal-eco.rst
 - drc-seeds.rst
 - release-1.2.rst
+- top-g1150-scan-ports.rst

@@ -1,0 +1,9 @@
+# FLOORPLAN
+# The scan ports stood in the one group of south ports, placed near the
+# composer, so a lane's scan inputs, on its west edge, ran along the south edge
+# and then up the die: about 500 um to lane 2, 325 ps at SS where the port's
+# 380 ps and the lane view's setup leave 234 ps. A port wired straight to a
+# partition pin is now fixed below the channel beside that pin. The clock,
+# reset and ring ports that stay in the group then land near the middle of the
+# edge, which shortens the top's tree by about 75 ps at SS.
+export PARTITION_PIN_PORTS = scan_in* scan_out*
