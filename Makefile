@@ -128,6 +128,23 @@ shared-masks:
 	$(LAYOUT_PYTHON) scripts/check_shared_masks.py $(BUILD)/hamal_sfm/final/final.gds $(BUILD)/hamal_sfm_eco/final/final.gds \
 	  --threads 4 --report $(CHECKS_DIR)/shared_masks.rpt
 
+# LAYOUTS AGAINST A RELEASE
+# The final DEF (SHA-256) and GDS (SHA-256 with the stream dates zeroed) of
+# every level, against a release's list. runs/release-1.2.sums was written by
+# this target from the release 1.2 build.
+SUMS_LEVELS = $(LEVELS) $(ECO_LEVELS_SIGNOFF)
+SUMS_REFERENCE ?= runs/release-1.2.sums
+
+.PHONY: layout-sums
+layout-sums:
+	mkdir -p $(CHECKS_DIR)
+	for level in $(SUMS_LEVELS); do \
+	  echo "$$(sha256sum < $(BUILD)/$$level/final/final.def | cut -d' ' -f1) $$level def" || exit 1; \
+	  echo "$$($(PYTHON) scripts/gds_digest.py $(BUILD)/$$level/final/final.gds | cut -d' ' -f1) $$level gds" || exit 1; \
+	done > $(CHECKS_DIR)/layout.sums
+	grep -v '^#' $(SUMS_REFERENCE) | diff - $(CHECKS_DIR)/layout.sums
+	@echo "PASS all $(words $(SUMS_LEVELS)) levels equal $(SUMS_REFERENCE)"
+
 # GRADE FILES
 # A grade's constraints, sign-off configurations and design descriptions are
 # written from the 1.06 GHz files. grade-check fails when one is out of date.
