@@ -1016,3 +1016,114 @@ final netlist, spares included, from random states and from all ones.
 When a change takes a spare flop, its D leaves the tie net and its QN net
 gains the change's loads. The flop keeps its leaf and its chain position, so
 the delimiter revision's chains have the lengths of the base.
+
+Speed grade g1150
+-----------------
+
+A faster part runs ``core_clk`` at 869 ps (1.15 GHz) in ``func``, with the
+same die, outlines, floorplan, pins and RTL. Twelve blocks at four bytes a
+cycle then inspect 12 x 32 bit x 1.15 GHz = 442 Gb/s, against 407 Gb/s at
+1.06 GHz. ``ring_clk`` and the ``shift`` clocks stay as they are. The grade
+is built by ``make GRADE=g1150`` in its own build folder, from constraints
+that ``scripts/grade_sdc.py`` writes from the 1.06 GHz ones and sign-off
+configurations ``LEVEL-g1150`` on the same limits, with goals on the period
+(at most 0.869 ns) and on setup at SS (at least 0). The 1.06 GHz grade
+keeps its files and its layouts.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets outside a partition port are set by what lies outside it, the
+other partition's output and the top's wire, and neither gets faster. They
+stay at 660 ps in absolute time, so the inside of a port is what the period
+leaves.
+
+.. list-table:: Budgets of a ``core_clk`` partition port, ps
+   :header-rows: 1
+
+   * - item
+     - 1.06 GHz
+     - g1150
+   * - period
+     - 943
+     - 869
+   * - outside the partition (input and output delay)
+     - 660
+     - 660
+   * - inside the partition
+     - 283
+     - 209
+   * - the top's wire, skew and uncertainty between two partitions
+       (660 less the other side's inside)
+     - 377
+     - 451
+
+The one-period and two-period bounds of the resets, ``lane_id`` and the
+configuration crossings follow the period (869 and 1,738 ps), and
+``quiesced`` gets the 209 ps inside share. The top's external budgets
+(ingress 380 ps, match and rescan 470 ps, ring 3.6 ns) are the neighbours'
+and do not change, so the top's own logic has 74 ps less on each.
+
+An input with 209 ps inside and no credit must take its hold cells out of
+the same budget. At FF a port register that clocks s ps after the port's
+reference needs s + 8 ps (uncertainty) + its hold time, about 5 ps, of data
+delay, and the derate adds about 20 ps between the early reference and the
+late clock pin. A hold cell costs about 2.5 times its FF delay at SS, where
+the derate and the 30 ps uncertainty have already taken about 55 ps of the
+209. A register straight behind a port therefore closes at both corners
+only with s near 0 and the 8 ps hold margin (15 ps at 1.06 GHz). The hold
+budgets themselves (G = 25 ps, no input credit) are unchanged, and so are
+the skew floors that flat timing checks.
+
+Ready inputs reach clock-gate enables and registers whose clocks arrive up
+to 80 ps ahead of the reference. Where the paths out of such a gate or
+register have setup to spare, buffers ahead of its clock pin move it later
+(``LATE_CLOCK_CELLS``), which sign-off's port skew limit (5% of the period,
+43 ps) allows. In the lane the skid gate and ``skid_valid`` go two
+``BUFx2`` later and the output gate, ``frag_ready``, ``idle``, ``map_valid``
+and ``ends_pending`` one. The lane's output buffers are SLVT ``BUFx6f``.
+
+Walker loop
+~~~~~~~~~~~
+
+The loop's budget items (792 ps with the 60 ps kept for the delimiter
+change) leave 77 ps of the 869 unallocated, against 151 at 1.06 GHz. The
+loop has no port in it and needed no change. On the grade's routed lane the worst address pin keeps 128.3 ps at SS, and the delimiter
+change takes at most 40.0 ps at any pin (``make GRADE=g1150 walker-loop``).
+
+Composition loop
+~~~~~~~~~~~~~~~~
+
+One composition a cycle stays the rule. The decide stage compares the
+stored run with the new fragment's offsets (``stored_overlap``), two wide
+comparators whose ripple through ``OA222`` cells took 864 ps from the
+decide registers to ``compose_overlap`` in the grade's first routed
+composer. The grade's closure of the composer is recorded in the run table.
+
+Map wires at the top
+~~~~~~~~~~~~~~~~~~~~
+
+The longest map wire (lane 0 to the composer, about 200 um with two
+``BUFx6f``, about 185 ps at SS, estimate) now has 451 ps less 60 ps of skew
+and 30 ps of uncertainty, 176 ps to spare against 102 at 1.06 GHz, so no
+register on the map path is needed. The top's own scan ports, which had
+been grouped on the south edge, stand beside the partition pins that they
+feed, since the walk along the die took 325 ps where 234 were left.
+
+SLVT and power
+~~~~~~~~~~~~~~
+
+SLVT stays under 32% of the cells at every level. Dynamic power scales with
+the clock, by 943 / 869 = 1.085. The IR check uses the specification's SRAM
+powers (4, 5 and 2.5 mW), which were given for 1.06 GHz. Scaled to
+1.15 GHz they are 4.34, 5.43 and 2.71 mW (estimate), and the drop rises by
+about the same factor. The drop with the scaled powers is given as an
+estimate beside the signed-off figure in the run records.
+
+Spares
+~~~~~~
+
+The spare plan and the reach limits do not change. A detour of 40 um to a
+spare costs a ``BUFx2`` about 50 ps at SS, which is a larger share of 869
+ps, so the general set serves hold, scan and ring fixes and paths with at
+least that much slack. The delimiter set is placed as at 1.06 GHz.

@@ -503,6 +503,42 @@ flow's own reports. Area is the die area.
      - not run
      - 0 judged markers
      - 151,042
+   * - grade-first-placement
+     - lane, 1.15 GHz grade
+     - routed
+     - -30.2
+     - -665.5
+     - +5.0
+     - 0
+     - router 0, sign-off not run
+     - 23,291
+   * - grade-first-placement
+     - composer, 1.15 GHz grade
+     - routed
+     - -67.2
+     - -16,235
+     - +4.1
+     - 0
+     - router 0, sign-off not run
+     - 26,706
+   * - grade-first-placement
+     - top, 1.15 GHz grade
+     - after the tree
+     - -86.2
+     - -6,499
+     - +0.9
+     - not run
+     - not run
+     - 151,042
+   * - lane-g1150
+     - lane, 1.15 GHz grade
+     - sign-off (all but record)
+     - +4.4
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 23,291
    * - top-g1150-scan-ports
      - top, 1.15 GHz grade
      - routed, sign-off timing only
@@ -543,4 +579,6 @@ The records:
 - metal-eco.rst
 - drc-seeds.rst
 - release-1.2.rst
+- grade-first-placement.rst
+- lane-g1150.rst
 - top-g1150-scan-ports.rst
