@@ -53,6 +53,24 @@ hamal_lane,setup_slack_ns,0.032787
 hamal_lane,synth_cells,7200
 hamal_lane,timed_endpoints,13824
 hamal_lane,wire_length_um,154604
+hamal_lane-g1150,bench_bytes_per_cycle,3.989
+hamal_lane-g1150,bench_chain_cycles_per_map,1
+hamal_lane-g1150,bench_compose_latency_cycles,12
+hamal_lane-g1150,bench_cycles,12463
+hamal_lane-g1150,bench_lane_cycles_1500,1504
+hamal_lane-g1150,cell_area_um2,1734.57
+hamal_lane-g1150,core_area_um2,23290.7
+hamal_lane-g1150,die_area_um2,23290.7
+hamal_lane-g1150,excepted_endpoints,512
+hamal_lane-g1150,exceptions,34
+hamal_lane-g1150,hold_slack_ns,0.003014
+hamal_lane-g1150,max_delays_ns,13.928
+hamal_lane-g1150,period_ns,0.869
+hamal_lane-g1150,power_mw,60.164
+hamal_lane-g1150,setup_slack_ns,0.004405
+hamal_lane-g1150,synth_cells,7199
+hamal_lane-g1150,timed_endpoints,13824
+hamal_lane-g1150,wire_length_um,152884
 hamal_lane_eco,bench_bytes_per_cycle,3.989
 hamal_lane_eco,bench_chain_cycles_per_map,1
 hamal_lane_eco,bench_compose_latency_cycles,12
@@ -71,6 +89,24 @@ hamal_lane_eco,setup_slack_ns,0.032217
 hamal_lane_eco,synth_cells,7273
 hamal_lane_eco,timed_endpoints,13844
 hamal_lane_eco,wire_length_um,157153
+hamal_lane_eco-g1150,bench_bytes_per_cycle,3.989
+hamal_lane_eco-g1150,bench_chain_cycles_per_map,1
+hamal_lane_eco-g1150,bench_compose_latency_cycles,12
+hamal_lane_eco-g1150,bench_cycles,12463
+hamal_lane_eco-g1150,bench_lane_cycles_1500,1504
+hamal_lane_eco-g1150,cell_area_um2,1734.57
+hamal_lane_eco-g1150,core_area_um2,23290.7
+hamal_lane_eco-g1150,die_area_um2,23290.7
+hamal_lane_eco-g1150,excepted_endpoints,512
+hamal_lane_eco-g1150,exceptions,34
+hamal_lane_eco-g1150,hold_slack_ns,0.002993
+hamal_lane_eco-g1150,max_delays_ns,13.928
+hamal_lane_eco-g1150,period_ns,0.869
+hamal_lane_eco-g1150,power_mw,60.1728
+hamal_lane_eco-g1150,setup_slack_ns,0.005172
+hamal_lane_eco-g1150,synth_cells,7212
+hamal_lane_eco-g1150,timed_endpoints,13844
+hamal_lane_eco-g1150,wire_length_um,155502
 hamal_sfm,bench_bytes_per_cycle,3.989
 hamal_sfm,bench_chain_cycles_per_map,1
 hamal_sfm,bench_compose_latency_cycles,12
