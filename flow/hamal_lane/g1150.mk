@@ -3,9 +3,11 @@
 # 1.06 GHz margin went into hold cells on port paths, which at SS cost 2.5
 # times their FF delay out of the 209 ps inside a port.
 export HOLD_SLACK_MARGIN = 8
-# The grade signs off at 0 ps of setup, so repair aims a little above that
-# and hold repair may spend setup down to it.
-export SETUP_SLACK_MARGIN = 10
+# The grade signs off at 0 ps of setup, so from the tree on repair aims a
+# little above that and hold repair may spend setup down to it. The
+# floorplan's repair keeps the 25 ps aim, which shapes the placement.
+export TREE_SETUP_SLACK_MARGIN = 10
+export HOLD_ECO_SETUP_MARGIN = 10
 # Gates and registers that map_ready reaches check it against clocks that
 # arrive up to 80 ps ahead of the reference. The skid entry's 264 registers
 # keep over 250 ps of setup on both sides, so its gate goes two buffers

@@ -1,3 +1,10 @@
+# SETUP MARGIN FROM THE TREE ON
+# A grade may aim repair lower from here on than at the floorplan, where the
+# margin also shapes the placement.
+if {[info exists ::env(TREE_SETUP_SLACK_MARGIN)]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(TREE_SETUP_SLACK_MARGIN)
+}
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the registers' mean clock arrival once the tree
 # stands, so the constraints are read again now.

@@ -15,3 +15,6 @@ unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 # already meet it, several cells an end. Below 0 it mends only the ends that
 # miss hold, since the tree stage has repaired with the full margin.
 set ::env(HOLD_SLACK_MARGIN) $::env(ROUTE_HOLD_SLACK_MARGIN)
+if {[info exists ::env(TREE_SETUP_SLACK_MARGIN)]} {
+  set ::env(SETUP_SLACK_MARGIN) $::env(TREE_SETUP_SLACK_MARGIN)
+}
