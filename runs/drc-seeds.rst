@@ -76,8 +76,54 @@ them too. In seed 2 of the base top they are mostly via enclosure rules
 ``V4.M5.AUX.2`` 46,847, ``V5.M6.AUX.2`` 18,808), then ``M5.W.2`` (6,832),
 ``M1.S.2`` (6,062) and ``LIG.S.4-5`` (6,022).
 
-The windows of a draw are not listed by the check, and the windows' own GDS
-files hold the whole hierarchy, so the windows that the five draws of a top
-(the release run's and seeds 2 to 5) covered together were not counted. If
-the draws were independent they would cover about two thirds of the die
-(1 - 0.8^5, an estimate). The rest of each top was not checked by the deck.
+Windows covered together
+------------------------
+
+The check does not list its windows, but each run folder keeps the clip of
+every window (``drc/window<N>.gds``). ``scripts/drc_windows.py`` places each
+clip on the grid of the draw: 50 x 31 cells over the merged layout's extent
+(x 0 to 495.936 um, y -0.027 to 304.587 um, since the M7 rails overhang the
+die by 27 nm), each cell with a 0.6 um margin. A clip holds every shape that
+touches its window, whole, plus one tap cell. Its window is the one cell
+that all its shapes touch once a single tap cell's shapes are set aside, and
+the script fails unless exactly one cell fits, on two clips of a draw in one
+cell, on a marker more than 0.6 um from its clip's window, and when the
+counts disagree with ``report.json``. It was seen to fail on a copy of the
+release run with one clip duplicated. Against the full merged GDS of four
+draws, every shape that touches a window shrunk by 2 nm is in its clip.
+
+.. list-table:: Windows covered by the five draws of each top
+   :header-rows: 1
+
+   * - draw
+     - ``hamal_sfm``: new, union
+     - ``hamal_sfm_eco``: new, union
+   * - release 1.2 sign-off
+     - 310, 310
+     - 310, 310
+   * - seed 2
+     - 164, 474
+     - 164, 474
+   * - seed 3
+     - 148, 622
+     - 148, 622
+   * - seed 4
+     - 121, 743
+     - 121, 743
+   * - seed 5
+     - 87, 830
+     - 87, 830
+
+The five draws covered 830 of the 1,550 windows at each top (53.5%), and
+720 were never checked. The draws of the two tops are the same windows for
+each seed, and they are not independent: 81 windows are in all five, along
+the die edges and the channels between the partitions, so the union is
+smaller than the 1,040 that five independent draws would give (an
+estimate). The seed runs were made on a build that no longer exists, and
+only the release run's draws and seeds 2 and 5 were compared with the full
+GDS.
+
+.. code-block:: text
+
+   $PYTHON_EXE scripts/drc_windows.py list RUN_FOLDER... --out DIR
+   $PYTHON_EXE scripts/drc_windows.py union DIR/*/windows.txt
