@@ -82,9 +82,78 @@ repair_timing_helper -setup
 # Delay cells are freed for hold alone, so that SRAM inputs driven straight
 # from a register get one cell instead of a chain of buffers.
 set delay_cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+
+# HOLD CELL CHOICE
+# A hold cell is paid at the slow corner for the delay that it gives at the
+# fast one. HOLD_EXCLUDED_CELLS keeps the cells that cost most there for
+# their fast delay out of hold repair.
+set excluded_cells {}
+if {[info exists ::env(HOLD_EXCLUDED_CELLS)]} {
+  foreach cell [get_lib_cells -quiet $::env(HOLD_EXCLUDED_CELLS)] {
+    if {![get_property $cell dont_use]} {
+      lappend excluded_cells $cell
+    }
+  }
+}
 unset_dont_use $delay_cells
+if {[info exists ::env(HOLD_EXCLUDED_CELLS)]} {
+  set_dont_use [get_lib_cells -quiet $::env(HOLD_EXCLUDED_CELLS)]
+}
+
+# PORT HOLD AFTER ROUTING
+# The ports named by HOLD_AFTER_ROUTE_PORTS get their hold cells after
+# routing alone. Their need moves by up to 10 ps at the fast corner from the
+# tree's estimate to the routed layout, and cells added at both stages pad
+# most of them past it. Their nets, up to the register behind the input
+# buffer, are kept from hold repair here.
+set held_nets {}
+if {[info exists ::env(HOLD_AFTER_ROUTE_PORTS)]} {
+  foreach port [get_ports -quiet $::env(HOLD_AFTER_ROUTE_PORTS)] {
+    set nets [get_nets -quiet -of_objects $port]
+    foreach pin [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_buffer]} {
+        lappend nets {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      }
+    }
+    foreach net $nets {
+      set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+      if {$db_net ne "NULL" && ![$db_net isDoNotTouch]} {
+        $db_net setDoNotTouch 1
+        lappend held_nets $db_net
+      }
+    }
+  }
+}
+
+# Hold cells kept from later repair, where KEEP_HOLD_CELLS is set: setup
+# repair on the global routes otherwise took them out or made them faster,
+# which hold repair then paid for again with more cells.
+set keep_hold [expr {[info exists ::env(KEEP_HOLD_CELLS)] && $::env(KEEP_HOLD_CELLS)}]
+set before_hold {}
+if {$keep_hold} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before_hold [$inst getName] 1
+  }
+}
 repair_timing_helper -hold
 set_dont_use $delay_cells
+if {[llength $excluded_cells]} {
+  unset_dont_use $excluded_cells
+}
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+if {$keep_hold} {
+  set kept_hold 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before_hold [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr kept_hold
+    }
+  }
+  utl::info FLW 1033 "$kept_hold hold cells kept from later repair"
+}
 
 detailed_placement
 check_placement -verbose

@@ -40,14 +40,16 @@ proc split_by_place {iterms limit} {
     [split_by_place [lrange $sorted $half end] $limit]
 }
 
-# The gates also move to LVT, whose enable setup is the shorter.
+# The gates also move to LVT, whose enable setup is the shorter, or to the
+# flavour CLOCK_GATE_FLAVOR where that is set.
 set block [ord::get_db_block]
+set gate_flavour [expr {[info exists ::env(CLOCK_GATE_FLAVOR)] ? $::env(CLOCK_GATE_FLAVOR) : "L"}]
 set copies 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     continue
   }
-  set fast_master [[ord::get_db] findMaster [regsub {_[A-Z]+$} [[$gate getMaster] getName] _L]]
+  set fast_master [[ord::get_db] findMaster [regsub {_[A-Z]+$} [[$gate getMaster] getName] _$gate_flavour]]
   if {$fast_master ne "NULL"} {
     $gate swapMaster $fast_master
   }
@@ -82,3 +84,96 @@ foreach gate [$block getInsts] {
 }
 global_connect
 utl::info FLW 1003 "$copies clock gate copies for gates over $::env(CLOCK_GATE_FANOUT) registers"
+
+# PORT REGISTERS
+# A register behind an input port pays its setup time, and one in front of an
+# output port its clock-to-output, out of the inside share of the port. The
+# registers at the ports named by PORT_REGISTER_PORTS, and the buffers and
+# inverters between them and their ports, take the threshold flavour
+# PORT_REGISTER_FLAVOR. Every flavour has the same footprint, so the
+# placement stands.
+proc flavour_swap {inst flavour} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_ASAP7_75t_[A-Z]+$} $master -> base] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_$flavour]
+  if {$twin eq "NULL" || [$twin getName] eq $master} {
+    return 0
+  }
+  $inst swapMaster $twin
+  return 1
+}
+
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# registers whose D or SI a net reaches through repeaters, and the repeaters
+proc port_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] in {D SI}} {
+      lappend found $inst
+    } elseif {[is_repeater $inst] && [[$inst findITerm Y] getNet] ne "NULL"} {
+      set behind [port_loads [[$inst findITerm Y] getNet]]
+      if {[llength $behind]} {
+        lappend found $inst {*}$behind
+      }
+    }
+  }
+  return $found
+}
+
+# the register that drives a net through repeaters, and the repeaters
+proc port_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} {
+      return [list $inst]
+    }
+    if {[is_repeater $inst] && [[$inst findITerm A] getNet] ne "NULL"} {
+      set ahead [port_driver [[$inst findITerm A] getNet]]
+      if {[llength $ahead]} {
+        return [list $inst {*}$ahead]
+      }
+    }
+  }
+  return {}
+}
+
+if {[info exists ::env(PORT_REGISTER_FLAVOR)]} {
+  set swapped 0
+  foreach port [get_ports $::env(PORT_REGISTER_PORTS)] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      set insts [port_loads $net]
+    } else {
+      set insts [port_driver $net]
+    }
+    foreach inst $insts {
+      incr swapped [flavour_swap $inst $::env(PORT_REGISTER_FLAVOR)]
+    }
+    # Repair would take the input buffers back to slower flavours while
+    # their paths have slack, before the hold cells go in after routing.
+    if {[$bterm getIoType] eq "INPUT"} {
+      foreach inst $insts {
+        if {[is_repeater $inst]} {
+          $inst setDoNotTouch 1
+        }
+      }
+    }
+  }
+  utl::info FLW 1004 "$swapped port registers and repeaters set to flavour $::env(PORT_REGISTER_FLAVOR)"
+}

@@ -14,6 +14,19 @@ set eco_spef $::env(RESULTS_DIR)/6_hold_eco.spef
 write_spef $eco_spef
 read_spef $eco_spef
 
+# The port budgets count from the register nearest the registers' mean clock
+# arrival, which the constraints pick as they are read. Read above, before
+# any parasitics, they can pick one whose routed arrival at FF lies 6 ps
+# from the mean, and repair then pads every input path by that much. With
+# HOLD_ECO_REFERENCE_EXTRACTED they are read again on the extraction, and the
+# parasitics after them, since the port loads they set need it.
+if {[info exists ::env(HOLD_ECO_REFERENCE_EXTRACTED)] && $::env(HOLD_ECO_REFERENCE_EXTRACTED)} {
+  read_sdc $::env(CONSTRAINTS_SDC)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  read_spef $eco_spef
+}
+
 # The margin is taken as extra hold uncertainty, since a repair margin of 0
 # or more also pads ends that already meet it.
 set_clock_uncertainty -hold [expr {8 + $::env(ROUTE_HOLD_ECO_MARGIN)}] [all_clocks]
@@ -45,6 +58,10 @@ foreach inst [$block getInsts] {
 }
 set delay_cells [get_lib_cells $::env(HOLD_ECO_DELAY_CELLS)]
 unset_dont_use $delay_cells
+# the hold cell choice of the tree stage
+if {[info exists ::env(HOLD_EXCLUDED_CELLS)]} {
+  set_dont_use [get_lib_cells -quiet $::env(HOLD_EXCLUDED_CELLS)]
+}
 repair_timing -hold -hold_margin -0.01 -setup_margin $::env(HOLD_ECO_SETUP_MARGIN) \
   -skip_gate_cloning -skip_pin_swap -skip_last_gasp
 set_dont_use $delay_cells

@@ -159,6 +159,62 @@ foreach {clock count} $::env(SCAN_CHAINS) {
 }
 set chains [lsort -integer -index 0 $ordered]
 
+# CHAIN ENDS AT THE PORTS
+# Where the scan ports stand together on their edges while the bands span
+# the block, a chain's first and last flops lie up to half the block away
+# from its ports, and in the functional mode those wires count against the
+# port budget. With SCAN_ENDS_AT_PORTS each chain instead starts at the free
+# flop of its clock nearest its scan_in port and ends at the one nearest its
+# scan_out port, taken out of the chains where they stood. The long wires
+# then run between flops of one chain, on a whole shift period.
+if {[info exists ::env(SCAN_ENDS_AT_PORTS)] && $::env(SCAN_ENDS_AT_PORTS)} {
+  set places [dict create]
+  foreach chain $chains {
+    foreach inst [lindex $chain 2] {
+      dict lappend places [lindex $chain 1] [list {*}[inst_center $inst] $inst]
+    }
+  }
+  proc nearest_flop {places x y taken} {
+    set best ""
+    set best_distance ""
+    foreach place $places {
+      lassign $place inst_x inst_y inst
+      set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+      if {($best eq "" || $distance < $best_distance) && ![dict exists $taken [$inst getName]]} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+    return $best
+  }
+  set taken [dict create]
+  set ends [dict create]
+  foreach chain $chains {
+    lassign $chain number clock flops
+    lassign [pin_center "scan_in\[$number\]"] in_x in_y
+    set head [nearest_flop [dict get $places $clock] $in_x $in_y $taken]
+    dict set taken [$head getName] 1
+    lassign [pin_center "scan_out\[$number\]"] out_x out_y
+    set tail [nearest_flop [dict get $places $clock] $out_x $out_y $taken]
+    dict set taken [$tail getName] 1
+    dict set ends $number [list $head $tail]
+  }
+  set moved {}
+  foreach chain $chains {
+    lassign $chain number clock flops
+    lassign [dict get $ends $number] head tail
+    set kept {}
+    foreach inst $flops {
+      if {![dict exists $taken [$inst getName]]} {
+        lappend kept $inst
+      }
+    }
+    lappend moved [list $number $clock [concat [list $head] $kept [list $tail]]]
+  }
+  set chains $moved
+  utl::info FLW 993 "scan chains start and end at the flops nearest their ports"
+}
+
 # SCAN INPUT TIES
 set ties {}
 foreach chain $chains {
