@@ -17,7 +17,13 @@ layout_sdc = $(or $(LAYOUT_SDC_$(1)),$(CURDIR)/$(CONSTRAINTS)/$(1).func.sdc)
 # The tree builder of laypnr takes a bound on skew that the stock settings
 # cannot pass, and without one it spends skew on timing. These arguments
 # replace the stock ones, so they name the tree's buffers too.
-LAYOUT_CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L -max_skew 25
+LAYOUT_CTS_BUFFER = BUFx12_ASAP7_75t_L
+layout_cts_args = -sink_clustering_enable -repair_clock_nets -buf_list $(or $(LAYOUT_CTS_BUFFER_$(1)),$(LAYOUT_CTS_BUFFER)) -max_skew 25
+
+# The 1.15 GHz composer builds its tree of SLVT buffers. Its port paths have
+# no common clock path with their reference register, so they pay the
+# derates on the whole latency, and the SLVT tree is shorter.
+LAYOUT_CTS_BUFFER_hamal_composer = $(if $(filter g1150,$(GRADE)),BUFx12_ASAP7_75t_SL)
 
 # The flow copies the netlist and constraints in as its synthesis results; -o
 # keeps it from rebuilding them, so each call starts at the floorplan.
@@ -26,7 +32,7 @@ layout_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(call layout_build,$(1)) \
   NUM_CORES=$(LAYOUT_THREADS) \
   OPENROAD_EXE=$(LAYOUT_PNR) \
-  CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
+  CTS_ARGS="$(call layout_cts_args,$(1))" \
   SYNTH_NETLIST_FILES=$(abspath $(call layout_netlist,$(1))) \
   -o $(call layout_results,$(1))/1_2_yosys.v \
   -o $(call layout_results,$(1))/1_2_yosys.sdc
