@@ -638,3 +638,107 @@ the read-back, hold on the chain links through the used spare flops, and IR
 drop and power (a spare leaks 0.5 to 4 nW at SS, and a clocked spare flop
 draws about 0.6 uW). Not worked: gate-level and scan-shift simulation of the
 revision, and its composer and top.
+
+Review of the 1.15 GHz grade
+----------------------------
+
+The grade's plan and its closure were read against the requirements by a
+reader who had no part in them, with the routed grade lane and delimiter
+lane, the composer as it stood before its last step, and the top on the
+partitions' first views. The reader worked a ready input into a clock-gate
+enable, an input into a register and an output with 209 ps inside, hold at
+FF with the grade's repair and flat across the hierarchy, the walker loop,
+the composition loop, the map wires, the delimiter change, IR at the higher
+power and the 1.06 GHz grade, and ran the flat-timing script on those
+layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 18 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - G1
+     - Flat hold at FF on the top's ready inputs: -0.52 ps from
+       ``match_ready`` into ``u_egress.u_match_queue.write_pointer[0]``,
+       with +2.68 ps in the top alone. The flat run takes the top ports'
+       reference from every register of the die, 3.2 ps earlier at FF.
+     - serious
+     - The top's hold step after routing keeps 10 ps (5 before).
+     - flat-timing check (release 1.3 run records)
+     - fixed in the settings
+   * - G2
+     - Reference skew from the composer to the lanes at FF -26.8 ps against
+       the -25 ps floor, with the composer's SLVT tree (mean arrival 322.5
+       ps against 335 ps for the lanes) under a top built for the
+       composer's first view.
+     - moderate
+     - The top is built again on the final composer view, whose latency its
+       tree balances.
+     - flat-timing check, skew floors
+     - checked on the release 1.3 layouts
+   * - G3
+     - The map wire from lane 0 to the composer took 434 ps through ten
+       ``BUFx2`` and ``BUFx3`` at SS, where the plan assumed 185 ps, and the
+       top's share kept about 5 ps.
+     - moderate
+     - The plan gives the measured wire and keeps the register on the map
+       path as the fallback. Flat setup at SS checks the path.
+     - flat-timing check
+     - the plan corrected
+   * - G4
+     - The grade's configurations drop the 20 ps setup guard band of
+       release 1.1 to 0 without a reason in the plan.
+     - moderate
+     - The grade's targets are 0 ps. The plan gives that reason, and the
+       integration notes say the grade carries no guard band.
+     - plan, integration notes
+     - fixed
+   * - G5
+     - The 4 to 6 ps that hold reads worse flat than in a block is not
+       derived. The lane's own and flat internal hold were 6.06 and
+       6.09 ps, and the loss appears at the top's port ends (G1).
+     - minor
+     - The plan's grade section gives the measured figures and where the
+       margin is kept.
+     - plan
+     - fixed
+   * - G6
+     - The useful skew (late gates and registers, ``compose_overlap`` four
+       ``BUFx2`` later inside the composition loop) is given only in the
+       settings' comments.
+     - moderate
+     - The plan lists every late-clocked cell with its buffers and the slack
+       that pays for it, and the composer's run record gives the figures.
+     - plan, composer record
+     - fixed
+   * - G7
+     - The top record's sign-off timing figure came from a run that failed
+       on the composer view's own period (-67.2 ps), and its flat figures
+       used the flow's parasitics.
+     - minor
+     - The run table marks the failure. The top is signed off again on the
+       final views.
+     - run table, release 1.3 records
+     - fixed
+   * - G8
+     - The scaled-SRAM IR estimate was promised but not given, and the
+       plan's factor of 1.085 for the drop was too high, since the
+       sign-off's power run already uses the grade's period.
+     - minor
+     - The plan gives the estimate from the SRAM adders alone (lane about
+       0.82%).
+     - plan
+     - fixed
+   * - G9
+     - The 1.06 GHz layouts were compared with release 1.2 only at 269e5c0,
+       before later flow changes.
+     - minor
+     - ``make layout-sums`` runs again on a rebuild from the commit that
+       carries the grade's flow.
+     - layout-sums
+     - run again

@@ -67,7 +67,8 @@ Clocks and resets
    * - signal
      - requirement
    * - ``core_clk``
-     - 1.06 GHz, and 100 MHz while shifting scan
+     - 1.06 GHz (1.15 GHz for the g1150 speed grade), and 100 MHz while
+       shifting scan
    * - ``ring_clk``
      - 125 MHz, asynchronous to ``core_clk``, and 100 MHz while shifting scan
    * - ``core_rst_n``
@@ -76,6 +77,10 @@ Clocks and resets
    * - ``ring_rst_n``
      - active low, may be asserted at any time, at least 8 ``ring_clk``
        cycles long
+
+The 1.06 GHz grade is signed off with at least 20 ps of setup slack at SS
+that the chip's timing may spend. The g1150 grade is signed off at its
+period with no such guard band, so its ports hold the budgets exactly.
 
 The block synchronizes both resets with flops on their clocks. Assertion as
 well as release therefore takes effect only on clock edges, and both clocks

@@ -1027,16 +1027,19 @@ cycle then inspect 12 x 32 bit x 1.15 GHz = 442 Gb/s, against 407 Gb/s at
 is built by ``make GRADE=g1150`` in its own build folder, from constraints
 that ``scripts/grade_sdc.py`` writes from the 1.06 GHz ones and sign-off
 configurations ``LEVEL-g1150`` on the same limits, with goals on the period
-(at most 0.869 ns) and on setup at SS (at least 0). The 1.06 GHz grade
-keeps its files and its layouts.
+(at most 0.869 ns) and on setup at SS (at least 0). The grade is specified
+at 0 ps of setup, so it carries none of the 20 ps guard band that the
+1.06 GHz grade keeps for the chip integrator, and the integration notes say
+so. The 1.06 GHz grade keeps its files and its layouts.
 
 Port budgets
 ~~~~~~~~~~~~
 
-The budgets outside a partition port are set by what lies outside it, the
-other partition's output and the top's wire, and neither gets faster. They
-stay at 660 ps in absolute time, so the inside of a port is what the period
-leaves.
+The budgets outside a partition port are set by what lies outside it: the
+other partition's share and the top's wire, which the specification keeps
+at 660 ps in absolute time. The inside of a port is what the period leaves,
+and the other partition's share shrinks with it, so the top's wire gets
+more.
 
 .. list-table:: Budgets of a ``core_clk`` partition port, ps
    :header-rows: 1
@@ -1073,15 +1076,51 @@ the derate and the 30 ps uncertainty have already taken about 55 ps of the
 209. A register straight behind a port therefore closes at both corners
 only with s near 0 and the 8 ps hold margin (15 ps at 1.06 GHz). The hold
 budgets themselves (G = 25 ps, no input credit) are unchanged, and so are
-the skew floors that flat timing checks.
+the skew floors that flat timing checks. Flat hold inside the routed lane
+read 6.09 ps at FF against 6.06 ps in the lane alone, so the margins cover
+the hierarchy inside a partition. At the top ports the flat run takes its
+reference from every register of the die, 3.2 ps earlier at FF than the
+top's own, so the top keeps 10 ps of hold after routing.
 
 Ready inputs reach clock-gate enables and registers whose clocks arrive up
 to 80 ps ahead of the reference. Where the paths out of such a gate or
 register have setup to spare, buffers ahead of its clock pin move it later
 (``LATE_CLOCK_CELLS``), which sign-off's port skew limit (5% of the period,
-43 ps) allows. In the lane the skid gate and ``skid_valid`` go two
-``BUFx2`` later and the output gate, ``frag_ready``, ``idle``, ``map_valid``
-and ``ends_pending`` one. The lane's output buffers are SLVT ``BUFx6f``.
+43 ps) allows for registers. The output buffers are SLVT ``BUFx6f``.
+
+.. list-table:: Cells clocked later, release 1.3 layouts (``BUFx2`` about 20 to 25 ps at SS, 10 to 12 at FF)
+   :header-rows: 1
+
+   * - level
+     - cells
+     - buffers
+     - why it pays
+   * - lane
+     - skid gate and copies, ``skid_valid``
+     - 2
+     - enable from ``map_ready``; the 264 skid registers keep over 250 ps of
+       setup on both sides, ``skid_valid`` 370 ps out
+   * - lane
+     - output gate and copies, ``frag_ready``, ``idle``, ``map_valid``,
+       ``ends_pending``
+     - 1
+     - 37 to 360 ps of setup on their outgoing paths after the tree
+   * - composer
+     - result read gate
+     - 2
+     - enable from ``result_ready``, clock 95 ps ahead of the reference;
+       its registers keep over 60 ps out
+   * - composer
+     - result port gate
+     - 1
+     - two left ``result_data`` at -16.5 ps
+   * - composer
+     - ``compose_overlap``
+     - 4
+     - end of ``stored_overlap``; 130 to 166 ps out, +26 ps of hold in
+
+The late registers stay within 33 ps of the mean arrival at SS (lane 23.2,
+composer 32.6, limit 43.5). Hold into them is repaired as for any register.
 
 Walker loop
 ~~~~~~~~~~~
@@ -1098,15 +1137,21 @@ One composition a cycle stays the rule. The decide stage compares the
 stored run with the new fragment's offsets (``stored_overlap``), two wide
 comparators whose ripple through ``OA222`` cells took 864 ps from the
 decide registers to ``compose_overlap`` in the grade's first routed
-composer. The grade's closure of the composer is recorded in the run table.
+composer. The RTL stays as it is. ``compose_overlap`` is clocked four
+``BUFx2`` later (about 95 ps at SS), which the loop's paths out of it (130
+to 166 ps of setup) pay for, so the loop still closes in one cycle.
 
 Map wires at the top
 ~~~~~~~~~~~~~~~~~~~~
 
-The longest map wire (lane 0 to the composer, about 200 um with two
-``BUFx6f``, about 185 ps at SS, estimate) now has 451 ps less 60 ps of skew
-and 30 ps of uncertainty, 176 ps to spare against 102 at 1.06 GHz, so no
-register on the map path is needed. The top's own scan ports, which had
+The longest map wire runs from lane 0 to the composer. The plan of 1.06 GHz
+put it at about 185 ps with two ``BUFx6f`` (estimate), which at the grade
+would leave 451 ps less 60 ps of skew and 30 ps of uncertainty, 176 ps to
+spare. The grade's first routed top had built it of ten ``BUFx2`` and
+``BUFx3`` (434 ps at SS, flat), and its composer's registers clocked 52 ps
+before the lanes', so the top's share kept about 5 ps. The figures of the
+release 1.3 layouts are in the run records. A register on the map path (one
+of the spare latency cycles) stays the fallback. The top's own scan ports, which had
 been grouped on the south edge, stand beside the partition pins that they
 feed, since the walk along the die took 325 ps where 234 were left.
 
@@ -1114,11 +1159,13 @@ SLVT and power
 ~~~~~~~~~~~~~~
 
 SLVT stays under 32% of the cells at every level. Dynamic power scales with
-the clock, by 943 / 869 = 1.085. The IR check uses the specification's SRAM
-powers (4, 5 and 2.5 mW), which were given for 1.06 GHz. Scaled to
-1.15 GHz they are 4.34, 5.43 and 2.71 mW (estimate), and the drop rises by
-about the same factor. The drop with the scaled powers is given as an
-estimate beside the signed-off figure in the run records.
+the clock, by 943 / 869 = 1.085. The sign-off's power and IR runs use the
+grade's period, so the cells' and the SRAM views' own power already scale.
+The specification's SRAM powers (4, 5 and 2.5 mW), which the IR runs add,
+were given for 1.06 GHz. Scaled to 1.15 GHz they are 4.34, 5.43 and 2.71 mW
+(estimate), 0.34, 0.43 and 0.21 mW more a macro. In the lane that is 2.7 mW
+more on 60.2 mW, and the drop of 0.78% becomes about 0.82% (estimate,
+scaled with the current), within the 1% limit.
 
 Spares
 ~~~~~~

@@ -539,9 +539,19 @@ flow's own reports. Area is the die area.
      - 0
      - 0
      - 23,291
+   * - composer-g1150
+     - composer, 1.15 GHz grade
+     - routed
+     - +0.5
+     - 0
+     - +6.1
+     - 0
+     - router 0, sign-off not run
+     - 26,706
    * - top-g1150-scan-ports
-     - top, 1.15 GHz grade
-     - routed, sign-off timing only
+     - top, 1.15 GHz grade, first partition views
+     - routed, sign-off timing only (failed: the composer view's own
+       min_period, -67.2 ps)
      - +33.2
      - 0
      - +2.7
@@ -581,4 +591,5 @@ The records:
 - release-1.2.rst
 - grade-first-placement.rst
 - lane-g1150.rst
+- composer-g1150.rst
 - top-g1150-scan-ports.rst

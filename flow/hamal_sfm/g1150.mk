@@ -7,3 +7,10 @@
 # reset and ring ports that stay in the group then land near the middle of the
 # edge, which shortens the top's tree by about 75 ps at SS.
 export PARTITION_PIN_PORTS = scan_in* scan_out*
+
+# FINISH
+# Flat timing takes the top ports' reference from every register of the
+# die, which at FF lay 3.2 ps earlier than the top's own, and the ready
+# inputs into the egress queues then missed hold by 0.5 ps with 2.7 ps in the
+# top. The hold step after routing keeps 10 ps there.
+export ROUTE_HOLD_ECO_MARGIN = 10
