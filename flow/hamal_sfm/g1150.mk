@@ -10,7 +10,11 @@ export PARTITION_PIN_PORTS = scan_in* scan_out*
 
 # FINISH
 # Flat timing takes the top ports' reference from every register of the
-# die, which at FF lay 3.2 ps earlier than the top's own, and the ready
-# inputs into the egress queues then missed hold by 0.5 ps with 2.7 ps in the
-# top. The hold step after routing keeps 10 ps there.
-export ROUTE_HOLD_ECO_MARGIN = 10
+# die, most of them the composer's, which with the composer's SLVT tree clock
+# about 56 ps before the egress queues' registers at FF. The top's own
+# reference lies about 23 ps later, and the ready inputs into the queues
+# missed hold flat by 5.4 ps while the top alone kept 8.8 ps. The hold step
+# after routing keeps 20 ps and may spend setup down to 5 ps (30 at
+# 1.06 GHz), since the grade signs off at 0.
+export ROUTE_HOLD_ECO_MARGIN = 20
+export HOLD_ECO_SETUP_MARGIN = 5
