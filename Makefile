@@ -28,7 +28,7 @@ include tools/checks_signoff.mk
   signoff signoff-levels own-checks eco-signoff-levels handoff handoff-revision clean
 
 # CONTINUOUS INTEGRATION
-test: model-test bench-check eco-bench-check ci-flow early-check
+test: model-test grade-check bench-check eco-bench-check ci-flow early-check
 
 model-test:
 	$(PYTHON) -m pytest -q tests
