@@ -668,9 +668,13 @@ layouts.
        with +2.68 ps in the top alone. The flat run takes the top ports'
        reference from every register of the die, 3.2 ps earlier at FF.
      - serious
-     - The top's hold step after routing keeps 10 ps (5 before).
-     - flat-timing check (release 1.3 run records)
-     - fixed in the settings
+     - The top's hold step after routing keeps 20 ps and may spend setup to
+       5 ps. Flat hold then read -3.45 ps at FF (from -5.39 with 10 ps),
+       because the die-wide reference clocks about 23 ps before the top's
+       own at FF. Repairing the two ready inputs as if 30 or 12 ps early
+       left the ends unrepaired (their setup in the top alone is too small).
+     - flat-timing check (grade sign-off record)
+     - open
    * - G2
      - Reference skew from the composer to the lanes at FF -26.8 ps against
        the -25 ps floor, with the composer's SLVT tree (mean arrival 322.5

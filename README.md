@@ -8,7 +8,8 @@ transfer maps into one run per flow. The block reports each flow's first match,
 a rescan request where the run cannot be resolved, and the flow's close. It is
 built for ASAP7 at 1.06 GHz as two hardened partitions (`hamal_lane`, placed
 four times with 8 SRAMs each, and `hamal_composer` with 4 SRAMs) and the top
-`hamal_sfm`.
+`hamal_sfm`, and a faster speed grade, g1150, runs the same design at
+1.15 GHz (see below).
 
 ![Routed top](doc/top_routed.png)
 
@@ -71,10 +72,10 @@ its commit (records `runs/release-1.1.rst` and `runs/make-signoff-3.rst`).
 
 What is open:
 
-- DRC: each draw judges 310 of the 1,550 windows of a top. Five draws a top
-  passed (the release run's and seeds 2 to 5); which windows they covered
-  together was not counted, so about a third of each top may never have
-  been judged by the deck (an estimate).
+- DRC: each draw judges 310 of the 1,550 windows of a top. The five draws
+  of each top (the release run's and seeds 2 to 5) passed and covered 830
+  windows together, so 720 windows of each top (46%) were never judged by
+  the deck (`scripts/drc_windows.py`, `runs/drc-seeds.rst`).
 - The delimiter set is sized for this change: all 64 LVT `AND2x2` of the
   entry clusters are taken, and a second change on the entry bits would
   need cells of the general set. Test patterns must be generated again for
@@ -101,6 +102,33 @@ What is open:
 The lane comes out at 40% of its cell estimate even with the largest allowed
 `NUM_WALKERS`, and the composer at 2.2 times its estimate; the design plan
 gives the reasons. Nothing was added or cut to reach a size.
+
+## The 1.15 GHz grade (g1150)
+
+The grade runs `core_clk` at 869 ps (1.15 GHz) in `func`, with the same RTL,
+outlines, floorplan and pins, so twelve blocks inspect 442 Gb/s against
+407 Gb/s at 1.06 GHz. `make GRADE=g1150 signoff` builds it in `build/g1150`
+from constraints that `scripts/grade_sdc.py` writes from the 1.06 GHz ones
+(`constraints/g1150/`), with the grade's settings in `flow/LEVEL/g1150.mk`,
+and signs it off with the configurations `signoff/LEVEL-g1150.toml`, which
+include the same locked limits and hold the period and 0 ps of setup as
+goals. Plain `make signoff` builds and signs off the 1.06 GHz grade as
+before. The derivation is in the design plan ('Speed grade g1150').
+
+**Status: not released.** Release 1.3 has not been made: no clean-checkout
+`make GRADE=g1150 signoff SIGNOFF_FLAGS=--release` was run, and `make
+handoff` and the DRC seeds 2 and 3 were not run for the grade. The levels
+were closed and signed off one by one in the working build (below). The
+1.06 GHz grade is unchanged: a rebuild from commit 2597bed, which carries
+the grade's flow, gave the final DEF and GDS of release 1.2 at all six
+levels (`make layout-sums`, `runs/release-1.2.sums`); later commits change
+only the grade's own settings, records and documents.
+
+GRADE_TABLE
+
+What is open for the grade:
+
+GRADE_OPEN
 
 ## RTL freeze
 
