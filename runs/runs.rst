@@ -548,6 +548,42 @@ flow's own reports. Area is the die area.
      - 0
      - router 0, sign-off not run
      - 26,706
+   * - grade-signoff-1
+     - lane, 1.15 GHz grade
+     - sign-off, SIGNOFF PASS
+     - +4.4
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 23,291
+   * - grade-signoff-1
+     - composer, 1.15 GHz grade
+     - sign-off, SIGNOFF PASS
+     - +3.2
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 26,706
+   * - grade-signoff-1
+     - top, 1.15 GHz grade
+     - sign-off without DRC
+     - +12.3
+     - 0
+     - +6.6
+     - 0
+     - not run
+     - 151,042
+   * - grade-signoff-1
+     - delimiter top, 1.15 GHz grade
+     - sign-off, levels failed (run too early), passed alone
+     - +12.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 151,042
    * - top-g1150-scan-ports
      - top, 1.15 GHz grade, first partition views
      - routed, sign-off timing only (failed: the composer view's own
@@ -592,4 +628,5 @@ The records:
 - grade-first-placement.rst
 - lane-g1150.rst
 - composer-g1150.rst
+- grade-signoff-1.rst
 - top-g1150-scan-ports.rst

@@ -162,6 +162,25 @@ hamal_sfm,setup_slack_ns,0.043271
 hamal_sfm,synth_cells,10996
 hamal_sfm,timed_endpoints,15740
 hamal_sfm,wire_length_um,330331
+hamal_sfm-g1150,bench_bytes_per_cycle,3.989
+hamal_sfm-g1150,bench_chain_cycles_per_map,1
+hamal_sfm-g1150,bench_compose_latency_cycles,12
+hamal_sfm-g1150,bench_cycles,12463
+hamal_sfm-g1150,bench_lane_cycles_1500,1504
+hamal_sfm-g1150,cell_area_um2,2444.44
+hamal_sfm-g1150,core_area_um2,151042
+hamal_sfm-g1150,die_area_um2,151042
+hamal_sfm-g1150,die_aspect_ratio,1.62837
+hamal_sfm-g1150,excepted_endpoints,228
+hamal_sfm-g1150,exceptions,34
+hamal_sfm-g1150,hold_slack_ns,0.006633
+hamal_sfm-g1150,max_delays_ns,14.096
+hamal_sfm-g1150,period_ns,0.869
+hamal_sfm-g1150,power_mw,284.238
+hamal_sfm-g1150,setup_slack_ns,0.012339
+hamal_sfm-g1150,synth_cells,10911
+hamal_sfm-g1150,timed_endpoints,15740
+hamal_sfm-g1150,wire_length_um,317212
 hamal_sfm_eco,bench_bytes_per_cycle,3.989
 hamal_sfm_eco,bench_chain_cycles_per_map,1
 hamal_sfm_eco,bench_compose_latency_cycles,12

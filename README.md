@@ -124,11 +124,45 @@ the grade's flow, gave the final DEF and GDS of release 1.2 at all six
 levels (`make layout-sums`, `runs/release-1.2.sums`); later commits change
 only the grade's own settings, records and documents.
 
-GRADE_TABLE
+| target (g1150) | limit | base | delimiter | run |
+|---|---|---|---|---|
+| period of `core_clk` in `func` | 869 ps | 869 ps at every level | 869 ps | grade-signoff-1 |
+| setup at SS in func, lane / composer / top | at least 0 | +4.4 / +3.2 / +12.3 ps | +5.2 / +3.2 / +12.3 ps | grade-signoff-1 |
+| hold at FF, lane / composer / top | at least 0 | +3.0 / +4.9 / +6.6 ps | +3.0 / +4.9 / +6.6 ps | grade-signoff-1 |
+| flat timing: setup at SS in func, hold at FF and SS in both modes | at least 0 | +38.3 ps setup; hold **-3.45 ps** (FF), **-2.28 ps** (SS), missed | +18.9 ps setup; hold **-3.79 ps** (FF), **-3.06 ps** (SS), missed | flat-timing check, grade-signoff-1 |
+| reference skew between a lane and the composer at FF | at least -25 ps | -14.5 ps (the composer to lane 3) | passed | flat-timing check |
+| walker loop at SS | the base keeps 60 ps at every address pin, the change takes at most 60 | +128.3 ps at the worst pin | at most 40.0 ps taken at one pin | walker-loop check |
+| cells the delimiter change adds, removes, resizes or moves | 0 | | 0, 0, 0, 0; 157 spares taken | hamal_lane_eco-g1150 |
+| merged top GDS, layers below M1 | identical in both revisions | 19 of 19 layers equal | | shared-mask check |
+| scan chains | every chain shifts, lengths as planned | lane 8 of 8; composer and top: 29 `core_clk` chains 377 to 399 flops where 397 are planned, **missed** | the same | scan-shift check |
+| routing at the SRAM pins | no router marker | every pin reached at all three levels | the same | SRAM pin check |
+| four-state reset | no unknown control output | passed (the RTL is the 1.06 GHz one) | passed | xcheck |
+| SLVT share, lane / composer / top | at most 32% | 10.9% / 28.1% / 8.3% | the same | netlists |
+| the top's placed cells without its spares | at most 17,700 | 17,143 (17,313 with its 170 spares) | the same | grade-signoff-1 |
+| static IR drop, lane / composer / top | 1% / 1% / 2% | 0.78% / 0.59% / 1.02% | 0.79% / 0.59% / 1.01% | grade-signoff-1 |
+| power, lane / top | | 60.2 mW / 284.2 mW | 60.2 mW / 247.7 mW without the partitions (its levels check had failed) | grade-signoff-1 |
+| DRC at both tops | no marker | the base top's draw was running at the stop (see below) | 0 judged markers on 310 of 1,550 windows | grade-signoff-1 |
+| throughput at 1.15 GHz, twelve blocks | | 442 Gb/s (3.989 bytes a cycle a block) | the same | bench |
 
 What is open for the grade:
 
-GRADE_OPEN
+- Release 1.3: the clean-checkout release run, the hand-off of both
+  revisions of the grade, and the DRC seeds 2 and 3 at the grade's tops were
+  not run. The levels were signed off one by one in the working build
+  (`runs/grade-signoff-1.rst`).
+- Flat hold misses by 3.45 ps at FF (base) and 3.79 ps (delimiter) on the
+  ready inputs into the egress queues. Flat timing reads the top's ports
+  against the die-wide mean arrival, which the composer's SLVT tree puts
+  about 23 ps before the top's own at FF. Three attempts at the top's hold
+  repair failed; the fix that remains is in the top's tree (the partitions'
+  clock pins about 20 ps later) or the composer's tree (review row G1).
+- The composer's scan chains are 377 to 399 flops long, where the plan gives
+  397 each, since the step that puts a chain's ends at its ports took those
+  flops out of other chains. A version that trades places keeps the lengths
+  but left the routed composer at -3.0 ps (flow report) and was not taken.
+- DRC of the base top at the grade: its draw was run apart (`--only drc`) after its first run was stopped by the machine running out of memory; see the grade sign-off record for its result. The delimiter top passed DRC on 310 of 1,550 windows.
+- The grade keeps no setup guard band (its target is 0 ps), and the margins
+  are thin: lane +4.4 ps, composer +3.2 ps at sign-off.
 
 ## RTL freeze
 
