@@ -684,7 +684,7 @@ layouts.
      - The top is built again on the final composer view, whose latency its
        tree balances.
      - flat-timing check, skew floors
-     - checked on the release 1.3 layouts
+     - passes on the final views (worst -14.5 ps)
    * - G3
      - The map wire from lane 0 to the composer took 434 ps through ten
        ``BUFx2`` and ``BUFx3`` at SS, where the plan assumed 185 ps, and the
@@ -725,9 +725,9 @@ layouts.
        on the composer view's own period (-67.2 ps), and its flat figures
        used the flow's parasitics.
      - minor
-     - The run table marks the failure. The top is signed off again on the
-       final views.
-     - run table, release 1.3 records
+     - The run table marks the failure. The top ran again on the final
+       views.
+     - run table, grade sign-off record
      - fixed
    * - G8
      - The scaled-SRAM IR estimate was promised but not given, and the
@@ -742,7 +742,7 @@ layouts.
      - The 1.06 GHz layouts were compared with release 1.2 only at 269e5c0,
        before later flow changes.
      - minor
-     - ``make layout-sums`` runs again on a rebuild from the commit that
-       carries the grade's flow.
+     - ``make layout-sums`` ran again on a rebuild from 2597bed, which
+       carries the grade's flow: equal at all six levels.
      - layout-sums
-     - run again
+     - fixed

@@ -117,8 +117,11 @@ before. The derivation is in the design plan ('Speed grade g1150').
 
 **Status: not released.** Release 1.3 has not been made: no clean-checkout
 `make GRADE=g1150 signoff SIGNOFF_FLAGS=--release` was run, and `make
-handoff` and the DRC seeds 2 and 3 were not run for the grade. The levels
-were closed and signed off one by one in the working build (below). The
+handoff` and the DRC seeds 2 and 3 were not run for the grade. In the
+working build the partitions of both revisions were signed off one by one
+(SIGNOFF PASS), and the two tops passed every check they ran but are not
+signed off (below), while flat hold and the composer's chain lengths miss
+their targets. The
 1.06 GHz grade is unchanged: a rebuild from commit 2597bed, which carries
 the grade's flow, gave the final DEF and GDS of release 1.2 at all six
 levels (`make layout-sums`, `runs/release-1.2.sums`); later commits change
@@ -160,7 +163,11 @@ What is open for the grade:
   397 each, since the step that puts a chain's ends at its ports took those
   flops out of other chains. A version that trades places keeps the lengths
   but left the routed composer at -3.0 ps (flow report) and was not taken.
-- DRC of the base top at the grade: its draw was run apart (`--only drc`) after its first run was stopped by the machine running out of memory; see the grade sign-off record for its result. The delimiter top passed DRC on 310 of 1,550 windows.
+- The base top's DRC draw ran apart (`--only drc`), after its first run was
+  stopped by the machine running out of memory, and DRC_RESULT. The
+  delimiter top passed DRC on 310 of 1,550 windows, and its `levels` check,
+  which had run before the delimiter composer's own run ended, passed when
+  run again alone.
 - The grade keeps no setup guard band (its target is 0 ps), and the margins
   are thin: lane +4.4 ps, composer +3.2 ps at sign-off.
 
