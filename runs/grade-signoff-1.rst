@@ -44,7 +44,8 @@ commits change no flow setting: the lane and delimiter lane as closed in
      - 0.59%
      - 36.6
    * - ``hamal_sfm-g1150``
-     - SIGNOFF PARTIAL: 28 passed, DRC run apart
+     - SIGNOFF PARTIAL: 28 passed; DRC run apart passed (0 judged
+       markers, 310 of 1,550 windows)
      - +12.3
      - +6.6
      - 1.02%

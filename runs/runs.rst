@@ -568,12 +568,12 @@ flow's own reports. Area is the die area.
      - 26,706
    * - grade-signoff-1
      - top, 1.15 GHz grade
-     - sign-off without DRC
+     - sign-off without DRC, then DRC alone
      - +12.3
      - 0
      - +6.6
      - 0
-     - not run
+     - 0
      - 151,042
    * - grade-signoff-1
      - delimiter top, 1.15 GHz grade

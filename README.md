@@ -144,7 +144,7 @@ only the grade's own settings, records and documents.
 | the top's placed cells without its spares | at most 17,700 | 17,143 (17,313 with its 170 spares) | the same | grade-signoff-1 |
 | static IR drop, lane / composer / top | 1% / 1% / 2% | 0.78% / 0.59% / 1.02% | 0.79% / 0.59% / 1.01% | grade-signoff-1 |
 | power, lane / top | | 60.2 mW / 284.2 mW | 60.2 mW / 247.7 mW without the partitions (its levels check had failed) | grade-signoff-1 |
-| DRC at both tops | no marker | the base top's draw was running at the stop (see below) | 0 judged markers on 310 of 1,550 windows | grade-signoff-1 |
+| DRC at both tops | no marker | 0 judged markers on 310 of 1,550 windows (run apart) | 0 judged markers on 310 of 1,550 windows | grade-signoff-1 |
 | throughput at 1.15 GHz, twelve blocks | | 442 Gb/s (3.989 bytes a cycle a block) | the same | bench |
 
 What is open for the grade:
@@ -164,7 +164,9 @@ What is open for the grade:
   flops out of other chains. A version that trades places keeps the lengths
   but left the routed composer at -3.0 ps (flow report) and was not taken.
 - The base top's DRC draw ran apart (`--only drc`), after its first run was
-  stopped by the machine running out of memory, and DRC_RESULT. The
+  stopped by the machine running out of memory, and passed with 0 judged
+  markers on 310 of 1,550 windows, so the base top passed every check in two
+  runs but has no single SIGNOFF PASS run. The
   delimiter top passed DRC on 310 of 1,550 windows, and its `levels` check,
   which had run before the delimiter composer's own run ended, passed when
   run again alone.
