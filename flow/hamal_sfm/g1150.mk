@@ -18,3 +18,12 @@ export PARTITION_PIN_PORTS = scan_in* scan_out*
 # 1.06 GHz), since the grade signs off at 0.
 export ROUTE_HOLD_ECO_MARGIN = 20
 export HOLD_ECO_SETUP_MARGIN = 5
+# That step read the ports against a reference picked before the extraction,
+# and saw 12.3 ps on u_egress.u_match_queue.out_record[44] where sign-off read
+# 6.6 ps (flat -3.45 ps); repair to 20 ps would have cost more setup than
+# out_record[28] has (23.5 ps at SS), so such ends were left as they were.
+# The reference is now picked on the extraction, and ends left so are
+# repaired again towards 12 ps, which the flat reference (about 10 ps earlier
+# at FF) still meets.
+export HOLD_ECO_REFERENCE_EXTRACTED = 1
+export HOLD_ECO_SECOND_MARGIN = 12

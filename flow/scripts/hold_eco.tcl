@@ -64,6 +64,16 @@ if {[info exists ::env(HOLD_EXCLUDED_CELLS)]} {
 }
 repair_timing -hold -hold_margin -0.01 -setup_margin $::env(HOLD_ECO_SETUP_MARGIN) \
   -skip_gate_cloning -skip_pin_swap -skip_last_gasp
+# An end whose whole repair to the margin would take its setup below
+# HOLD_ECO_SETUP_MARGIN is left as it is. With HOLD_ECO_SECOND_MARGIN such
+# ends are repaired again towards that smaller margin, which their setup can
+# pay for.
+if {[info exists ::env(HOLD_ECO_SECOND_MARGIN)] && $::env(HOLD_ECO_SECOND_MARGIN) ne ""} {
+  set_clock_uncertainty -hold [expr {8 + $::env(HOLD_ECO_SECOND_MARGIN)}] [all_clocks]
+  report_worst_slack -min >> $report
+  repair_timing -hold -hold_margin -0.01 -setup_margin $::env(HOLD_ECO_SETUP_MARGIN) \
+    -skip_gate_cloning -skip_pin_swap -skip_last_gasp
+}
 set_dont_use $delay_cells
 detailed_placement
 foreach inst $locked {
