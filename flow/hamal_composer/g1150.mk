@@ -2,9 +2,7 @@
 # The scan ports stand together within 4 um on the west (scan_in) and east
 # (scan_out) edges, while the chains' bands span the 292 um height, so a
 # chain's first and last flops lay up to 120 um from its ports. The chains
-# now start and end at the flops nearest their ports, each trading places
-# with the chain's own first or last flop, so that every chain keeps its
-# length (397 flops; taking them out of their chains gave 377 to 399).
+# now start and end at the flops nearest their ports.
 export SCAN_ENDS_AT_PORTS = 1
 
 # CLOCK TREE
@@ -60,10 +58,7 @@ export ROUTE_HOLD_SLACK_MARGIN = -100
 
 # FINISH
 # Hold after routing picks the port reference on the extraction, and may
-# spend setup down to 6 ps, not the 25 ps that the 1.06 GHz grade keeps; the
-# port paths end with less. With the chains' ends trading places (scan
-# stitching), a margin of 0 left lane0_map_data[94] at -2.98 ps in the flow's
-# report behind two hold cells, 3 left -2.81 ps (sign-off +0.33 ps), and 6
-# left +5.26 ps (sign-off +7.4 ps, hold +4.9 ps).
+# spend setup down to the grade's goal of 0, not the 25 ps that the 1.06 GHz
+# grade keeps; the port paths end with less.
 export HOLD_ECO_REFERENCE_EXTRACTED = 1
-export HOLD_ECO_SETUP_MARGIN = 6
+export HOLD_ECO_SETUP_MARGIN = 0

@@ -165,33 +165,22 @@ set chains [lsort -integer -index 0 $ordered]
 # from its ports, and in the functional mode those wires count against the
 # port budget. With SCAN_ENDS_AT_PORTS each chain instead starts at the free
 # flop of its clock nearest its scan_in port and ends at the one nearest its
-# scan_out port. Each such flop trades places with the chain's own first or
-# last flop, so every chain keeps its length. The long wires then run
-# between flops of one chain, on a whole shift period.
+# scan_out port, taken out of the chains where they stood. The long wires
+# then run between flops of one chain, on a whole shift period.
 if {[info exists ::env(SCAN_ENDS_AT_PORTS)] && $::env(SCAN_ENDS_AT_PORTS)} {
-  set members [dict create]
-  set clock_of [dict create]
-  set where [dict create]
+  set places [dict create]
   foreach chain $chains {
-    lassign $chain number clock flops
-    dict set members $number $flops
-    dict set clock_of $number $clock
-    set position 0
-    foreach inst $flops {
-      dict set where [$inst getName] [list $number $position]
-      incr position
+    foreach inst [lindex $chain 2] {
+      dict lappend places [lindex $chain 1] [list {*}[inst_center $inst] $inst]
     }
   }
-  proc nearest_flop {candidates x y taken} {
+  proc nearest_flop {places x y taken} {
     set best ""
     set best_distance ""
-    foreach inst $candidates {
-      if {[dict exists $taken [$inst getName]]} {
-        continue
-      }
-      lassign [inst_center $inst] inst_x inst_y
+    foreach place $places {
+      lassign $place inst_x inst_y inst
       set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
+      if {($best eq "" || $distance < $best_distance) && ![dict exists $taken [$inst getName]]} {
         set best $inst
         set best_distance $distance
       }
@@ -199,40 +188,31 @@ if {[info exists ::env(SCAN_ENDS_AT_PORTS)] && $::env(SCAN_ENDS_AT_PORTS)} {
     return $best
   }
   set taken [dict create]
+  set ends [dict create]
   foreach chain $chains {
-    set number [lindex $chain 0]
-    set clock [dict get $clock_of $number]
-    set candidates {}
-    dict for {other flops} $members {
-      if {[dict get $clock_of $other] eq $clock} {
-        lappend candidates {*}$flops
-      }
-    }
-    foreach {port end} [list "scan_in\[$number\]" 0 "scan_out\[$number\]" end] {
-      lassign [pin_center $port] port_x port_y
-      set chosen [nearest_flop $candidates $port_x $port_y $taken]
-      set own [dict get $members $number]
-      set slot [expr {$end eq "end" ? [llength $own] - 1 : 0}]
-      set displaced [lindex $own $slot]
-      lassign [dict get $where [$chosen getName]] source position
-      if {$chosen ne $displaced} {
-        set source_flops [dict get $members $source]
-        dict set members $source [lreplace $source_flops $position $position $displaced]
-        dict set where [$displaced getName] [list $source $position]
-        set own [dict get $members $number]
-        dict set members $number [lreplace $own $slot $slot $chosen]
-        dict set where [$chosen getName] [list $number $slot]
-      }
-      dict set taken [$chosen getName] 1
-    }
+    lassign $chain number clock flops
+    lassign [pin_center "scan_in\[$number\]"] in_x in_y
+    set head [nearest_flop [dict get $places $clock] $in_x $in_y $taken]
+    dict set taken [$head getName] 1
+    lassign [pin_center "scan_out\[$number\]"] out_x out_y
+    set tail [nearest_flop [dict get $places $clock] $out_x $out_y $taken]
+    dict set taken [$tail getName] 1
+    dict set ends $number [list $head $tail]
   }
   set moved {}
   foreach chain $chains {
-    set number [lindex $chain 0]
-    lappend moved [list $number [dict get $clock_of $number] [dict get $members $number]]
+    lassign $chain number clock flops
+    lassign [dict get $ends $number] head tail
+    set kept {}
+    foreach inst $flops {
+      if {![dict exists $taken [$inst getName]]} {
+        lappend kept $inst
+      }
+    }
+    lappend moved [list $number $clock [concat [list $head] $kept [list $tail]]]
   }
   set chains $moved
-  utl::info FLW 993 "scan chains start and end at the flops nearest their ports, lengths kept"
+  utl::info FLW 993 "scan chains start and end at the flops nearest their ports"
 }
 
 # SCAN INPUT TIES
