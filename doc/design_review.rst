@@ -670,11 +670,15 @@ layouts.
      - serious
      - The top's hold step after routing keeps 20 ps and may spend setup to
        5 ps. Flat hold then read -3.45 ps at FF (from -5.39 with 10 ps),
-       because the die-wide reference clocks about 23 ps before the top's
-       own at FF. Repairing the two ready inputs as if 30 or 12 ps early
-       left the ends unrepaired (their setup in the top alone is too small).
-     - flat-timing check (grade sign-off record)
-     - open
+       because the die-wide reference clocks before the top's own at FF.
+       Repairing the two ready inputs as if 30 or 12 ps early left the ends
+       unrepaired (their setup in the top alone is too small). The step now
+       picks the port reference on the extraction, and repairs the ends
+       for which 20 ps would cost too much setup again towards 12 ps: top
+       alone +15.0 ps, flat +4.89 ps at FF and +11.67 ps at SS.
+     - flat-timing check (record 'The 1.15 GHz grade: flat hold and the
+       composer's chain lengths')
+     - fixed
    * - G2
      - Reference skew from the composer to the lanes at FF -26.8 ps against
        the -25 ps floor, with the composer's SLVT tree (mean arrival 322.5

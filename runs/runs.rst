@@ -594,6 +594,43 @@ flow's own reports. Area is the die area.
      - 0
      - router 0, sign-off not run
      - 151,042
+   * - grade-closure-2
+     - top, 1.15 GHz grade, hold step on the extraction's reference
+     - routed, sign-off slack only; flat timing passed (hold +4.89 ps)
+     - +8.8
+     - 0
+     - +15.0
+     - 0
+     - not run
+     - 151,042
+   * - grade-closure-2
+     - composer, chains of 397 (attempt 2, not taken)
+     - routed, sign-off slack only
+     - +7.4
+     - 0
+     - +4.6
+     - 0
+     - not run
+     - 26,706
+   * - grade-closure-2
+     - top on that composer (attempt 2, not taken)
+     - routed, sign-off slack only; flat hold failed (-10.76 ps)
+     - +8.8
+     - 0
+     - +6.1
+     - 0
+     - not run
+     - 151,042
+   * - grade-closure-2
+     - as above, partition clock pins one buffer later (attempt 3, not
+       taken)
+     - routed, sign-off slack only; flat setup failed (-8.15 ps)
+     - +7.8
+     - 0
+     - +7.8
+     - 0
+     - not run
+     - 151,042
 
 The records:
 
@@ -630,3 +667,4 @@ The records:
 - composer-g1150.rst
 - grade-signoff-1.rst
 - top-g1150-scan-ports.rst
+- grade-closure-2.rst

@@ -173,11 +173,11 @@ hamal_sfm-g1150,die_area_um2,151042
 hamal_sfm-g1150,die_aspect_ratio,1.62837
 hamal_sfm-g1150,excepted_endpoints,228
 hamal_sfm-g1150,exceptions,34
-hamal_sfm-g1150,hold_slack_ns,0.006633
+hamal_sfm-g1150,hold_slack_ns,0.015005
 hamal_sfm-g1150,max_delays_ns,14.096
 hamal_sfm-g1150,period_ns,0.869
 hamal_sfm-g1150,power_mw,284.238
-hamal_sfm-g1150,setup_slack_ns,0.012339
+hamal_sfm-g1150,setup_slack_ns,0.00877
 hamal_sfm-g1150,synth_cells,10911
 hamal_sfm-g1150,timed_endpoints,15740
 hamal_sfm-g1150,wire_length_um,317212
@@ -211,11 +211,11 @@ hamal_sfm_eco-g1150,die_area_um2,151042
 hamal_sfm_eco-g1150,die_aspect_ratio,1.62837
 hamal_sfm_eco-g1150,excepted_endpoints,228
 hamal_sfm_eco-g1150,exceptions,34
-hamal_sfm_eco-g1150,hold_slack_ns,0.006633
+hamal_sfm_eco-g1150,hold_slack_ns,0.015005
 hamal_sfm_eco-g1150,max_delays_ns,14.096
 hamal_sfm_eco-g1150,period_ns,0.869
-hamal_sfm_eco-g1150,power_mw,247.703
-hamal_sfm_eco-g1150,setup_slack_ns,0.012339
+hamal_sfm_eco-g1150,power_mw,284.274
+hamal_sfm_eco-g1150,setup_slack_ns,0.00877
 hamal_sfm_eco-g1150,synth_cells,10911
 hamal_sfm_eco-g1150,timed_endpoints,15740
 hamal_sfm_eco-g1150,wire_length_um,317212
