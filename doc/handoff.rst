@@ -26,6 +26,13 @@ ports, which the integration notes state as the partition port contract.
        change, and every lane instance carries it. Every cell and every
        layer below M1 is the base's.
 
+The 1.15 GHz grade (g1150) is delivered in the same two revisions, from
+``make GRADE=g1150 handoff``, in ``build/g1150/handoff/base/`` and
+``build/g1150/handoff/delimiter/``. Its layouts, views and constraints are
+its own (``core_clk`` at 869 ps in ``func``); its outline, pins and port
+budgets are those above, and a part of either grade fits the same place in
+the chip.
+
 Masks
 -----
 

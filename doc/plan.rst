@@ -1079,8 +1079,15 @@ budgets themselves (G = 25 ps, no input credit) are unchanged, and so are
 the skew floors that flat timing checks. Flat hold inside the routed lane
 read 6.09 ps at FF against 6.06 ps in the lane alone, so the margins cover
 the hierarchy inside a partition. At the top ports the flat run takes its
-reference from every register of the die, 3.2 ps earlier at FF than the
-top's own, so the top keeps 10 ps of hold after routing.
+reference from every register of the die, which on the routed layouts lies
+10 to 17 ps before the top's own at FF, and moves against it by about 18 ps
+more at SS than at FF (most of the die's registers sit behind the
+partitions' trees, the top's behind its own LVT tree). The top's hold step
+after routing therefore picks the port reference on the extraction, keeps
+20 ps where setup allows, and repairs the ends where it does not towards
+12 ps, spending setup down to 5 ps. On the top built so (commit 999303f)
+the ready inputs keep +15.0 ps of hold alone and +4.9 ps flat at FF (record
+'The 1.15 GHz grade: flat hold and the composer's chain lengths').
 
 Ready inputs reach clock-gate enables and registers whose clocks arrive up
 to 80 ps ahead of the reference. Where the paths out of such a gate or

@@ -127,3 +127,75 @@ GDS.
 
    $PYTHON_EXE scripts/drc_windows.py list RUN_FOLDER... --out DIR
    $PYTHON_EXE scripts/drc_windows.py union DIR/*/windows.txt
+
+The 1.15 GHz grade (release 1.3)
+--------------------------------
+
+Seeds 2 and 3 ran at both tops of the grade (``signoff run
+signoff/LEVEL-g1150.toml --only drc --seed N -j 3``, with ``--out`` folders
+of their own) on the working build of commit 8e59c08, whose final DEFs are
+those of the release run (release 1.3 record), two at a time beside other
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - windows judged
+     - judged markers
+     - markers in unjudged rules
+     - minutes
+   * - ``hamal_sfm-g1150``
+     - release run
+     - 310 of 1,550
+     - 0
+     - 282,696
+     - 40
+   * - ``hamal_sfm-g1150``
+     - seed 2
+     - 310 of 1,550
+     - 0
+     - 268,599
+     - 69
+   * - ``hamal_sfm-g1150``
+     - seed 3
+     - 310 of 1,550
+     - 0
+     - 278,064
+     - 74
+   * - ``hamal_sfm_eco-g1150``
+     - release run
+     - 310 of 1,550
+     - 0
+     - 282,712
+     - 34
+   * - ``hamal_sfm_eco-g1150``
+     - seed 2
+     - 310 of 1,550
+     - 0
+     - 268,625
+     - 72
+   * - ``hamal_sfm_eco-g1150``
+     - seed 3
+     - 310 of 1,550
+     - 0
+     - 278,066
+     - 71
+
+.. list-table:: Windows covered by the draws of each top (``scripts/drc_windows.py``, from the runs' clips and reports)
+   :header-rows: 1
+
+   * - draws
+     - ``hamal_sfm``: union
+     - ``hamal_sfm_eco``: union
+   * - release 1.2: the release run and seeds 2 to 5
+     - 830 of 1,550 (53.5%)
+     - 830 of 1,550 (53.5%)
+   * - 1.15 GHz grade: the release run, seeds 2 and 3
+     - 643 of 1,550 (41.5%; 310, then 180 and 153 new)
+     - 643 of 1,550 (41.5%; 310, then 180 and 153 new)
+
+The grade's seed 2 did not draw the same windows as release 1.2's seed 2
+(18 of 310 differ at the base top), and the script refuses to join lists of
+different configurations, so the two grades' windows are counted apart.

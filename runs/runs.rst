@@ -631,6 +631,60 @@ flow's own reports. Area is the die area.
      - 0
      - not run
      - 151,042
+   * - release-1.3
+     - lane, 1.15 GHz grade
+     - release run, SIGNOFF PASS
+     - +4.4
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 23,291
+   * - release-1.3
+     - composer, 1.15 GHz grade
+     - release run, SIGNOFF PASS
+     - +3.2
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 26,706
+   * - release-1.3
+     - top, 1.15 GHz grade
+     - release run, SIGNOFF PASS
+     - +8.8
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 151,042
+   * - release-1.3
+     - delimiter lane, 1.15 GHz grade
+     - release run, SIGNOFF PASS
+     - +5.2
+     - 0
+     - +3.0
+     - 0
+     - 0
+     - 23,291
+   * - release-1.3
+     - delimiter composer, 1.15 GHz grade
+     - release run, SIGNOFF PASS
+     - +3.2
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 26,706
+   * - release-1.3
+     - delimiter top, 1.15 GHz grade
+     - release run, SIGNOFF PASS
+     - +8.8
+     - 0
+     - +15.0
+     - 0
+     - 0
+     - 151,042
 
 The records:
 
@@ -668,3 +722,4 @@ The records:
 - grade-signoff-1.rst
 - top-g1150-scan-ports.rst
 - grade-closure-2.rst
+- release-1.3.rst

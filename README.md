@@ -20,8 +20,9 @@ GDS). `doc/lane_routed.png` shows one lane with its wiring, and
 `doc/lane_eco_routed.png` the delimiter lane with the spare cells that the
 change takes in red.
 
-**Status: release 1.2, both revisions signed off; the delimiter revision is
-metal-only.** The block is delivered in two revisions: the base, and the
+**Status: release 1.3 adds the 1.15 GHz grade of both revisions (below);
+release 1.2, both revisions at 1.06 GHz signed off, stands unchanged; the
+delimiter revision is metal-only.** The block is delivered in two revisions: the base, and the
 delimiter revision, whose lanes carry the delimiter reset (`doc/handoff.rst`
 says which to choose). In release 1.2 every level carries planned spare
 cells (the plan, spare cells), and the delimiter revision is made from the
@@ -45,6 +46,9 @@ this page. Each figure below names the run record under `runs/` that made it.
 Release 1.1 is commit a2a0f35 and release 1.0 commit 1301d82. Each is
 rebuilt, with its own figures, by `make signoff` from a clean checkout of
 its commit (records `runs/release-1.1.rst` and `runs/make-signoff-3.rst`).
+Release 1.2 is rebuilt the same way from 8a2fefb, and `make signoff` from
+release 1.3 (8e59c08) rebuilds its layouts unchanged (`make
+layout-sums`, `runs/release-1.3.rst`).
 
 | target | limit | release 1.2, base | release 1.2, delimiter | release 1.1, base / delimiter | run |
 |---|---|---|---|---|---|
@@ -115,63 +119,80 @@ include the same locked limits and hold the period and 0 ps of setup as
 goals. Plain `make signoff` builds and signs off the 1.06 GHz grade as
 before. The derivation is in the design plan ('Speed grade g1150').
 
-**Status: not released.** Release 1.3 has not been made: no clean-checkout
-`make GRADE=g1150 signoff SIGNOFF_FLAGS=--release` was run, and `make
-handoff` and the DRC seeds 2 and 3 were not run for the grade. In the
-working build the partitions of both revisions were signed off one by one
-(SIGNOFF PASS), and the two tops passed every check they ran but are not
-signed off (below), while flat hold and the composer's chain lengths miss
-their targets. The
-1.06 GHz grade is unchanged: a rebuild from commit 2597bed, which carries
-the grade's flow, gave the final DEF and GDS of release 1.2 at all six
-levels (`make layout-sums`, `runs/release-1.2.sums`); later commits change
-only the grade's own settings, records and documents.
+![Routed top of the grade](doc/top_g1150_routed.png)
 
-| target (g1150) | limit | base | delimiter | run |
-|---|---|---|---|---|
-| period of `core_clk` in `func` | 869 ps | 869 ps at every level | 869 ps | grade-signoff-1 |
-| setup at SS in func, lane / composer / top | at least 0 | +4.4 / +3.2 / +12.3 ps | +5.2 / +3.2 / +12.3 ps | grade-signoff-1 |
-| hold at FF, lane / composer / top | at least 0 | +3.0 / +4.9 / +6.6 ps | +3.0 / +4.9 / +6.6 ps | grade-signoff-1 |
-| flat timing: setup at SS in func, hold at FF and SS in both modes | at least 0 | +38.3 ps setup; hold **-3.45 ps** (FF), **-2.28 ps** (SS), missed | +18.9 ps setup; hold **-3.79 ps** (FF), **-3.06 ps** (SS), missed | flat-timing check, grade-signoff-1 |
-| reference skew between a lane and the composer at FF | at least -25 ps | -14.5 ps (the composer to lane 3) | passed | flat-timing check |
-| walker loop at SS | the base keeps 60 ps at every address pin, the change takes at most 60 | +128.3 ps at the worst pin | at most 40.0 ps taken at one pin | walker-loop check |
-| cells the delimiter change adds, removes, resizes or moves | 0 | | 0, 0, 0, 0; 157 spares taken | hamal_lane_eco-g1150 |
-| merged top GDS, layers below M1 | identical in both revisions | 19 of 19 layers equal | | shared-mask check |
-| scan chains | every chain shifts, lengths as planned | lane 8 of 8; composer and top: 29 `core_clk` chains 377 to 399 flops where 397 are planned, **missed** | the same | scan-shift check |
-| routing at the SRAM pins | no router marker | every pin reached at all three levels | the same | SRAM pin check |
-| four-state reset | no unknown control output | passed (the RTL is the 1.06 GHz one) | passed | xcheck |
-| SLVT share, lane / composer / top | at most 32% | 10.9% / 28.1% / 8.3% | the same | netlists |
-| the top's placed cells without its spares | at most 17,700 | 17,143 (17,313 with its 170 spares) | the same | grade-signoff-1 |
-| static IR drop, lane / composer / top | 1% / 1% / 2% | 0.78% / 0.59% / 1.02% | 0.79% / 0.59% / 1.01% | grade-signoff-1 |
-| power, lane / top | | 60.2 mW / 284.2 mW | 60.2 mW / 247.7 mW without the partitions (its levels check had failed) | grade-signoff-1 |
-| DRC at both tops | no marker | 0 judged markers on 310 of 1,550 windows (run apart) | 0 judged markers on 310 of 1,550 windows | grade-signoff-1 |
-| throughput at 1.15 GHz, twelve blocks | | 442 Gb/s (3.989 bytes a cycle a block) | the same | bench |
+The grade's routed top from the release run's build (M4 to M6, drawn by
+`scripts/layout_picture.py` from the merged GDS): the same floorplan as at
+1.06 GHz.
+
+**Status: release 1.3, both revisions of the grade signed off.** Release
+1.3 is commit 8e59c08. `make GRADE=g1150 signoff SIGNOFF_FLAGS=--release`,
+run end to end from a clean checkout of it with an empty build folder (run
+record `runs/release-1.3.rst`), built both revisions of the grade and gave
+SIGNOFF PASS at all six levels of the grade in one call; every own check
+passed except the scan-shift check at the composer and the top, which fails
+on the composer's chain lengths, a missed target (below). The hand-off of both revisions of the grade (`make GRADE=g1150
+handoff-revision`, base and delimiter) ran on copies of that build, and all
+36 hand-off SDCs read back within 0.001 ps of the release run's sign-off;
+the base hand-off built the base levels again, with the same final DEFs.
+DRC seeds 2 and 3 ran at the grade's two tops on the same layouts
+(`runs/drc-seeds.rst`). The 1.06 GHz grade is unchanged: a clean checkout of
+the same commit rebuilt all six of its levels with the final DEF and GDS of
+release 1.2 (`make layout-sums` against `runs/release-1.2.sums`), so release
+1.2's sign-off stands for it. The commits after 8e59c08 add the run's
+records and this page.
+
+| target (g1150) | limit | release 1.3, base | release 1.3, delimiter | release 1.2 (1.06 GHz), base | run |
+|---|---|---|---|---|---|
+| period of `core_clk` in `func` | 869 ps | 869 ps at every level | 869 ps | 943 ps | release-1.3 |
+| setup at SS in func, lane / composer / top | at least 0 (1.06 GHz: +20 ps) | +4.4 / +3.2 / +8.8 ps | +5.2 / +3.2 / +8.8 ps | +32.8 / +27.6 / +43.3 ps | release-1.3 |
+| hold at FF, lane / composer / top | at least 0 | +3.0 / +4.9 / +15.0 ps | +3.0 / +4.9 / +15.0 ps | +6.9 / +6.5 / +8.5 ps | release-1.3 |
+| flat timing: setup at SS in func, hold at FF and SS in both modes | at least 0 | +37.3 ps setup; hold +4.89 ps (FF), +11.67 ps (SS) | +18.9 ps setup; hold +4.55 ps (FF), +10.89 ps (SS) | +37.7 ps; +8.5 ps (FF), +33.4 ps (SS) | flat-timing check, release-1.3 |
+| reference skew between a lane and the composer at FF | at least -25 ps | -14.5 ps (the composer to lane 3) | -14.2 ps (the composer to lane 3) | -16.9 ps | flat-timing check |
+| walker loop at SS | the base keeps 60 ps at every address pin, the change takes at most 60 | +128.3 ps at the worst pin | at most 40.0 ps taken at one pin | +149.6 ps; 37.7 ps taken | walker-loop check, release-1.3 |
+| cells the delimiter change adds, removes, resizes or moves | 0 | | 0, 0, 0, 0 (303 nets routed again) | 0, 0, 0, 0 | hamal_lane_eco-g1150, release-1.3 |
+| merged top GDS, layers below M1 | identical in both revisions | 19 of 19 layers equal | | 19 of 19 layers equal | shared-mask check, release-1.3 |
+| scan chains | every chain shifts, lengths as planned | every chain shifts; lane 8 of 8 as planned; composer and top: 29 `core_clk` chains 377 to 399 flops where 397 are planned, **missed** | lane chains as the change lists them; composer and top as the base, **missed** | as planned | scan-shift check, release-1.3 |
+| routing at the SRAM pins | no router marker | every pin reached at all three levels | every pin reached | the same | SRAM pin check, release-1.3 |
+| four-state reset | no unknown control output | passed | passed (patched RTL) | passed | xcheck, release-1.3 |
+| SLVT share, lane / composer / top | at most 32% | 10.9% / 28.1% / 8.3% | the same cells | 4.2% / 14.2% / 9.0% | targets check, release-1.3 |
+| utilization, lane / composer | 56%, within 1% | 56.1% / 55.8% | the same | 56.0% / 55.5% | targets check, release-1.3 |
+| spare cells and reach, lane / composer / top | 3.5% / 1.1% / 1.1%; 60 / 35 / 65 um | 298 / 572 / 170 (3.1%, 1.0%, 1.0%); 53.6 / 22.4 / 57.0 um | 157 of the lane's 265 taken | 298 / 572 / 170; 53.0 / 21.3 / 56.8 um | targets check, release-1.3 |
+| the top's placed cells without its spares | at most 17,700 | 17,175 (17,345 with its 170 spares) | the same | 17,627 | targets check, release-1.3 |
+| static IR drop, lane / composer / top | 1% / 1% / 2% | 0.78% / 0.59% / 1.02% | 0.79% / 0.59% / 1.02% | 0.82% / 0.56% / 0.92% | release-1.3 |
+| power, lane / composer / top | | 60.2 / 36.6 / 284.2 mW | 60.2 / 36.6 / 284.3 mW | 58.1 / 34.2 / 272.8 mW | release-1.3 |
+| DRC at both tops | no judged marker | the release run's draw and seeds 2 and 3: 0 judged markers, 310 of 1,550 windows each, 643 windows together | the same: 0 judged markers in each of the three draws, 643 windows together | 0; 830 windows together (five draws) | release-1.3, drc-seeds |
+| throughput of twelve blocks | | 442 Gb/s at 1.15 GHz (3.989 bytes a cycle a block) | the same | 407 Gb/s at 1.06 GHz | bench |
+
+The IR check uses the locked SRAM powers, given for 1.06 GHz; with the
+SRAMs' power scaled to 1.15 GHz the lane's drop is about 0.82% (an
+estimate, the plan's 'Speed grade g1150').
 
 What is open for the grade:
 
-- Release 1.3: the clean-checkout release run, the hand-off of both
-  revisions of the grade, and the DRC seeds 2 and 3 at the grade's tops were
-  not run. The levels were signed off one by one in the working build
-  (`runs/grade-signoff-1.rst`).
-- Flat hold misses by 3.45 ps at FF (base) and 3.79 ps (delimiter) on the
-  ready inputs into the egress queues. Flat timing reads the top's ports
-  against the die-wide mean arrival, which the composer's SLVT tree puts
-  about 23 ps before the top's own at FF. Three attempts at the top's hold
-  repair failed; the fix that remains is in the top's tree (the partitions'
-  clock pins about 20 ps later) or the composer's tree (review row G1).
-- The composer's scan chains are 377 to 399 flops long, where the plan gives
-  397 each, since the step that puts a chain's ends at its ports took those
-  flops out of other chains. A version that trades places keeps the lengths
-  but left the routed composer at -3.0 ps (flow report) and was not taken.
-- The base top's DRC draw ran apart (`--only drc`), after its first run was
-  stopped by the machine running out of memory, and passed with 0 judged
-  markers on 310 of 1,550 windows, so the base top passed every check in two
-  runs but has no single SIGNOFF PASS run. The
-  delimiter top passed DRC on 310 of 1,550 windows, and its `levels` check,
-  which had run before the delimiter composer's own run ended, passed when
-  run again alone.
+- The composer's scan chains are 377 to 399 flops long where the plan gives
+  397 each, so the scan-shift check fails at the composer and the top (every
+  chain shifts). The step that starts and ends each chain at the flops
+  nearest its ports takes those flops out of other chains. Three attempts
+  were made (`runs/grade-closure-2.rst`): with chains of 397 the composer
+  passes, but the top built on its views missed flat hold by 10.76 ps, and
+  with the partitions' clock pins a buffer later at the top, flat setup by
+  8.15 ps. The top's input ports are judged against the die-wide reference
+  in flat timing and against the top's own alone, and these two move apart
+  by about 18 ps more at SS than at FF; only a top that keeps more than
+  that between setup at SS and hold at FF on its ready and ingress inputs
+  passes both.
 - The grade keeps no setup guard band (its target is 0 ps), and the margins
-  are thin: lane +4.4 ps, composer +3.2 ps at sign-off.
+  are thin: lane +4.4 ps, composer +3.2 ps, top +8.8 ps at sign-off; flat
+  hold +4.89 ps at FF.
+- DRC: each draw judges 310 of the 1,550 windows of a top; the grade's three
+  draws covered 643 windows of the base top together (643 of
+  the delimiter top), so 907 were never judged at the grade.
+- The record rows of both tops' cell area and wire length, and the base
+  top's power, come from the grade's first sign-off, on the top before its
+  new hold step (within 2% of the release run's, which the record check
+  compared); their slack rows and the delimiter top's power were renewed on
+  the released layouts.
 
 ## RTL freeze
 
@@ -207,7 +228,7 @@ comparison, the shared-mask comparison of the two merged tops, the walker
 loop and the equivalence proofs for the ECO lane),
 which run even where a level fails. `SIGNOFF_FLAGS=--release` applies the
 release bars, and a level's first run needs `--record` in a run of its own.
-Both revisions took 176 minutes with `SIGNOFF_CORES=10` beside other runs (release-1.2), and 130 with 12 cores alone (release-1.1).
+Both revisions took 176 minutes with `SIGNOFF_CORES=10` beside other runs (release-1.2), and 130 with 12 cores alone (release-1.1); the grade's took 163 minutes with `SIGNOFF_CORES=8` beside other runs (release-1.3).
 `make handoff` gathers the views of both revisions for chip integration into
 `build/handoff/base` and `build/handoff/delimiter`, and reads their
 constraints back against the sign-off runs (`runs/handoff-sdc.rst`).
