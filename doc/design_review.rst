@@ -750,3 +750,17 @@ layouts.
        carries the grade's flow: equal at all six levels.
      - layout-sums
      - fixed
+   * - G10
+     - The composer's 29 ``core_clk`` chains are 377 to 399 flops long at
+       the grade, where the plan gives 397 each: the step that puts each
+       chain's ends at the flops nearest its ports takes them out of other
+       chains. The scan-shift check fails at the composer and the top.
+     - moderate
+     - Ends trading places with each chain's own first or last flop keep
+       397 in every chain, but the top built on that composer missed flat
+       hold by 10.76 ps, and with the partitions' clock pins a buffer later
+       flat setup by 8.15 ps; the composer stays as it was, and the target
+       is listed as missed with its cause.
+     - scan-shift check; flat-timing check (record 'The 1.15 GHz grade: flat
+       hold and the composer's chain lengths')
+     - open

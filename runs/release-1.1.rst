@@ -134,7 +134,7 @@ Not run
   cores left beside the release run, so two of the eight planned draws ran.
   With the sign-off draws, each top has had two of its five fifths checked,
   if the draws do not overlap.
-- The hand-off read-back of the base revision first ran in laypnr and failed
+- The hand-off read-back of the base revision first ran in the place-and-route tool and failed
   on the composer's ``func`` files (setup 6.7 ps under sign-off at SS, on
   the outputs). Run again in openroad, the sign-off's engine, every file read
   back within 0.72 ps; the make rules now use openroad for the read-back.

@@ -105,7 +105,7 @@ Own checks
    shared masks:       19 layers below M1 compared, all the same, SHARED MASKS PASS
    walker loop:        base worst pin +149.6 ps; the change takes at most 37.7 ps (walker 6 addr_in[5])
    equivalence:        patched RTL to its synthesis, and that synthesis to the routed delimiter
-                       lane with the ECO's register map: eqcheck exit 0 (both)
+                       lane with the ECO's register map: the equivalence checker, exit 0 (both)
 
 While the revision's own checks ran (the shared-mask comparison and those
 after it), the release checkout was moved on to commit 5e99ce3 for the
@@ -121,9 +121,9 @@ Hand-off
 --------
 
 ``make handoff`` then wrote both revisions' views from this build. The first
-attempt wrote the constraints in laypnr, as release 1.1 did, and 34 of the 36
+attempt wrote the constraints in the place-and-route tool, as release 1.1 did, and 34 of the 36
 files read back within 0.82 ps of sign-off. The lane's two TT files (``func``
-and ``shift``) read hold 1.16 ps from sign-off, because laypnr took another
+and ``shift``) read hold 1.16 ps from sign-off, because that tool took another
 register nearest the mean clock arrival as the reference of the lane's ports
 (``u_class_stage.g_word[56].word[14]`` where sign-off took
 ``u_class_stage.address_last``). The writer now runs in openroad, the

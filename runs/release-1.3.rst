@@ -110,7 +110,7 @@ Own checks
                        (g_walker[2] addr_in[4], 178.9 -> 138.8 ps), PASS
    SRAM pins, delimiter: PASS (delimiter lane and top)
    equivalence:        patched RTL to its synthesis, and that synthesis to the routed delimiter
-                       lane: eqcheck exit 0, EQUIVALENT (both)
+                       lane: the equivalence checker proved both EQUIVALENT (exit 0)
 
 The scan-shift failure is the missed target of the composer's chain
 lengths (record 'The 1.15 GHz grade: flat hold and the composer's chain
