@@ -46,9 +46,9 @@ this page. Each figure below names the run record under `runs/` that made it.
 Release 1.1 is commit a2a0f35 and release 1.0 commit 1301d82. Each is
 rebuilt, with its own figures, by `make signoff` from a clean checkout of
 its commit (records `runs/release-1.1.rst` and `runs/make-signoff-3.rst`).
-Release 1.2 is rebuilt the same way from 8a2fefb, and `make signoff` from
-release 1.3 (8e59c08) rebuilds its layouts unchanged (`make
-layout-sums`, `runs/release-1.3.rst`).
+Release 1.2 is rebuilt the same way from 8a2fefb; the 1.06 GHz layouts
+built from release 1.3 (8e59c08) equal release 1.2's at all six levels
+(`make layout-sums`, `runs/release-1.3.rst`).
 
 | target | limit | release 1.2, base | release 1.2, delimiter | release 1.1, base / delimiter | run |
 |---|---|---|---|---|---|
