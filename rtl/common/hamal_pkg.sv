@@ -1,8 +1,13 @@
 // Field widths and codes shared by the three levels.
+`ifndef HAMAL_LANE_WALKERS
+  `define HAMAL_LANE_WALKERS 8  // a derivative's build gives 6 or 7
+`endif
+
 package hamal_pkg;
 
   // SIZES
   localparam int NUM_LANES = 4;
+  localparam int LANE_WALKERS = `HAMAL_LANE_WALKERS;  // 6 to 8
   localparam int NUM_STARTS = 8;
   localparam int STATE_W = 7;
   localparam int CLASS_W = 5;

@@ -1,6 +1,6 @@
-// Scan lane: walks each fragment from eight start states at once and emits its transfer map.
+// Scan lane: walks each fragment from its start states at once and emits its transfer map.
 module hamal_lane #(
-  parameter int NUM_WALKERS = 8
+  parameter int NUM_WALKERS = hamal_pkg::LANE_WALKERS
 ) (
   input  logic         core_clk,
   input  logic         ring_clk,
