@@ -19,7 +19,7 @@ xcheck:
 	rm -rf $(XCHECK_DIR)/run
 	mkdir -p $(XCHECK_DIR)/run
 	test -f $(XCHECK_ICG_MODEL)
-	printf '%s\n' $(xcheck_rtl) $(sort $(wildcard tb/models/fakeram*.v)) -nospecify -v $(XCHECK_ICG_MODEL) $(XCHECK_BENCH) \
+	printf '%s\n' $(addprefix +define+,$(RTL_DEFINES)) $(xcheck_rtl) $(sort $(wildcard tb/models/fakeram*.v)) -nospecify -v $(XCHECK_ICG_MODEL) $(XCHECK_BENCH) \
 	  > $(XCHECK_DIR)/run/files.f
 	$(POPPY) sim -f $(XCHECK_DIR)/run/files.f --top hamal_sfm_xcheck_tb --seed $(XCHECK_SEED) --threads 4 \
 	  > $(XCHECK_DIR)/run/sim.log 2>&1; status=$$?; \

@@ -19,7 +19,7 @@ CHECKS_LEVELS = hamal_lane hamal_composer hamal_sfm
 FLAT_LEVEL ?= hamal_sfm
 FLAT_BUILD ?= $(BUILD)
 FLAT_SIGNOFF ?= build/signoff
-FLAT_SIGNOFF_SUFFIX ?= $(GRADE_SUFFIX)
+FLAT_SIGNOFF_SUFFIX ?= $(VARIANT_SUFFIX)
 # Top ports that the netlist leaves unconnected (the two spare ingress_tuser
 # bits) stand in the sign-off extraction's port list, which the timer reports
 # as a name it cannot find. Only these names may be reported so.
@@ -151,7 +151,7 @@ targets_lefs = $(foreach vt,R L SL,$(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1
 check-targets:
 	mkdir -p $(CHECKS_DIR)
 	$(CHECKS_PYTHON) scripts/check_targets.py --build $(TARGETS_BUILD) --signoff $(TARGETS_SIGNOFF) --flat $(TARGETS_FLAT) \
-	  $(if $(GRADE),--grade $(GRADE) --period $(GRADE_PERIOD_$(GRADE))) \
+	  $(if $(GRADE),--grade $(GRADE) --period $(GRADE_PERIOD_$(GRADE))) $(if $(PART),--part $(PART)) \
 	  --lef $(targets_lefs) --report $(CHECKS_DIR)/targets.rpt
 
 # DELIMITER REVISION
@@ -195,7 +195,7 @@ frozen-grid:
 # Each runs even where another fails, and the target fails at the end.
 eco-own-checks: eco-levels
 	@status=0; \
-	$(MAKE) flat-timing FLAT_BUILD=$(ECO_LEVELS) FLAT_SIGNOFF_SUFFIX=_eco$(GRADE_SUFFIX) CHECKS_DIR=$(BUILD)/checks/eco || status=1; \
+	$(MAKE) flat-timing FLAT_BUILD=$(ECO_LEVELS) FLAT_SIGNOFF_SUFFIX=_eco$(VARIANT_SUFFIX) CHECKS_DIR=$(BUILD)/checks/eco || status=1; \
 	$(MAKE) scan-shift SCAN_BUILD=$(ECO_LEVELS) CHECKS_DIR=$(BUILD)/checks/eco \
 	  SCAN_LENGTHS=hamal_lane=$(BUILD)/hamal_lane_eco/final/chains.txt || status=1; \
 	$(MAKE) xcheck XCHECK_RTL_DIR=build/eco/src/rtl XCHECK_DIR=$(BUILD)/xcheck-eco || status=1; \

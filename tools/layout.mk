@@ -68,22 +68,26 @@ layout_plan_update = \
   fi; \
   mkdir -p $(@D) && cp $(@D).new/* $(@D)/ && rm -rf $(@D).new
 
-$(CURDIR)/$(BUILD)/hamal_lane/flow/floorplan/outline.mk: $(call layout_netlist,hamal_lane) flow/floorplan.py
+# A derivative's settings file (flow/LEVEL/PART.mk) may give FLOORPLAN_* entries.
+floorplan_settings = $(if $(PART),flow/$(1)/$(PART).mk)
+
+$(CURDIR)/$(BUILD)/hamal_lane/flow/floorplan/outline.mk: $(call layout_netlist,hamal_lane) flow/floorplan.py $(call floorplan_settings,hamal_lane)
 	$(LAYOUT_PYTHON) flow/floorplan.py --level hamal_lane --netlist $< \
-	  --lef $(LAYOUT_LEFS) --out $(@D).new
+	  --lef $(LAYOUT_LEFS) --out $(@D).new $(addprefix --settings ,$(call floorplan_settings,hamal_lane))
 	$(call layout_plan_update,hamal_lane)
 
 $(CURDIR)/$(BUILD)/hamal_composer/flow/floorplan/outline.mk: $(call layout_netlist,hamal_composer) \
-    $(call layout_netlist,hamal_lane) flow/floorplan.py
+    $(call layout_netlist,hamal_lane) flow/floorplan.py $(call floorplan_settings,hamal_composer)
 	$(LAYOUT_PYTHON) flow/floorplan.py --level hamal_composer --netlist $< \
-	  --lane-netlist $(call layout_netlist,hamal_lane) --lef $(LAYOUT_LEFS) --out $(@D).new
+	  --lane-netlist $(call layout_netlist,hamal_lane) --lef $(LAYOUT_LEFS) --out $(@D).new \
+	  $(addprefix --settings ,$(call floorplan_settings,hamal_composer))
 	$(call layout_plan_update,hamal_composer)
 
 $(CURDIR)/$(BUILD)/hamal_sfm/flow/floorplan/outline.mk: $(call layout_netlist,hamal_sfm) flow/floorplan.py \
     $(CURDIR)/$(BUILD)/hamal_lane/flow/abstract/hamal_lane.lef \
-    $(CURDIR)/$(BUILD)/hamal_composer/flow/abstract/hamal_composer.lef
+    $(CURDIR)/$(BUILD)/hamal_composer/flow/abstract/hamal_composer.lef $(call floorplan_settings,hamal_sfm)
 	$(LAYOUT_PYTHON) flow/floorplan.py --level hamal_sfm --netlist $< \
-	  --lef $(LAYOUT_LEFS) $(filter %.lef,$^) --out $(@D).new
+	  --lef $(LAYOUT_LEFS) $(filter %.lef,$^) --out $(@D).new $(addprefix --settings ,$(call floorplan_settings,hamal_sfm))
 	rm -f $(call layout_results,hamal_sfm)/[2-6]_*
 	$(call layout_plan_update,hamal_sfm)
 

@@ -63,7 +63,13 @@ set box_options {}
 foreach box $blackboxes {
   lappend box_options -blackbox $box
 }
-read_rtl -top $top {*}$box_options {*}$files
+set define_options {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend define_options -define $define
+  }
+}
+read_rtl -top $top {*}$box_options {*}$define_options {*}$files
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc_file

@@ -49,20 +49,26 @@ CELL_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(
 # off both sides for a netlist with stitched chains.
 EQ_STITCHED ?= 0
 
+# Macros of a derivative's RTL (NAME=VALUE), given to synthesis, the
+# equivalence reference and the simulator. They join a netlist's inputs only
+# where there are any, so that the default build keeps its records.
+RTL_DEFINES ?=
+SYNTH_INPUT_DEFINES = $(if $(strip $(RTL_DEFINES)),echo "defines $(strip $(RTL_DEFINES))";)
+
 define level_rules
 # A netlist whose inputs have the same content as at its last run is kept,
 # with a new date, so that a fresh checkout does not redo the layout.
 $(BUILD)/$(1)/synth/synth.v: tools/synth.tcl $(CONSTRAINTS)/$(call level_top,$(1)).func.sdc $$(RTL_$(1))
-	if [ -f $$@ ] && sha256sum $$^ | cmp -s - $$@.inputs; then touch $$@; exit 0; fi; \
+	if [ -f $$@ ] && { sha256sum $$^; $(SYNTH_INPUT_DEFINES) } | cmp -s - $$@.inputs; then touch $$@; exit 0; fi; \
 	rm -rf $$(@D)/stages $$(@D)/rtl $$@ $$@.inputs
 	mkdir -p $$(@D)
 	cp --parents $$(RTL_$(1)) $$(@D)
 	printf '%s\n' $$(addprefix $$(@D)/,$$(RTL_$(1))) > $$(@D)/files.f
-	SYNTH_THREADS=$(TOOL_THREADS) $(GATESYN) tools/synth.tcl $(call level_top,$(1)) $$(@D) $$(@D)/files.f $(CONSTRAINTS)/$(call level_top,$(1)).func.sdc $$(BLACKBOXES_$(1)) > $$(@D)/synth.log 2>&1 \
+	SYNTH_THREADS=$(TOOL_THREADS) SYNTH_DEFINES="$(RTL_DEFINES)" $(GATESYN) tools/synth.tcl $(call level_top,$(1)) $$(@D) $$(@D)/files.f $(CONSTRAINTS)/$(call level_top,$(1)).func.sdc $$(BLACKBOXES_$(1)) > $$(@D)/synth.log 2>&1 \
 	  || { tail -n 30 $$(@D)/synth.log; exit 1; }
 	grep -E '^Note: \[(FLOW-040|PROOF-001)\]' $$(@D)/synth.log
 	cat $$(@D)/synth_vt.txt
-	sha256sum $$^ > $$@.inputs
+	{ sha256sum $$^; $(SYNTH_INPUT_DEFINES) } > $$@.inputs
 
 synth-$(1): $(BUILD)/$(1)/synth/synth.v
 
@@ -72,7 +78,7 @@ $(BUILD)/$(1)/eqcheck/eqcheck.ok: $$(EQ_NETLIST_$(1)) $(BUILD)/$(1)/synth/synth.
 	rm -rf $(BUILD)/$(1)/eqcheck
 	mkdir -p $(BUILD)/$(1)/eqcheck/in
 	$(GATESYN) ref --top $(call level_top,$(1)) $$(addprefix --blackbox ,$$(BLACKBOXES_$(1))) $$(addprefix --lib ,$$(CELL_LIBS) $$(SRAM_LIBS)) \
-	  $$(if $$(filter 1,$$(EQ_STITCHED)),--remove-port scan_out) \
+	  $$(addprefix -D,$$(RTL_DEFINES)) $$(if $$(filter 1,$$(EQ_STITCHED)),--remove-port scan_out) \
 	  --findings $(BUILD)/$(1)/eqcheck/in/ref.findings -o $(BUILD)/$(1)/eqcheck/in/ref.v $$$$(cat $(BUILD)/$(1)/synth/files.f) > $(BUILD)/$(1)/eqcheck/ref.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/eqcheck/ref.log; exit 1; }
 	cp -r $(BUILD)/$(1)/synth/stages $(BUILD)/$(1)/eqcheck/in/stages
@@ -95,7 +101,7 @@ $(BUILD)/$(1)/eqcheck-routed/eqcheck.ok: $$(EQ_ROUTED_$(1)) $$(EQ_REGISTER_MAP_$
 	rm -rf $(BUILD)/$(1)/eqcheck-routed
 	mkdir -p $(BUILD)/$(1)/eqcheck-routed/in
 	$(GATESYN) ref --top $(call level_top,$(1)) $$(addprefix --blackbox ,$$(BLACKBOXES_$(1))) $$(addprefix --lib ,$$(CELL_LIBS) $$(SRAM_LIBS)) \
-	  --remove-port scan_out \
+	  $$(addprefix -D,$$(RTL_DEFINES)) --remove-port scan_out \
 	  --findings $(BUILD)/$(1)/eqcheck-routed/in/ref.findings -o $(BUILD)/$(1)/eqcheck-routed/in/ref.v $$$$(cat $(BUILD)/$(1)/synth/files.f) > $(BUILD)/$(1)/eqcheck-routed/ref.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/eqcheck-routed/ref.log; exit 1; }
 	mkdir -p $(BUILD)/$(1)/eqcheck-routed/in/stages
