@@ -12,12 +12,27 @@ CI_CHECKS ?= lock,design,bench,mutants,coverage
 # Without it, make builds and signs off the 1.06 GHz grade.
 GRADE ?=
 GRADE_PERIOD_g1150 = 869
-BUILD = build$(if $(GRADE),/$(GRADE))
+
+# DERIVATIVES
+# PART=w6 builds the six-walker derivative in its own folders, from the
+# 1.06 GHz constraints and its own floorplan settings (flow/LEVEL/w6.mk), and
+# signs it off with the configurations named LEVEL-w6. Its lanes take their
+# walker count from the one RTL macro below.
+PART ?=
+PART_WALKERS_w6 = 6
+ifneq ($(and $(GRADE),$(PART)),)
+$(error a build takes GRADE or PART, not both)
+endif
+VARIANT = $(or $(GRADE),$(PART))
+RTL_DEFINES = $(if $(PART),HAMAL_LANE_WALKERS=$(PART_WALKERS_$(PART)))
+
+BUILD = build$(if $(VARIANT),/$(VARIANT))
 CONSTRAINTS = constraints$(if $(GRADE),/$(GRADE))
-GRADE_SUFFIX = $(if $(GRADE),-$(GRADE))
+VARIANT_SUFFIX = $(if $(VARIANT),-$(VARIANT))
 export HAMAL_BUILD = $(BUILD)
 export HAMAL_CONSTRAINTS = $(CONSTRAINTS)
 export HAMAL_GRADE = $(GRADE)
+export HAMAL_PART = $(PART)
 
 include tools/tools.mk
 include tools/layout.mk
@@ -28,7 +43,7 @@ include tools/checks_signoff.mk
   signoff signoff-levels own-checks eco-signoff-levels handoff handoff-revision clean
 
 # CONTINUOUS INTEGRATION
-test: model-test grade-check bench-check eco-bench-check ci-flow early-check
+test: model-test grade-check part-check bench-check part-bench-check eco-bench-check ci-flow early-check
 
 model-test:
 	$(PYTHON) -m pytest -q tests
@@ -60,9 +75,9 @@ floorplan-check: $(MAIN_PARTITION)-placed-def
 # The composer and the top are judged on their synthesized netlists. The top
 # then has no views of its partitions, so paths into them wait for sign-off.
 early-check: $(MAIN_PARTITION)-placed-def synth-hamal_composer synth-hamal_sfm
-	$(SIGNOFF) run signoff/$(MAIN_PARTITION)$(GRADE_SUFFIX).toml --early $(BUILD)/$(MAIN_PARTITION)/flow/placed.def --out build/signoff/$(MAIN_PARTITION)$(GRADE_SUFFIX).early
-	$(SIGNOFF) run signoff/hamal_composer$(GRADE_SUFFIX).toml --early $(BUILD)/hamal_composer/synth/synth.v --out build/signoff/hamal_composer$(GRADE_SUFFIX).early
-	$(SIGNOFF) run signoff/hamal_sfm$(GRADE_SUFFIX).toml --early $(BUILD)/hamal_sfm/synth/synth.v -D views=no-views --out build/signoff/hamal_sfm$(GRADE_SUFFIX).early
+	$(SIGNOFF) run signoff/$(MAIN_PARTITION)$(VARIANT_SUFFIX).toml --early $(BUILD)/$(MAIN_PARTITION)/flow/placed.def --out build/signoff/$(MAIN_PARTITION)$(VARIANT_SUFFIX).early
+	$(SIGNOFF) run signoff/hamal_composer$(VARIANT_SUFFIX).toml --early $(BUILD)/hamal_composer/synth/synth.v --out build/signoff/hamal_composer$(VARIANT_SUFFIX).early
+	$(SIGNOFF) run signoff/hamal_sfm$(VARIANT_SUFFIX).toml --early $(BUILD)/hamal_sfm/synth/synth.v -D views=no-views --out build/signoff/hamal_sfm$(VARIANT_SUFFIX).early
 
 # BUILD
 synth: $(addprefix synth-,$(LEVELS))
@@ -98,14 +113,14 @@ signoff:
 signoff-levels:
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	  $(SIGNOFF) run signoff/$$level$(VARIANT_SUFFIX).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	exit $$status
 
 eco-signoff-levels:
 	@status=0; \
 	for level in $(ECO_LEVELS_SIGNOFF); do \
-	  $(SIGNOFF) run signoff/$$level$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS) || status=1; \
+	  $(SIGNOFF) run signoff/$$level$(VARIANT_SUFFIX).toml -j $(SIGNOFF_CORES) $(ECO_SIGNOFF_FLAGS) || status=1; \
 	done; \
 	exit $$status
 
@@ -161,6 +176,32 @@ grade-check:
 	$(foreach grade,$(GRADES),$(PYTHON) scripts/grade_sdc.py --grade $(grade) --period $(GRADE_PERIOD_$(grade)) --check &&) true
 	$(foreach grade,$(GRADES),$(PYTHON) scripts/grade_configs.py --grade $(grade) --period $(GRADE_PERIOD_$(grade)) --check &&) true
 
+# DERIVATIVE FILES
+# A derivative's sign-off configurations and design descriptions are written
+# from the 1.06 GHz files, and the top's feed points from its own layout
+# (PART_FEEDS). part-check fails when one is out of date.
+PARTS = w6
+PART_FEEDS ?=
+
+.PHONY: part-configs part-check part-bench-check
+part-configs:
+	$(foreach part,$(or $(PART),$(PARTS)),$(PYTHON) scripts/part_configs.py --part $(part) $(addprefix --feeds ,$(PART_FEEDS)) &&) true
+
+part-check:
+	$(foreach part,$(PARTS),$(PYTHON) scripts/part_configs.py --part $(part) --check &&) true
+
+# The derivative's lane and top on its own cases: lock, design and bench.
+PART_CI_LEVELS = hamal_lane hamal_sfm
+PART_CI_CHECKS ?= lock,design,bench
+
+part-bench-check:
+	@for part in $(PARTS); do \
+	  for level in $(PART_CI_LEVELS); do \
+	    echo "== $$level-$$part: $(PART_CI_CHECKS)"; \
+	    $(SIGNOFF) run signoff/$$level-$$part.toml --only $(PART_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/$$level-$$part.ci || exit 1; \
+	  done; \
+	done
+
 # DELIMITER REVISION
 # The revision's RTL, model, testbench and cases are the base ones with the
 # patches in eco/ applied, in name order, to a copy. The copy is made again
@@ -180,7 +221,8 @@ $(ECO_SOURCES)/applied: $(ECO_PATCHES) $(ECO_BASE_FILES)
 	  patch -d $(ECO_SOURCES) -p1 --no-backup-if-mismatch --forward < $$patch || exit 1; \
 	done
 	if grep -q '^+++ b/model/gen_cases.py' $(ECO_PATCHES) /dev/null; then \
-	  cd $(ECO_SOURCES) && $(PYTHON) model/gen_cases.py; \
+	  cd $(ECO_SOURCES) && $(PYTHON) model/gen_cases.py \
+	    $(foreach part,$(PARTS),&& $(PYTHON) model/gen_cases.py --walkers $(PART_WALKERS_$(part)) --out tests/cases-$(part)); \
 	fi
 	touch $@
 
@@ -205,9 +247,9 @@ HANDOFF_FINAL_hamal_sfm = $(BUILD)/hamal_sfm_eco/final
 HANDOFF_FINAL_hamal_composer = $(BUILD)/hamal_composer_eco/final
 HANDOFF_VIEWS_hamal_composer = $(BUILD)/hamal_composer_eco/flow/abstract
 HANDOFF_VIEWS_hamal_sfm = $(BUILD)/hamal_sfm_eco/flow/abstract
-HANDOFF_SIGNOFF_hamal_lane = build/signoff/hamal_lane_eco$(GRADE_SUFFIX)
-HANDOFF_SIGNOFF_hamal_composer = build/signoff/hamal_composer_eco$(GRADE_SUFFIX)
-HANDOFF_SIGNOFF_hamal_sfm = build/signoff/hamal_sfm_eco$(GRADE_SUFFIX)
+HANDOFF_SIGNOFF_hamal_lane = build/signoff/hamal_lane_eco$(VARIANT_SUFFIX)
+HANDOFF_SIGNOFF_hamal_composer = build/signoff/hamal_composer_eco$(VARIANT_SUFFIX)
+HANDOFF_SIGNOFF_hamal_sfm = build/signoff/hamal_sfm_eco$(VARIANT_SUFFIX)
 HANDOFF_PREREQUISITES = hamal_sfm_eco-abstract
 endif
 
@@ -216,7 +258,7 @@ HANDOFF_FINAL_$(1) ?= $(BUILD)/$(1)/final
 HANDOFF_DB_$(1) ?= $$(HANDOFF_FINAL_$(1))/final.odb
 HANDOFF_SPEF_$(1) ?= $$(HANDOFF_FINAL_$(1))/final.spef
 HANDOFF_VIEWS_$(1) ?= $(BUILD)/$(1)/flow/abstract
-HANDOFF_SIGNOFF_$(1) ?= build/signoff/$(1)$(GRADE_SUFFIX)
+HANDOFF_SIGNOFF_$(1) ?= build/signoff/$(1)$(VARIANT_SUFFIX)
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_folders,$(level))))
 

@@ -350,7 +350,7 @@ set enable_far [buffer_loads $enable {} $register eco_delimiter_enable_far [net_
 # stand in the logic strip, and the flop in the pair's channel. Its QN is the
 # hit inverted, which the entry gates take directly, through a buffer beside
 # the flop because its QN also carries the scan link.
-for {set pair 0} {$pair < 4} {incr pair} {
+for {set pair 0} {$pair < $eco_walkers / 2} {incr pair} {
   set compare "^spare_compare${pair}_"
   set hit "^spare_hit${pair}_"
   set address_class_n {}
@@ -375,7 +375,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # Every next-state bit and the accept bit of a walker go to 0 for a
 # delimiter byte. Each of a walker's two entry clusters takes the pair's hit
 # through its own buffer, and each gate takes the hit of its cluster.
-for {set walker 0} {$walker < 8} {incr walker} {
+for {set walker 0} {$walker < $eco_walkers} {incr walker} {
   set pair [expr {$walker / 2}]
   foreach half {a b} {
     set cluster "^spare_entry${walker}${half}_"

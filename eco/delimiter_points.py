@@ -13,7 +13,6 @@ import re
 import sys
 from pathlib import Path
 
-NUM_WALKERS = 8
 ENTRY_BITS = 8
 CLASS_BITS = 5
 OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L", "rd_out"}
@@ -191,10 +190,16 @@ def main():
     netlist = Netlist(args.netlist, read_functions(args.liberty))
     lines = []
 
+    # one SRAM a walker, in pairs
+    walkers = sum(1 for cell in netlist.cells.values() if cell == "fakeram_256x128")
+    if walkers not in (6, 8):
+        raise SystemExit(f"{walkers} walker SRAMs in {args.netlist}, 6 or 8 expected")
+    lines.append(f"set eco_walkers {walkers}")
+
     # Pair p's copies sit at the top of the flattened vectors: select_class
-    # bits 4 * (3 - p) and up, address_class bits 5 * (3 - p) and up. Each
-    # select flop is checked to load from its address flop.
-    pairs = NUM_WALKERS // 2
+    # bits 4 * (P - 1 - p) and up, address_class bits 5 * (P - 1 - p) and up,
+    # for P pairs. Each select flop is checked to load from its address flop.
+    pairs = walkers // 2
     for pair in range(pairs):
         select_flops = [find_flop(netlist, rf"u_class_stage\.select_class\[{4 * (pairs - 1 - pair) + i}\]\$\w+")
                         for i in range(4)]

@@ -157,8 +157,8 @@ LANE_PINS = [
 def lane_outline(area, sizes):
     sram_w, sram_h = sizes[SRAM_LANE]
     count = area["macro_count"].get(SRAM_LANE, 0)
-    if count != 8:
-        sys.exit(f"floorplan: lane has {count} {SRAM_LANE}, the row is laid out for 8")
+    if count not in (6, 8):
+        sys.exit(f"floorplan: lane has {count} {SRAM_LANE}, the row is laid out for walker pairs of 6 or 8")
     pairs = count // 2
     nominal = 2 * sram_w * pairs + pairs * sum(WALKER_CHANNEL) / 2
     width = snap(nominal, GRID_X)
@@ -260,7 +260,7 @@ TOP_PINS = [
 ]
 
 
-def top_outline(area, sizes, instances):
+def top_outline(area, sizes, instances, settings):
     lane_w, lane_h = sizes["hamal_lane"]
     comp_w, comp_h = sizes["hamal_composer"]
     gap_x = snap(PARTITION_GAP, GRID_X, "up")
@@ -290,6 +290,14 @@ def top_outline(area, sizes, instances):
 
     south = snap((height - 2 * lane_h - gap_y) / 2, GRID_Y, "down")
     north = snap(south + lane_h + gap_y, GRID_Y, "up")
+    # A die narrower than the aspect setting asks widens both strips alike.
+    aspect_floor = float(settings.get("FLOORPLAN_TOP_ASPECT", 0))
+    width = west + 2 * (lane_w + gap_x) + comp_w + east
+    if width < aspect_floor * height:
+        widen = (aspect_floor * height - width) / 2
+        west = snap(west + widen, GRID_X, "up")
+        east = snap(east + widen, GRID_X, "up")
+
     lane1_x = snap(west + lane_w + gap_x, GRID_X, "up")
     composer_x = snap(lane1_x + lane_w + gap_x, GRID_X, "up")
     width = snap(composer_x + comp_w + east, GRID_X, "up")
@@ -369,7 +377,13 @@ def main():
     parser.add_argument("--lane-netlist", help="for the composer, whose height follows the lane rows")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--settings", nargs="*", default=[], help="flow settings files with FLOORPLAN_* entries")
     args = parser.parse_args()
+
+    settings = {}
+    for path in args.settings:
+        for name, value in re.findall(r"^export\s+(FLOORPLAN_\w+)\s*=\s*(\S+)", Path(path).read_text(), re.M):
+            settings[name] = value
 
     sizes = read_lef_sizes(args.lef)
     macros = {name for name in sizes if name.startswith(("fakeram", "hamal_"))}
@@ -392,7 +406,7 @@ def main():
         plan = composer_outline(area, sizes, lane)
         rules = COMPOSER_PINS
     else:
-        plan = top_outline(area, sizes, instances)
+        plan = top_outline(area, sizes, instances, settings)
         aspect = plan["width"] / plan["height"]
         if not ASPECT[0] <= aspect <= ASPECT[1]:
             print(f"floorplan: top aspect {aspect:.3f} outside {ASPECT}", file=sys.stderr)

@@ -28,6 +28,16 @@ SPARES = {"hamal_lane": 298, "hamal_composer": 572, "hamal_sfm": 170}
 SPARE_SHARE_MAX = {"hamal_lane": 0.035, "hamal_composer": 0.011, "hamal_sfm": 0.011}
 # farthest cell-row point from a cell of the general set, in um
 SPARE_REACH_MAX = {"hamal_lane": 60.0, "hamal_composer": 35.0, "hamal_sfm": 65.0}
+# A derivative's own targets, in place of the 8-walker block's where it names one
+PART_TARGETS = {
+    "w6": {
+        "die_area_max": 128000.0,
+        "aspect": (1.52, 1.68),
+        "srams": {"hamal_lane": {"fakeram_256x128": 6},
+                  "hamal_composer": {"fakeram_256x128": 2, "fakeram_256x64": 1, "fakeram7_64x256": 1}},
+        "spares": {"hamal_lane": 235, "hamal_composer": 572, "hamal_sfm": 170},
+    },
+}
 SPARE_NAME = re.compile(r"^spare_")
 GENERAL_SPARE = re.compile(r"^spare_[gc][0-9]+_")
 EDGE_TOLERANCE = 1.0
@@ -197,11 +207,12 @@ def spare_cells(build, level):
     return spares, counted
 
 
-def check_spares(report, build, level):
+def check_spares(report, build, level, planned=None):
+    planned = SPARES[level] if planned is None else planned
     spares, counted = spare_cells(build, level)
     share = len(spares) / len(counted) if counted else 1.0
-    report.check(f"{level} spares", len(spares) == SPARES[level] and share <= SPARE_SHARE_MAX[level],
-                 f"{len(spares)} spare cells (plan {SPARES[level]}), {share:.2%} of {len(counted):,} "
+    report.check(f"{level} spares", len(spares) == planned and share <= SPARE_SHARE_MAX[level],
+                 f"{len(spares)} spare cells (plan {planned}), {share:.2%} of {len(counted):,} "
                  f"placed cells (at most {SPARE_SHARE_MAX[level]:.1%})")
 
     path = need(Path(build) / level / "final" / "final.def")
@@ -224,6 +235,26 @@ def check_spares(report, build, level):
     report.check(f"{level} spare reach", worst <= SPARE_REACH_MAX[level],
                  f"farthest row point {worst:.1f} um from a general spare at ({at[0]:.1f}, {at[1]:.1f}) "
                  f"(at most {SPARE_REACH_MAX[level]:g} um)")
+
+
+def check_part(report, build, sizes, targets):
+    layout = read_def(need(Path(build) / TOP / "final" / "final.def"))
+    die_x1, die_y1, die_x2, die_y2 = layout["die"]
+    width, height = die_x2 - die_x1, die_y2 - die_y1
+    area = width * height
+    low, high = targets["aspect"]
+    report.check(f"{TOP} die area", area <= targets["die_area_max"],
+                 f"{area:,.0f} um2, {width:.3f} x {height:.3f} um (at most {targets['die_area_max']:,.0f})")
+    report.check(f"{TOP} aspect", low <= width / height <= high, f"{width / height:.3f} ({low:g} to {high:g})")
+    for level, wanted in targets["srams"].items():
+        placed = {}
+        for component in read_def(need(Path(build) / level / "final" / "final.def"))["components"]:
+            if component["master"].startswith("fakeram"):
+                placed[component["master"]] = placed.get(component["master"], 0) + 1
+        report.check(f"{level} SRAMs", placed == wanted,
+                     ", ".join(f"{count} {name}" for name, count in sorted(placed.items()))
+                     + ("" if placed == wanted else " (plan " + ", ".join(
+                         f"{count} {name}" for name, count in sorted(wanted.items())) + ")"))
 
 
 def check_top_cells(report, signoff, build, suffix):
@@ -265,13 +296,16 @@ def main():
                         help="folder of the flat timing reports, MODE.CORNER.rpt")
     parser.add_argument("--grade", help="speed grade: sign-off folders are LEVEL-GRADE")
     parser.add_argument("--period", type=float, help="the grade's core_clk period in ps")
+    parser.add_argument("--part", choices=sorted(PART_TARGETS), help="derivative: sign-off folders are LEVEL-PART")
     parser.add_argument("--constraints", default="constraints", help="folder of the 1.06 GHz constraints")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
     if bool(args.grade) != bool(args.period):
         parser.error("--grade and --period go together")
-    suffix = f"-{args.grade}" if args.grade else ""
+    if args.grade and args.part:
+        parser.error("--grade and --part exclude each other")
+    suffix = f"-{args.grade or args.part}" if args.grade or args.part else ""
     setup_min = GRADE_FLAT_SETUP_MIN_PS if args.grade else FLAT_SETUP_MIN_PS
 
     report = Report()
@@ -294,7 +328,10 @@ def main():
               (TOP, lambda: check_top_cells(report, args.signoff, args.build, suffix))]
     if args.grade:
         steps.append(("grade clocks", lambda: check_grade(report, args.constraints, args.grade, args.period)))
-    steps += [(level, lambda level=level: check_spares(report, args.build, level))
+    planned = dict(PART_TARGETS[args.part]["spares"]) if args.part else {}
+    if args.part:
+        steps.append((TOP, lambda: check_part(report, args.build, sizes, PART_TARGETS[args.part])))
+    steps += [(level, lambda level=level: check_spares(report, args.build, level, planned.get(level)))
               for level in PARTITIONS + (TOP,)]
     for name, step in steps:
         try:

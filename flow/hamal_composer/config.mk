@@ -30,3 +30,8 @@ export MAX_ROUTING_LAYER = M6
 ifneq ($(HAMAL_GRADE),)
 -include $(HAMAL_ROOT)/flow/$(DESIGN_NAME)/$(HAMAL_GRADE).mk
 endif
+
+# DERIVATIVE
+ifneq ($(HAMAL_PART),)
+include $(HAMAL_ROOT)/flow/$(DESIGN_NAME)/$(HAMAL_PART).mk
+endif

@@ -37,3 +37,8 @@ export MAX_ROUTING_LAYER = M5
 ifneq ($(HAMAL_GRADE),)
 -include $(HAMAL_ROOT)/flow/$(DESIGN_NAME)/$(HAMAL_GRADE).mk
 endif
+
+# DERIVATIVE
+ifneq ($(HAMAL_PART),)
+include $(HAMAL_ROOT)/flow/$(DESIGN_NAME)/$(HAMAL_PART).mk
+endif

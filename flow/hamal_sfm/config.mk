@@ -58,3 +58,8 @@ export PARTITION_SRAM_MW = hamal_lane 32 hamal_composer 15.5
 ifneq ($(HAMAL_GRADE),)
 -include $(HAMAL_ROOT)/flow/$(DESIGN_NAME)/$(HAMAL_GRADE).mk
 endif
+
+# DERIVATIVE
+ifneq ($(HAMAL_PART),)
+include $(HAMAL_ROOT)/flow/$(DESIGN_NAME)/$(HAMAL_PART).mk
+endif

@@ -94,7 +94,8 @@ foreach inst [$block getInsts] {
 # HIT FLOPS
 # A pair's hit flop drives both walkers' gates, so it stands in the pair's
 # channel between their selects.
-for {set pair 0} {$pair < 4} {incr pair} {
+set pairs [expr {[dict size $select_centres] / 2}]
+for {set pair 0} {$pair < $pairs} {incr pair} {
   lassign [dict get $select_centres [expr {2 * $pair}]] x1 y1
   lassign [dict get $select_centres [expr {2 * $pair + 1}]] x2 y2
   place_cluster spare_hit$pair $::env(SPARE_HIT_KINDS) [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
@@ -102,11 +103,11 @@ for {set pair 0} {$pair < 4} {incr pair} {
 
 # HIT COMPARE
 # The address-stage class copy of pair p is element p of an unpacked array,
-# which synthesis flattens with element 0 in the top bits: bits 5(3-p) to
-# 5(3-p)+4 of address_class.
-for {set pair 0} {$pair < 4} {incr pair} {
+# which synthesis flattens with element 0 in the top bits: bits 5(P-1-p) to
+# 5(P-1-p)+4 of address_class, for P pairs.
+for {set pair 0} {$pair < $pairs} {incr pair} {
   set flops {}
-  set low [expr {5 * (3 - $pair)}]
+  set low [expr {5 * ($pairs - 1 - $pair)}]
   for {set bit $low} {$bit < $low + 5} {incr bit} {
     lappend flops {*}[named "^u_class_stage\\.address_class\\\[$bit\\\]"]
   }
