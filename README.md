@@ -246,11 +246,11 @@ which one runs each step.
 | `rtl/` | SystemVerilog RTL: `common/` (package, wrappers, ring station), `lane/`, `composer/`, `top/` |
 | `tb/` | the self-checking top testbench, the lane testbench on the lane's own ports, and the SRAM models |
 | `model/` | the Python reference model and the test-case generator |
-| `tests/` | model tests, generated cases, the four-state and scan benches |
+| `tests/` | model tests, generated cases (`cases/`, and `cases-w6/` for the six-walker derivative), the four-state and scan benches |
 | `constraints/` | SDC for each level in the `func` and `shift` modes |
 | `flow/` | layout settings by stage, the floorplan generator and the flow's Tcl hooks |
 | `scripts/` | floorplan, targets and flat-timing checks, layout pictures |
-| `signoff/` | sign-off configurations of both revisions and the locked limits (open items would go to `tb/pending`) |
+| `signoff/` | sign-off configurations of both revisions, of the g1150 grade and of the w6 derivative, and the locked limits. Open items go to `signoff/pending` and `tb/pending`, a row each with its figure and cause, under `LEVEL:CHECK` for a sign-off check and under a key without a colon for one of the project's own checks |
 | `eco/` | the delimiter change: RTL, model and testbench patches, the ECO script and its point finder |
 | `designs/` | design descriptions for the sign-off command |
 | `doc/` | the plan, the interface specification, integration and hand-off notes, the review tables |
