@@ -1,6 +1,6 @@
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -804,11 +804,11 @@
+@@ -817,11 +817,11 @@
      write(hm.lane_station(2), hm.START_BASE + 5, automaton.starts[5])
      read(hm.lane_station(2), hm.START_BASE + 5, automaton.starts[5])
  
@@ -14,7 +14,7 @@
  
      read(hm.lane_station(1), hm.TABLE_WRITE, 0)
      read(hm.lane_station(0), 0x08, 0)
-@@ -1219,6 +1219,142 @@
+@@ -1241,6 +1241,143 @@
           walkers_case, stall_case, every_slot_case, wide_case, table_cut_case]
  
  
@@ -27,8 +27,9 @@
 +DELIMITER_SCENARIOS = ["middle", "first", "pair", "last", "accepting", "kept", "head"]
 +
 +
-+def delimiter_automaton():
++def delimiter_automaton(walkers=hm.START_COUNT):
 +    automaton = shuffle_automaton(919, DELIMITER_ACCEPT_CLASS, {})
++    automaton.starts = hm.host_starts(SPREAD_STARTS, walkers)
 +    for state in DELIMITER_MATCHES:
 +        target, _ = automaton.table[state, DELIMITER_CLASS]
 +        automaton.table[state, DELIMITER_CLASS] = (target, 1)
@@ -94,7 +95,7 @@
 +    return pieces, records
 +
 +
-+def delimiter_traffic(automaton):
++def delimiter_traffic(automaton, walkers=hm.START_COUNT):
 +    """Every scenario once on every lane: each round binds four bodies of one length at once."""
 +    rng = random.Random(13)
 +    walker = Walker(automaton, DELIMITER_ACCEPT_CLASS, rng)
@@ -112,7 +113,7 @@
 +            scenario = DELIMITER_SCENARIOS[(number + lane) % count]
 +            # around the beat boundaries, where paced beats leave bubbles
 +            delimiter_at = [7, 8, 15, 16, rng.randint(20, 40)][(number + 2 * lane) % 5]
-+            (head, body, tail), records = delimiter_flow(walker, scenario, flow, (number + lane) % 8,
++            (head, body, tail), records = delimiter_flow(walker, scenario, flow, (number + lane) % walkers,
 +                                                         length, delimiter_at)
 +            body.pace = 3 * (number % 2)
 +            heads.append(head)
@@ -134,20 +135,20 @@
 +    return extra
 +
 +
-+def delimiter_case():
-+    automaton = delimiter_automaton()
++def delimiter_case(walkers=hm.START_COUNT):
++    automaton = delimiter_automaton(walkers)
 +    automaton.delimiter = hm.Delimiter(DELIMITER_CLASS, enable=True)
-+    spec = Spec(automaton=automaton, short=[], long=[], single=[], filler=[])
-+    phases, expect = delimiter_traffic(automaton)
++    spec = Spec(automaton=automaton, short=[], long=[], single=[], filler=[], walkers=walkers)
++    phases, expect = delimiter_traffic(automaton, walkers)
 +    return Case("delimiter", spec, phases, extra_ring=delimiter_extra(automaton), expect=expect)
 +
 +
-+def delimiter_off_case():
++def delimiter_off_case(walkers=hm.START_COUNT):
 +    """The same traffic with the class programmed and the enable off, as the base revision scans it."""
-+    automaton = delimiter_automaton()
++    automaton = delimiter_automaton(walkers)
 +    automaton.delimiter = hm.Delimiter(DELIMITER_CLASS, enable=False)
-+    spec = Spec(automaton=automaton, short=[], long=[], single=[], filler=[])
-+    phases, _ = delimiter_traffic(delimiter_automaton())
++    spec = Spec(automaton=automaton, short=[], long=[], single=[], filler=[], walkers=walkers)
++    phases, _ = delimiter_traffic(delimiter_automaton(walkers), walkers)
 +    return Case("delimiter_off", spec, phases, extra_ring=delimiter_extra(automaton))
 +
 +
@@ -159,7 +160,7 @@
  def hex_file(path, values, width):
 --- a/model/hamal_model.py
 +++ b/model/hamal_model.py
-@@ -40,6 +40,30 @@
+@@ -42,6 +42,30 @@
      return 1 + lane
  
  
@@ -190,7 +191,7 @@
  # AUTOMATON
  
  @dataclass
-@@ -47,6 +71,7 @@
+@@ -49,6 +73,7 @@
      classes: list               # 256 class numbers
      table: dict                 # (state, class) -> (next state, accept)
      starts: list                # eight start states
@@ -198,7 +199,7 @@
  
      def step(self, state, byte_class):
          entry = self.table.get((state, byte_class))
-@@ -54,6 +79,13 @@
+@@ -56,6 +81,13 @@
              raise KeyError(f"table entry ({state}, {byte_class}) was never written")
          return entry
  
@@ -212,7 +213,7 @@
      def reachable_states(self):
          seen = set(self.starts)
          work = list(self.starts)
-@@ -144,7 +176,7 @@
+@@ -154,7 +186,7 @@
          accept = 0
          offset = 0
          for index, byte_class in enumerate(byte_classes):

@@ -3,6 +3,7 @@ from dataclasses import dataclass, field, replace
 # SIZES
 
 START_COUNT = 8
+WALKER_COUNTS = (6, 7, 8)
 CLASS_COUNT = 32
 STATE_COUNT = 128
 FLOW_COUNT = 256
@@ -29,6 +30,7 @@ DONE = 1
 
 CONTROL = 0x00
 TOP_STATUS = 0x01
+LANE_STATUS = 0x00
 START_BASE = 0x10
 TABLE_DATA_BASE = 0x20
 TABLE_WRITE = 0x24
@@ -135,10 +137,18 @@ class Column:
     offset: int = 0
 
 
-def scan(automaton, data):
+def host_starts(starts, walkers=START_COUNT):
+    """Start set that the host programs into a lane of the given walker count."""
+    result = list(starts[:walkers])
+    for index in range(walkers, START_COUNT):
+        result.append(result[index - walkers])
+    return result
+
+
+def scan(automaton, data, walkers=START_COUNT):
     byte_classes = [automaton.classes[byte] for byte in data]
     columns = []
-    for start in automaton.starts:
+    for start in automaton.starts[:walkers]:
         state = start
         match = False
         accept = 0
@@ -151,7 +161,9 @@ def scan(automaton, data):
                 offset = index
             state = target
         columns.append(Column(end=state, match=match, accept=accept, offset=offset))
-    return columns
+
+    # A lane with fewer walkers repeats column j - walkers in column j, whatever start j holds.
+    return [columns[index % walkers] for index in range(START_COUNT)]
 
 
 def pack_transfer_map(columns):
@@ -233,6 +245,10 @@ class Record:
 
     def line(self):
         return self.data() | (self.port << 64)
+
+
+def lane_status(lane, walkers=START_COUNT, idle=True):
+    return int(idle) | (lane << 8) | (walkers << 12)
 
 
 def ring_packet(station, op, address, data=0, tag=0, status=0):

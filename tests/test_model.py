@@ -1,3 +1,4 @@
+import shutil
 import sys
 from pathlib import Path
 
@@ -12,6 +13,7 @@ from hamal_model import Column, Record
 
 STARTS = [0, 1, 2, 3, 4, 5, 6, 7]
 FLOW = 9
+SIX_WALKER_CASES = ROOT / "tests" / "cases-w6"
 
 
 # HELPERS
@@ -415,6 +417,72 @@ def test_append_at_the_wrapped_end():
     composer.take(piece(0x400, 1024))
     state = composer.flows[FLOW]
     assert (state.base, state.next, composer.pending) == (0xFFFFFC00, 0x800, [])
+
+
+# SIX WALKERS
+
+def test_host_starts():
+    starts = [0, 1, 2, 3, 5, 6, 7, 8]
+    assert hm.host_starts(starts, 6) == [0, 1, 2, 3, 5, 6, 0, 1]
+    assert hm.host_starts(starts, 7) == [0, 1, 2, 3, 5, 6, 7, 0]
+    assert hm.host_starts(starts, 8) == starts
+
+
+def test_six_walkers_repeat_columns_0_and_1():
+    automaton = tiny_automaton()
+    automaton.starts = hm.host_starts([0, 1, 3, 4, 5, 2], 6)
+    for data in (b"bxab", b"cc", b"xcccd", b"a"):
+        columns = hm.scan(automaton, data, 6)
+        assert columns[6:] == columns[:2]
+        assert columns == hm.scan(automaton, data)
+
+
+def test_six_walkers_ignore_start_states_6_and_7():
+    automaton = tiny_automaton()
+    automaton.starts = [0, 1, 3, 4, 5, 2, 6, 3]
+    six = hm.scan(automaton, b"cc", 6)
+    eight = hm.scan(automaton, b"cc")
+    assert six[:6] == eight[:6]
+    assert six[6:] == six[:2] != eight[6:]
+
+
+def test_lane_status_holds_walker_count():
+    assert (hm.lane_status(2, 6), hm.lane_status(0, idle=False)) == (0x6201, 0x8000)
+
+
+def test_six_walker_cases_program_the_host_rule():
+    for folder in sorted(SIX_WALKER_CASES.iterdir()):
+        starts = {}
+        for line in (folder / "ring.hex").read_text().splitlines()[2:]:
+            packet = int(line, 16)
+            address = packet >> 16 & 0xFFFF
+            if packet >> 10 & 3 == hm.WRITE and hm.START_BASE <= address < hm.START_BASE + 8:
+                starts.setdefault(packet >> 12 & 0xF, {})[address - hm.START_BASE] = packet >> 32
+        assert len(starts[hm.ALL_LANES_STATION]) == len(starts[hm.COMPOSER_STATION]) == 8, folder.name
+        for station, values in starts.items():
+            assert [values.get(index) for index in (6, 7)] == [values.get(index) for index in (0, 1)], folder.name
+
+
+def test_six_walker_cases_are_current():
+    assert gen_cases.main(["--check", "--quiet", "--walkers", "6", "--out", str(SIX_WALKER_CASES)]) == 0
+
+
+def test_check_finds_a_changed_expectation(tmp_path):
+    shutil.copytree(SIX_WALKER_CASES / "latency", tmp_path / "latency")
+    arguments = ["--check", "--quiet", "--walkers", "6", "--out", str(tmp_path), "--case", "latency"]
+    assert gen_cases.main(arguments) == 0
+
+    # the first record's offset moves by one
+    expect = tmp_path / "latency" / "expect.hex"
+    lines = expect.read_text().splitlines()
+    lines[2] = f"{int(lines[2], 16) + (1 << 17):018x}"
+    expect.write_text("\n".join(lines) + "\n")
+    assert gen_cases.main(arguments) == 1
+
+
+def test_check_refuses_eight_walker_cases_at_six():
+    arguments = ["--check", "--quiet", "--walkers", "6", "--out", str(ROOT / "tests" / "cases"), "--case", "workload"]
+    assert gen_cases.main(arguments) == 1
 
 
 # GENERATOR
