@@ -18,9 +18,12 @@ read_sdc $::env(LOOP_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(LOOP_SPEF)
 
+# eight address pins on each walker's SRAM
+set walkers [llength [get_cells -hierarchical *u_table.u_macro]]
+set expected [expr {8 * $walkers}]
 set pins [get_pins -hierarchical *u_table.u_macro/addr_in*]
-if {[llength $pins] != 64} {
-  error "[llength $pins] SRAM address pins found, 64 expected"
+if {$walkers < 6 || [llength $pins] != $expected} {
+  error "[llength $pins] SRAM address pins found on $walkers walkers, $expected expected"
 }
 
 # WORST PATH AT EACH ADDRESS PIN
@@ -63,8 +66,8 @@ foreach entry [split [string trim [read $pin_file]] "\n"] {
   dict set base_slacks [lindex $entry 0] [lindex $entry 1]
 }
 close $pin_file
-if {[dict size $base_slacks] != 64} {
-  error "[dict size $base_slacks] base address pins in $table, 64 expected"
+if {[dict size $base_slacks] != $expected} {
+  error "[dict size $base_slacks] base address pins in $table, $expected expected"
 }
 set spent {}
 dict for {pin entry} $slacks {
