@@ -176,7 +176,10 @@ def main():
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
     view.set_config("text-visible", "false")
-    view.set_config("cell-box-visible", "false")
+    # Instance frames and their names drew the SRAMs' names over one another
+    # along the die edges of a routed top.
+    view.set_config("ghost-cells-visible", "false")
+    view.set_config("min-inst-label-size", "1000000")
     layout = str(Path(args.layout).resolve())
     wanted = {name for name in args.layers.split(",") if name}
     if layout.endswith(".gds"):
