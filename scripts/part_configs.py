@@ -84,8 +84,12 @@ def part_toml(text, level, part, settings, old_sources):
         if old_sources is None:
             return None
         text = SOURCES.sub(lambda _: old_sources, text)
+        rows = len({y for y in re.findall(r'\["M9", [0-9.]+, ([0-9.]+)\]', old_sources.split("sources.VSS")[0])})
+        need(text, r"^# Power feed points stand for the processor's grid", name)
+        need(text, r"^# 43\.2 um across and at eight rows up the die", name)
         text = text.replace("# Power feed points stand for the processor's grid",
                             f"# Power feed points of the {part} top stand for the processor's grid")
+        text = text.replace("# 43.2 um across and at eight rows up the die", f"# 43.2 um across and at {rows} rows up the die")
         goals = (f"\n# The {part} derivative's die.\n[[goal]]\nfigure = \"die_area_um2\"\n"
                  f"max = {settings['top_die_area_max']}\n")
     else:
