@@ -73,10 +73,12 @@ def part_toml(text, level, part, settings, old_sources):
     text = re.sub(rf'^design = "designs/{level}\.json"$', f'design = "designs/{part}/{level}.json"', text, flags=re.M)
     text = re.sub(r'"build/(?!eco/src/)', f'"build/{part}/', text)
     text = re.sub(r'^(  "\+case=[^"]*)"', rf'\1 +cases={cases_folder(part)}"', text, flags=re.M)
-    # the power run is one of the main bench's runs, on its case folder
+    # The power run is the main bench's workload run, which the sign-off names
+    # by its plusargs with the folders left out, and the derivative's run adds
+    # its case folder.
     need(text, r'^workload = "test=workload [^"]*"$', name)
-    bench_cases = ("build/eco/src/" if level.endswith("_eco") else "") + cases_folder(part)
-    text = re.sub(r'^(workload = "test=workload [^"]*)"$', rf'\1 +cases={bench_cases}"', text, flags=re.M)
+    text = re.sub(r'^workload = "test=workload ', f'workload = "test=workload,cases={Path(cases_folder(part)).name} ',
+                  text, flags=re.M)
 
     if level in TOPS:
         if not SOURCES.search(text):
