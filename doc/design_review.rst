@@ -764,3 +764,93 @@ layouts.
      - scan-shift check; flat-timing check (record 'The 1.15 GHz grade: flat
        hold and the composer's chain lengths')
      - open
+
+Review of the six-walker derivative
+-----------------------------------
+
+The derivative's plan was read against the requirements by a reader who had
+no part in the derivative, with the first routed w6 lane and its first
+delimiter change, the w6 composer while it was laid out for the first time,
+the 8-walker layouts and sign-off reports for comparison, and the
+derivative's scripts, settings and configurations. The top was not laid out
+yet. The reader worked the pins and utilization of the new lane and
+composer outlines, the top's aspect and channels, the map wires and the
+latency, the delimiter change on three walker pairs, IR, the 8-walker builds
+left unchanged, and the rescan statement. The first lane and composer had
+been laid out before the reading finished, as trials of the floorplan
+script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 18 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - W1
+     - The delimiter change on the first w6 lane ended at -24.01 ps of setup
+       at SS on ``read_hold[0]``: the base end kept 91 ps and the read-back
+       ``OR2x2`` with the decode's load took 115 ps (105 ps on the 8-walker
+       lane, which had 173 ps). The plan kept a reserve for the walker loop
+       only.
+     - serious
+     - ``read_hold`` bits 0 to 4 and 8 are clocked three ``BUFx2`` later in
+       the w6 lane (plan, 'Delimiter change at six walkers'). The change
+       then ends at +32.2 ps. The ECO itself fails below 20 ps.
+     - the ECO's setup goal, lane sign-off of the revision
+     - fixed
+   * - W2
+     - The delimiter revision's sources could not be made: the Makefile
+       writes the six-walker cases in the patched copy, and the patch's
+       delimiter cases took no walker count (TypeError), which would have
+       stopped every delimiter build, 8-walker and g1150 included.
+     - serious
+     - The patch's delimiter cases take the walker count and the host rule.
+       Its 8-walker cases are byte-identical to before, and the patched
+       copy's 81 tests pass.
+     - ``make eco-sources``, the patched copy's model tests in CI
+     - fixed
+   * - W3
+     - ``make test`` failed while the w6 top had no configuration (no feed
+       points yet), and the part's bench runs lengthen CI.
+     - serious
+     - The top's configurations are written from its first layout's feed
+       points. CI is timed again on a clean clone.
+     - CI
+     - fixed
+   * - W4
+     - Power and IR could not run at any w6 level: the power run named
+       ``test=workload``, which the w6 bench calls
+       ``test=workload,cases=cases-w6``.
+     - serious
+     - The configurations name the derivative's workload run.
+     - power and ir checks of every w6 level
+     - fixed
+   * - W5
+     - The walker-loop check expected 64 SRAM address pins, where a
+       six-walker lane has 48, so it could not judge the 60 ps reserve.
+     - moderate
+     - The check counts eight pins a walker SRAM. On w6 the change takes at
+       most 40.5 ps of the reserve, and the 8-walker lane still passes.
+     - walker-loop check
+     - fixed
+   * - W6
+     - The plan's top column table gave 8.64 um channels and 27.216 um strips
+       where the floorplan script writes 8.208 um and 27.648 um.
+     - minor
+     - The table is taken from the script's output.
+     - plan
+     - fixed
+   * - W7
+     - The lane rows leave 4.32 um at the south edge, where the 8-walker top
+       placed about 835 cells (753 buffers) under its south lanes, and the
+       plan did not say where they go.
+     - minor
+     - The plan says so, and the first top placement and route are read
+       for it: the w6 top routed with 0 violations and its flow setup
+       +46.2 ps.
+     - top sign-off
+     - fixed

@@ -1181,3 +1181,238 @@ The spare plan and the reach limits do not change. A detour of 40 um to a
 spare costs a ``BUFx2`` about 50 ps at SS, which is a larger share of 869
 ps, so the general set serves hold, scan and ring fixes and paths with at
 least that much slack. The delimiter set is placed as at 1.06 GHz.
+
+Six-walker derivative w6
+------------------------
+
+A cheaper part keeps six walkers a lane. The architecture allows 6 to 8, and
+fewer walkers raise the rescan rate but not the throughput, since every
+walker of a lane takes one byte a cycle. A lane then holds six
+``fakeram_256x128`` instead of eight, so the block holds 28 SRAMs instead of
+36. The derivative runs at 1.06 GHz from the same RTL, constraints and limits
+as the 8-walker block, in both revisions, and is built by ``make PART=w6`` in
+its own build folder with the sign-off configurations ``LEVEL-w6``. These
+are written by ``scripts/part_configs.py`` from the 1.06 GHz ones, and add
+the derivative's goals (die area, utilization) to the same locked limits.
+The 8-walker block and its grade keep their files and their layouts.
+
+Walker count
+~~~~~~~~~~~~
+
+Every lane takes ``NUM_WALKERS`` from one package setting,
+``hamal_pkg::LANE_WALKERS``, which the macro ``HAMAL_LANE_WALKERS`` sets (8
+when it is not given). The derivative's design descriptions and its
+synthesis give 6. The top instantiates its lanes without a parameter, as a
+hardened block must be instantiated, so the one setting reaches the lanes'
+RTL, their netlists and the top's simulation alike. The transfer map stays
+208 bits: columns 6 and 7 repeat columns 0 and 1, and the host programs start
+states 6 and 7 equal to start states 0 and 1, in the lanes and in the
+composer. The composer's RTL, its ports and its netlist do not change. The
+lane's identity register reads 6 in bits 15:12.
+
+The derivative's testbench cases are written by the model at six walkers
+into ``tests/cases-w6``, with the start states set by that rule, and the
+locked testbench reads them there (``+cases``) on RTL and on netlists, at the
+lane and at the top.
+
+Lane
+~~~~
+
+The six SRAMs stand in three facing pairs with a walker channel in each
+pair, so the lane is 6 x 16.72 + 3 x 11.488 = 134.784 um wide. Synthesis at
+six walkers gives 6,561 cells (2,523 registers) against 7,208 (2,692) at
+eight. The floorplan script takes the pair count from the SRAMs of the
+netlist and sizes the height for the routed area at 56%:
+
+- SRAMs: 6 x 1,404.5 = 8,427 um2.
+- Cells with scan flops, tie cells and port buffers: 1,499 um2, grown by 4%
+  for the tree and repair, 1,559 um2, and taps 80 um2.
+- Outline: (8,427 + 1,559 + 80) / 0.56 = 17,975 um2, so 133.92 um (62 rows of
+  2.16 um) at 134.784 um, 18,050 um2 (55.8%).
+
+The logic strip is 47.9 um tall against 43.6 um in the 8-walker lane,
+because the byte stage, class stage, ring station and map builder do not
+shrink with the walker count. The pins keep their sides (``frag_*`` and the
+ring input west, ``map_*`` and the ring output east).
+
+Composer
+~~~~~~~~
+
+The composer's netlist is the 8-walker one (47,099 cells). Its height follows
+the lane rows, which sets the die's height, and its width keeps 56%:
+(14,946 um2 placed) / 0.56 over a height of 2 x 133.92 + 8.64 + 4.32 - 8.64 =
+272.16 um gives 98.064 um, 26,689 um2 (91.584 x 291.6 um in the 8-walker
+block). The SRAMs stay in the four corners. The band of the west edge
+between the context and pending-map SRAMs, which holds the 1,132 map and
+bind inputs at three tracks apart (163 um), becomes 179.4 um instead of
+198.8 um. A shorter, wider composer would widen the die towards the aspect
+goal, but below about 256 um its west band could not hold the inputs at
+three tracks, which the 8-walker composer needed against overflow.
+
+The map inputs get their hold cells after routing, on the extraction, as in
+the g1150 composer. Hold repair at the tree had put up to 142 ps at SS of
+hold cells on them on the tree's estimate of FF, and the first w6 composer
+ended at +12.9 ps of setup on ``lane1_map_data[137]``.
+
+Top
+~~~
+
+The height is the two lane rows, the channel between them and the margins,
+2 x 133.92 + 8.64 + 2 x 4.32 = 285.12 um, which also holds the composer on
+its 8.64 um channel. The columns alone would make the die 412.6 um wide, an
+aspect of 1.45, below the goal of 1.52 to 1.68. The lane rows cannot be
+lower at 56%, and the composer cannot be shorter (above), so the two logic
+strips widen alike until the aspect reaches 1.54:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - width (um)
+   * - dispatcher strip
+     - 27.648
+   * - lanes 0 and 2
+     - 134.784
+   * - plain channel
+     - 8.208
+   * - lanes 1 and 3
+     - 134.784
+   * - plain channel
+     - 8.208
+   * - composer
+     - 98.064
+   * - egress strip
+     - 27.648
+   * - total
+     - 439.344
+
+The die is 439.344 x 285.12 um, 125,266 um2, 17.1% less than the 8-walker
+die (151,042 um2), at an aspect of 1.54. The pin sides do not change
+(ingress west, match and rescan east, ring, scan, clocks and resets south).
+Plain channels stay at 8.208 um between the lane columns and 8.64 um between
+the rows and under the composer, and the strips at 27.6 um keep their 14 um
+floor with room for the top's hold cells. The lane rows now leave only
+4.32 um at the north and south edges, where the 8-walker top had 17 to 19 um
+and placed about 800 repeaters under its south lanes. Those repeaters stand
+in the strips and channels instead, and the first placement is read for
+them.
+
+Map wires and latency
+~~~~~~~~~~~~~~~~~~~~~
+
+The longest map wire still runs from lane 0 across lane 1 to the composer.
+Lane 0's east edge now stands at 162.4 um and the composer's west edge at
+313.6 um, so the wire is about 151 um long against 197 um in the 8-walker
+block. The bytes of lane 1 cross lane 0, 134.8 um instead of 179.7 um. The
+pipeline keeps its registers, so the compose latency stays 13 cycles, and
+every top wire is shorter than the one that the 8-walker block closed at
+1.06 GHz.
+
+Spares
+~~~~~~
+
+The lane's general set stands on a 3 x 2 grid, one column over each walker
+channel, at about 45 um apart as in the 8-walker lane, under the same 60 um
+reach. The delimiter set is placed by the same query for three pairs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - 8 walkers
+     - 6 walkers
+   * - general (11 cells each)
+     - 88
+     - 66
+   * - entry gates, two per walker (7 each)
+     - 112
+     - 84
+   * - hit flops, one per pair (4 each)
+     - 16
+     - 12
+   * - compare, one per pair (9 each)
+     - 36
+     - 27
+   * - register decode
+     - 46
+     - 46
+   * - total
+     - 298
+     - 235
+
+The delimiter change gates eight entry bits a walker, 48 ``AND2x2`` at six
+walkers, which are exactly the 48 in the entry clusters. The lane's 235
+spares are 2.8% of its 8,436 placed cells (first layout), within 3.5%. The
+composer and the top keep their sets (572 and 170 cells).
+
+Delimiter change at six walkers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change is the same metal-only ECO on the derivative's routed base lane,
+from the same patches. The point finder and the ECO script count the walker
+pairs from the lane's SRAMs, so the change gates 6 x 8 entry bits and builds
+three hits and three compares. Two reserves in the base lane carry it:
+
+- The walker loop keeps 60 ps at every SRAM address pin for the entry gates,
+  as in the 8-walker lane, and the walker-loop check judges the change pin by
+  pin against it.
+- The read-back of the delimiter register ORs its fields into
+  ``read_hold`` bits 0 to 4 and 8 ahead of the flops, which costs those ends
+  an ``OR2x2`` and the decode's load on the station's address flops, about
+  110 ps at SS in both lanes. The 8-walker lane had that much by chance. The
+  six-walker lane clocks those six flops three ``BUFx2`` later (about 70 ps
+  at SS), which their onward paths, the ring crossing timed without clock
+  latency, do not feel. The ECO fails below 20 ps of setup, so the reserve
+  is checked on every build.
+
+Rescan rate
+~~~~~~~~~~~
+
+A fragment leaves on the rescan port when its flow's run cannot be resolved
+from the maps, because the state in which the previous fragment ended is not
+in the lane's start set. With six walkers the start set holds six states,
+so a fragment boundary that falls in either of the two states dropped from
+the 8-walker set misses. ``model/rescan_rate.py`` counts with the model the
+share of fragments at or after their flow's first miss or abandon record,
+which the upstream must scan again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - workload
+     - fragments
+     - 8 walkers
+     - 6 walkers
+   * - sustained workload (the workload case's six flows, 250 rounds)
+     - 6,000
+     - 20.83%
+     - 25.28%
+   * - boundaries in eight start states, used evenly
+     - 4,000
+     - 0.00%
+     - 32.35%
+
+The sustained workload's share is mostly the two flows that the case plants
+to miss, and only one of its flows crosses a boundary in a dropped state.
+Where boundaries spread evenly over eight plausible states, a quarter of the
+boundaries miss at six walkers and every later fragment of a missed flow is
+scanned again, which gives about a third. Throughput, the lane cycles for
+1,500 bytes, the compose latency and the chain cycles do not depend on the
+walker count, and the bench measures them at six walkers against the same
+limits.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+A lane's SRAMs draw 6 x 4 = 24 mW instead of 32 mW, and the lane's logic
+shrinks by about a tenth, so the lane's drop falls with its current. The top
+keeps its grid pitch (21.6 um mesh, feed points every 43.2 um), and its feed
+points are read from the derivative's own grid into its sign-off
+configuration.
+
+Scan chains
+~~~~~~~~~~~
+
+The chain counts do not change (8 a lane, 30 in the composer, 10 at the
+top), and each clock's flops share its chains in bands of equal size, so a
+lane's chains are shorter by its fewer flops.
