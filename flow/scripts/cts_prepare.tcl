@@ -16,6 +16,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 1000 "[llength $::sram_clock_pins] SRAM clock pins held off the tree"
 
+# SETUP RESERVE
+# Ends that a later metal-only change will lengthen keep SETUP_RESERVE ps of
+# setup beyond the repair margin, as uncertainty at their clock pins. The
+# stages after the tree read it from the SDC that this stage writes, and
+# sign-off times these ends without it.
+if {[info exists ::env(SETUP_RESERVE_PINS)] && $::env(SETUP_RESERVE_PINS) ne ""} {
+  set reserve_pins [get_pins $::env(SETUP_RESERVE_PINS)]
+  set_clock_uncertainty -setup [expr {30 + $::env(SETUP_RESERVE)}] $reserve_pins
+  utl::info FLW 1002 "[llength $reserve_pins] clock pins keep $::env(SETUP_RESERVE) ps of setup in reserve"
+}
+
 # CLOCK GATE COPIES
 # A gate in front of many registers sits high in its own subtree and checks
 # its enable against an early clock, and the ready inputs reach such enables.
