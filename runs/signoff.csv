@@ -130,19 +130,19 @@ hamal_lane-w6,bench_chain_cycles_per_map,1
 hamal_lane-w6,bench_compose_latency_cycles,12
 hamal_lane-w6,bench_cycles,12204
 hamal_lane-w6,bench_lane_cycles_1500,1504
-hamal_lane-w6,cell_area_um2,1561.98
+hamal_lane-w6,cell_area_um2,1562.47
 hamal_lane-w6,core_area_um2,18050.3
 hamal_lane-w6,die_area_um2,18050.3
 hamal_lane-w6,excepted_endpoints,512
 hamal_lane-w6,exceptions,34
-hamal_lane-w6,hold_slack_ns,0.005547
+hamal_lane-w6,hold_slack_ns,0.006151
 hamal_lane-w6,max_delays_ns,11.112
 hamal_lane-w6,period_ns,0.943
-hamal_lane-w6,power_mw,43.4543
-hamal_lane-w6,setup_slack_ns,0.03367
+hamal_lane-w6,power_mw,43.431
+hamal_lane-w6,setup_slack_ns,0.035103
 hamal_lane-w6,synth_cells,6555
 hamal_lane-w6,timed_endpoints,12590
-hamal_lane-w6,wire_length_um,118910
+hamal_lane-w6,wire_length_um,118972
 hamal_lane_eco,bench_bytes_per_cycle,3.989
 hamal_lane_eco,bench_chain_cycles_per_map,1
 hamal_lane_eco,bench_compose_latency_cycles,12
