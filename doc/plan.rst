@@ -1415,4 +1415,6 @@ Scan chains
 
 The chain counts do not change (8 a lane, 30 in the composer, 10 at the
 top), and each clock's flops share its chains in bands of equal size, so a
-lane's chains are shorter by its fewer flops.
+lane's chains are shorter by its fewer flops. The first routed w6 lane has
+2,398 ``core_clk`` flops on its seven chains (342 or 343 each) and 133 on
+its ``ring_clk`` chain. The composer keeps 29 chains of 397 and one of 109.

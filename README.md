@@ -194,6 +194,40 @@ What is open for the grade:
   compared); their slack rows and the delimiter top's power were renewed on
   the released layouts.
 
+## The six-walker derivative (w6)
+
+The derivative is a cheaper part with six walkers a lane, and so six
+SRAMs a lane and 28 in the block instead of 36, on a die 17% smaller. It
+runs at 1.06 GHz from the same RTL, constraints and locked limits, in both
+revisions. `make signoff PART=w6` builds it in `build/w6`, with the lanes'
+walker count set by the one RTL macro `HAMAL_LANE_WALKERS` (default 8), its
+floorplan settings in `flow/LEVEL/w6.mk`, its cases in `tests/cases-w6`
+(written by `model/gen_cases.py --walkers 6`), and signs it off with the
+configurations `signoff/LEVEL-w6.toml`, which `scripts/part_configs.py`
+writes from the 1.06 GHz ones with the derivative's goals (die area,
+utilization) and its top's power feed points. Plain `make signoff` and
+`make signoff GRADE=g1150` build what releases 1.2 and 1.3 built. The
+derivation is in the design plan ('Six-walker derivative w6'), its review
+in the design review ('Review of the six-walker derivative').
+
+![Routed top of the derivative](doc/top_w6_routed.png)
+
+The derivative's routed top at the same scale as the 8-walker top above
+(M4 to M6, drawn by `scripts/layout_picture.py` from the merged GDS of the
+working build whose levels were signed off): lanes of three walker pairs, the composer
+redrawn to the lower lane rows, and both logic strips widened to keep the
+aspect.
+
+**Status: every level of both revisions signed off one by one; release 1.4
+is not made yet.** Each of the six levels gave SIGNOFF PASS in a whole run
+of its own on the working build (records `runs/w6-first-placement.rst`,
+`runs/w6-closure.rst`), and those runs wrote the derivative's rows of
+`runs/signoff.csv`. The clean-checkout release run
+(`make signoff PART=w6 SIGNOFF_FLAGS=--release`) has not been run. The
+8-walker layouts built from commit 0eb8240 of this work equal release 1.2
+and release 1.3 at all six levels each (`make layout-sums` against
+`runs/release-1.2.sums` and `runs/release-1.3.sums`).
+
 ## RTL freeze
 
 The RTL is frozen at commit beff0be. The frozen outline is a die of
