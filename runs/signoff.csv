@@ -179,6 +179,24 @@ hamal_lane_eco-g1150,setup_slack_ns,0.005172
 hamal_lane_eco-g1150,synth_cells,7212
 hamal_lane_eco-g1150,timed_endpoints,13844
 hamal_lane_eco-g1150,wire_length_um,155502
+hamal_lane_eco-w6,bench_bytes_per_cycle,3.989
+hamal_lane_eco-w6,bench_chain_cycles_per_map,1
+hamal_lane_eco-w6,bench_compose_latency_cycles,12
+hamal_lane_eco-w6,bench_cycles,12204
+hamal_lane_eco-w6,bench_lane_cycles_1500,1504
+hamal_lane_eco-w6,cell_area_um2,1562.47
+hamal_lane_eco-w6,core_area_um2,18050.3
+hamal_lane_eco-w6,die_area_um2,18050.3
+hamal_lane_eco-w6,excepted_endpoints,512
+hamal_lane_eco-w6,exceptions,34
+hamal_lane_eco-w6,hold_slack_ns,0.006156
+hamal_lane_eco-w6,max_delays_ns,11.112
+hamal_lane_eco-w6,period_ns,0.943
+hamal_lane_eco-w6,power_mw,43.4376
+hamal_lane_eco-w6,setup_slack_ns,0.035281
+hamal_lane_eco-w6,synth_cells,6658
+hamal_lane_eco-w6,timed_endpoints,12608
+hamal_lane_eco-w6,wire_length_um,121030
 hamal_sfm,bench_bytes_per_cycle,3.989
 hamal_sfm,bench_chain_cycles_per_map,1
 hamal_sfm,bench_compose_latency_cycles,12
