@@ -685,6 +685,69 @@ flow's own reports. Area is the die area.
      - 0
      - 0
      - 151,042
+   * - w6-first-placement
+     - lane, w6
+     - routed (flow)
+     - +31.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 18,050
+   * - w6-first-placement
+     - composer, w6
+     - routed (flow); sign-off timing +12.9
+     - +12.4
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 26,689
+   * - w6-first-placement
+     - top, w6
+     - routed (flow)
+     - +46.2
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 125,266
+   * - w6-closure
+     - lane, w6
+     - SIGNOFF PASS
+     - +35.1
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 18,050
+   * - w6-closure
+     - composer, w6
+     - SIGNOFF PASS
+     - +33.2
+     - 0
+     - +5.5
+     - 0
+     - 0
+     - 26,689
+   * - w6-closure
+     - top, w6
+     - SIGNOFF PASS
+     - +62.2
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 125,266
+   * - w6-closure
+     - delimiter lane, w6
+     - SIGNOFF PASS
+     - +35.3
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 18,050
 
 The records:
 
@@ -723,3 +786,5 @@ The records:
 - top-g1150-scan-ports.rst
 - grade-closure-2.rst
 - release-1.3.rst
+- w6-first-placement.rst
+- w6-closure.rst
