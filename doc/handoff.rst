@@ -33,6 +33,15 @@ its own (``core_clk`` at 869 ps in ``func``); its outline, pins and port
 budgets are those above, and a part of either grade fits the same place in
 the chip.
 
+The six-walker derivative (w6) is delivered in the same two revisions, from
+``make PART=w6 handoff``, in ``build/w6/handoff/base/`` and
+``build/w6/handoff/delimiter/``. It is another block for the chip: its die
+is 439.344 x 285.12 um against 495.936 x 304.56 um, its lane and composer
+views have their own outlines, and its lanes report six walkers in bits
+15:12 of ``STATUS``. The host must program start states 6 and 7 equal to
+start states 0 and 1 in the lanes and the composer. Its pins keep their
+sides and port budgets, and its timing is that of the 1.06 GHz block.
+
 Masks
 -----
 

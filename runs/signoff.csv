@@ -89,6 +89,24 @@ hamal_composer_eco-g1150,setup_slack_ns,0.003243
 hamal_composer_eco-g1150,synth_cells,46940
 hamal_composer_eco-g1150,timed_endpoints,50252
 hamal_composer_eco-g1150,wire_length_um,549459
+hamal_composer_eco-w6,bench_bytes_per_cycle,3.989
+hamal_composer_eco-w6,bench_chain_cycles_per_map,1
+hamal_composer_eco-w6,bench_compose_latency_cycles,12
+hamal_composer_eco-w6,bench_cycles,12204
+hamal_composer_eco-w6,bench_lane_cycles_1500,1504
+hamal_composer_eco-w6,cell_area_um2,9688.91
+hamal_composer_eco-w6,core_area_um2,26689.1
+hamal_composer_eco-w6,die_area_um2,26689.1
+hamal_composer_eco-w6,excepted_endpoints,192
+hamal_composer_eco-w6,exceptions,34
+hamal_composer_eco-w6,hold_slack_ns,0.005533
+hamal_composer_eco-w6,max_delays_ns,11.112
+hamal_composer_eco-w6,period_ns,0.943
+hamal_composer_eco-w6,power_mw,33.9831
+hamal_composer_eco-w6,setup_slack_ns,0.033205
+hamal_composer_eco-w6,synth_cells,47099
+hamal_composer_eco-w6,timed_endpoints,50252
+hamal_composer_eco-w6,wire_length_um,524889
 hamal_lane,bench_bytes_per_cycle,3.989
 hamal_lane,bench_chain_cycles_per_map,1
 hamal_lane,bench_compose_latency_cycles,12
