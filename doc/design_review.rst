@@ -797,9 +797,12 @@ script.
        lane, which had 173 ps). The plan kept a reserve for the walker loop
        only.
      - serious
-     - ``read_hold`` bits 0 to 4 and 8 are clocked three ``BUFx2`` later in
-       the w6 lane (plan, 'Delimiter change at six walkers'). The change
-       then ends at +32.2 ps. The ECO itself fails below 20 ps.
+     - The six ends keep 110 ps of setup beyond the repair margin from the
+       tree on (plan, 'Delimiter change at six walkers'), and the change
+       ends at +32.95 ps. A first fix clocked the six flops later, which
+       lengthened the lane view's latest clock path and made the top clock
+       the lanes up to 77 ps before the composer at FF, so it was replaced.
+       The ECO itself fails below 20 ps.
      - the ECO's setup goal, lane sign-off of the revision
      - fixed
    * - W2

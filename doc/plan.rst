@@ -1360,10 +1360,14 @@ three hits and three compares. Two reserves in the base lane carry it:
   ``read_hold`` bits 0 to 4 and 8 ahead of the flops, which costs those ends
   an ``OR2x2`` and the decode's load on the station's address flops, about
   110 ps at SS in both lanes. The 8-walker lane had that much by chance. The
-  six-walker lane clocks those six flops three ``BUFx2`` later (about 70 ps
-  at SS), which their onward paths, the ring crossing timed without clock
-  latency, do not feel. The ECO fails below 20 ps of setup, so the reserve
-  is checked on every build.
+  six-walker lane keeps 110 ps of setup beyond the repair margin at those six
+  ends from the tree on (``SETUP_RESERVE``, as extra setup uncertainty at
+  their clock pins in the flow, not at sign-off). Clocking the six flops
+  later would give the same room, but it lengthens the latest clock path of
+  the lane's view, which the top's tree balances against the composer's,
+  and the lanes' registers would then clock 56 to 77 ps before the
+  composer's at FF, past the -25 ps floor of the hold budgets. The ECO
+  fails below 20 ps of setup, so the reserve is checked on every build.
 
 Rescan rate
 ~~~~~~~~~~~
