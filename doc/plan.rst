@@ -1412,7 +1412,10 @@ A lane's SRAMs draw 6 x 4 = 24 mW instead of 32 mW, and the lane's logic
 shrinks by about a tenth, so the lane's drop falls with its current. The top
 keeps its grid pitch (21.6 um mesh, feed points every 43.2 um), and its feed
 points are read from the derivative's own grid into its sign-off
-configuration.
+configuration. The sign-off runs of the derivative (``runs/w6-closure.rst``)
+gave 43.4 mW and 0.67% in the lane (58.1 mW and 0.82% with eight walkers),
+34.0 mW and 0.57% in the composer, and 214.0 mW and 0.87% at the top with
+its partitions (272.8 mW and 0.92%) from 77 feed points of each supply.
 
 Scan chains
 ~~~~~~~~~~~

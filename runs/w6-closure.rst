@@ -167,3 +167,46 @@ item. Its new items for the derivative were seen to fail on a copy of the
 layouts with the die 60 um wider (die area 142,373 um2 and aspect 1.751
 failed) and with one lane SRAM taken out of the lane's DEF (5 of 6
 failed).
+
+Delimiter change at six walkers
+-------------------------------
+
+The change is the metal-only ECO of the 8-walker lane, run on the w6 base
+lane's routed database from the same RTL and testbench patches (the model's
+patch gained the walker count for its cases). The point finder and the ECO
+script count three walker pairs from the lane's SRAMs. From the change's
+summary (``build/w6/hamal_lane_eco/final/summary.txt``)::
+
+    cells_added 0
+    cells_removed 0
+    cells_resized 0
+    cells_moved 0
+    spares_used 128 of 210
+    setup 32.95
+    chains before 342 343 343 342 343 343 343 133
+    chains after 342 343 343 342 343 343 343 133
+    spare AND2x2_L 48 of 48
+
+The revision's checks on that lane and the tops built on it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - sign-off of the revision's lane, composer and top
+     - SIGNOFF PASS (29, 29 and 30 passed), setup +35.3 / +33.2 / +62.2 ps
+   * - frozen check with ``base_layers``, no exception
+     - passed in the lane's sign-off
+   * - grid and macros against the base lane
+     - 17,772 grid shapes and 6 SRAMs in both, 0 faults
+   * - merged top GDS below the ECO's first layer
+     - 19 of 19 layers equal (shared-mask check)
+   * - walker loop
+     - at most 39.5 ps taken at one address pin, of 60 ps
+   * - equivalence with the patched RTL, synthesized and routed
+     - both proofs passed
+   * - flat timing across the hierarchy
+     - setup +39.3 ps at SS, hold +7.86 ps at FF and +31.0 ps at SS
+   * - scan shift
+     - every chain, with the base's lengths
