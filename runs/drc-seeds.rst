@@ -199,3 +199,61 @@ runs.
 The grade's seed 2 did not draw the same windows as release 1.2's seed 2
 (18 of 310 differ at the base top), and the script refuses to join lists of
 different configurations, so the two grades' windows are counted apart.
+
+The six-walker derivative (w6)
+------------------------------
+
+Seeds 2 and 3 ran at both tops of the derivative on the working build whose
+levels were signed off (``signoff run signoff/LEVEL-w6.toml --only drc
+--seed N -j 3``), two at a time beside the other sign-off runs. The die has
+1,276 windows, of which each draw judges 256.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - draw
+     - windows judged
+     - judged markers
+     - markers in unjudged rules
+     - minutes
+   * - ``hamal_sfm-w6``
+     - the level's sign-off
+     - 256 of 1,276
+     - 0
+     - 247,208
+     - 34
+   * - ``hamal_sfm-w6``
+     - seed 2
+     - 256 of 1,276
+     - 0
+     - 236,662
+     - 65
+   * - ``hamal_sfm-w6``
+     - seed 3
+     - 256 of 1,276
+     - 0
+     - 237,997
+     - 67
+   * - ``hamal_sfm_eco-w6``
+     - the level's sign-off
+     - 256 of 1,276
+     - 0
+     - 247,222
+     - 42
+   * - ``hamal_sfm_eco-w6``
+     - seed 2
+     - 256 of 1,276
+     - 0
+     - 236,664
+     - 72
+   * - ``hamal_sfm_eco-w6``
+     - seed 3
+     - 256 of 1,276
+     - 0
+     - 238,015
+     - 75
+
+``scripts/drc_windows.py union`` counts 518 of the 1,276 windows (40.6%)
+judged by the three draws of each top together, so 758 windows of each were
+never judged. The release run will draw once more.

@@ -210,3 +210,27 @@ The revision's checks on that lane and the tops built on it:
      - setup +39.3 ps at SS, hold +7.86 ps at FF and +31.0 ps at SS
    * - scan shift
      - every chain, with the base's lengths
+
+Hand-off
+--------
+
+``make PART=w6 handoff-revision`` wrote both revisions' views from the
+working build (``build/w6/handoff/base`` and ``delimiter``). The base
+hand-off built the lanes', the composer's and the top's final results again
+and the delimiter hand-off the revision's levels, each with a final DEF
+identical to the one signed off (the sign-off reports' input digests). Every
+hand-off SDC, written in the sign-off's timer from its parasitics, read back
+against that sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - SDCs
+     - largest difference of worst setup or hold
+   * - base
+     - 18 of 18 passed
+     - 0.000 ps
+   * - delimiter
+     - 18 of 18 passed
+     - 0.001 ps

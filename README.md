@@ -248,8 +248,8 @@ and release 1.3 at all six levels each (`make layout-sums` against
 | power, lane / composer / top | | 43.4 / 34.0 / 214.0 mW | 43.4 / 34.0 / 214.1 mW | 58.1 / 34.2 / 272.8 mW | w6-closure |
 | rescan rate at 8 / 6 walkers | (no target) | sustained workload 20.83% / 25.28%; boundaries in eight start states 0% / 32.35% | the same | | `model/rescan_rate.py` |
 | throughput, lane cycles for 1,500 bytes, compose latency, chain cycles | 3.95, 1,515, 13, 1.0 | 3.989, 1,504, 12, 1.0 | the same | the same | bench |
-| DRC at both tops | no judged marker | each level's draw and seeds 2 and 3: 0 judged markers, 256 of 1,276 windows each, 518 together | SEEDS_ECO | 0; 830 of 1,550 together | drc-seeds |
-| hand-off SDCs read back | within 1 ps of sign-off | 18 of 18 within 0.000 ps | HANDOFF_ECO | 36 of 36 within 0.001 ps | hand-off check |
+| DRC at both tops | no judged marker | each level's draw and seeds 2 and 3: 0 judged markers, 256 of 1,276 windows each, 518 together | the same: 0 judged markers in each of the three draws, 518 windows together | 0; 830 of 1,550 together | drc-seeds |
+| hand-off SDCs read back | within 1 ps of sign-off | 18 of 18 within 0.000 ps | 18 of 18 within 0.001 ps | 36 of 36 within 0.001 ps | hand-off check |
 
 What is open for the derivative:
 
