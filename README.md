@@ -248,6 +248,8 @@ and release 1.3 at all six levels each (`make layout-sums` against
 | power, lane / composer / top | | 43.4 / 34.0 / 214.0 mW | 43.4 / 34.0 / 214.1 mW | 58.1 / 34.2 / 272.8 mW | w6-closure |
 | rescan rate at 8 / 6 walkers | (no target) | sustained workload 20.83% / 25.28%; boundaries in eight start states 0% / 32.35% | the same | | `model/rescan_rate.py` |
 | throughput, lane cycles for 1,500 bytes, compose latency, chain cycles | 3.95, 1,515, 13, 1.0 | 3.989, 1,504, 12, 1.0 | the same | the same | bench |
+| mutants caught, lane / composer / top | 85% of 30, 70% of 20 in control | 97%, 95% / 93%, 100% / 93%, 95% | passed | 93%, 90% / 93%, 100% / 93%, 95% | w6-closure |
+| line and branch coverage | 90% | 100% at every level | the same | the same | w6-closure |
 | DRC at both tops | no judged marker | each level's draw and seeds 2 and 3: 0 judged markers, 256 of 1,276 windows each, 518 together | the same: 0 judged markers in each of the three draws, 518 windows together | 0; 830 of 1,550 together | drc-seeds |
 | hand-off SDCs read back | within 1 ps of sign-off | 18 of 18 within 0.000 ps | 18 of 18 within 0.001 ps | 36 of 36 within 0.001 ps | hand-off check |
 
@@ -295,6 +297,10 @@ model tests, the lane through global placement with its floorplan check and
 an equivalence proof of its netlist, the four-state reset simulation, the
 chain assertion check (the composer's tag store with a forced double hit,
 which must fail exactly once), and the early sign-off run of every level.
+It also checks that the g1150 and w6 configurations are up to date with the
+files they are written from, and runs the lock, design and bench checks of
+the w6 lane and top on the six-walker cases. CI took 27 minutes on a clean
+clone with an empty HOME and `SIGNOFF_CORES=6`, beside other runs.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS: every
 base level with its spare cells, then the delimiter lane by its metal-only
@@ -311,7 +317,9 @@ release bars, and a level's first run needs `--record` in a run of its own.
 Both revisions took 176 minutes with `SIGNOFF_CORES=10` beside other runs (release-1.2), and 130 with 12 cores alone (release-1.1); the grade's took 163 minutes with `SIGNOFF_CORES=8` beside other runs (release-1.3).
 `make handoff` gathers the views of both revisions for chip integration into
 `build/handoff/base` and `build/handoff/delimiter`, and reads their
-constraints back against the sign-off runs (`runs/handoff-sdc.rst`).
+constraints back against the sign-off runs (`runs/handoff-sdc.rst`). `GRADE=g1150` and `PART=w6` select the
+grade or the derivative for every one of these targets, in their own build
+folders.
 
 The project needs the `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with the ASAP7 platform, KLayout, Verilator, Python 3
