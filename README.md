@@ -224,9 +224,10 @@ of its own on the working build (records `runs/w6-first-placement.rst`,
 `runs/w6-closure.rst`), and those runs wrote the derivative's rows of
 `runs/signoff.csv`. The clean-checkout release run
 (`make signoff PART=w6 SIGNOFF_FLAGS=--release`) has not been run. The
-8-walker layouts built from commit 0eb8240 of this work equal release 1.2
-and release 1.3 at all six levels each (`make layout-sums` against
-`runs/release-1.2.sums` and `runs/release-1.3.sums`).
+8-walker layouts built from clean clones of commits 0eb8240 and aa9f9d7 of
+this work, with empty build folders, equal release 1.2 and release 1.3 at
+all six levels each (`make layout-sums` against `runs/release-1.2.sums` and
+`runs/release-1.3.sums`).
 
 | target (w6) | limit | w6, base | w6, delimiter | release 1.2 (8 walkers), base | run |
 |---|---|---|---|---|---|
