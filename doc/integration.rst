@@ -70,7 +70,9 @@ Clocks and resets
      - 1.06 GHz (1.15 GHz for the g1150 speed grade), and 100 MHz while
        shifting scan
    * - ``ring_clk``
-     - 125 MHz, asynchronous to ``core_clk``, and 100 MHz while shifting scan
+     - 125 MHz only, asynchronous to ``core_clk``, and 100 MHz while shifting
+       scan. It may stop while no packet is on the ring and neither reset is
+       asserted.
    * - ``core_rst_n``
      - active low, may be asserted at any time, at least 32 ``core_clk``
        cycles long
@@ -113,10 +115,10 @@ Fragment source
 The reassembly engine sends each fragment as a run of beats on one TID, with
 the descriptor in TUSER on the first beat. Full throughput (four bytes a cycle)
 needs all four lanes busy, and the block holds no fragment buffer. The source
-must therefore interleave:
-
-- serve the TIDs that have data in round robin,
-- send at most four beats in a row on one TID while another TID has data.
+must therefore serve the TIDs that have data in round robin, one beat a turn.
+Turns of varying length can lose up to a fifth of the rate, because a TID
+that comes round again while its lane's FIFO is full holds ``ingress_tready``
+for every TID.
 
 A source that sends whole fragments one after another is still served
 correctly, at one byte a cycle.
@@ -138,12 +140,14 @@ Record sink
 -----------
 
 The policy engine takes match records on the match port and rescan requests
-on the rescan port. All records of one flow leave on one port and in order:
-the rescan port once the flow has sent a rescan record, the match port before
-that. A close is released only after every earlier record of its flow has
-been accepted on both ports. ``match_ready`` and ``rescan_ready`` may be held
-low for any time. Records then wait in the egress queues, and once those are
-full the back-pressure reaches ``ingress_tready``.
+on the rescan port. A flow's records leave in order on the match port until
+its first rescan record, and on the rescan port from then on. Across the two
+ports only the close is ordered, and it is released only after every earlier
+record of its flow has been accepted on both ports. A match record held back
+by ``match_ready`` can therefore arrive after the flow's abandoned record.
+``match_ready`` and ``rescan_ready`` may be held low for any time. Records
+then wait in the egress queues, and once those are full the back-pressure
+reaches ``ingress_tready``.
 
 Configuration
 -------------
@@ -159,7 +163,9 @@ set. A configuration write at any other time returns busy. The sequence is:
 #. Wait for drained (``STATUS`` bit 1).
 #. Write flush with hold still set (``CONTROL`` = 0x3). All open flows get an
    abandoned rescan record and their close.
-#. Wait for quiesced (``STATUS`` bit 2).
+#. Wait for quiesced (``STATUS`` bit 2), also when nothing is to be
+   written. Until then the flush is still walking the flow slots, and it
+   abandons a flow that opens on a slot it has not yet reached.
 #. Write the configuration.
 #. Clear hold (``CONTROL`` = 0x0).
 

@@ -20,7 +20,9 @@ Clocks and resets
    * - ``core_clk``
      - 1.06 GHz (0.943 ns). All datapaths and the 36 SRAMs.
    * - ``ring_clk``
-     - 125 MHz, asynchronous to ``core_clk``. Ring stations only.
+     - 125 MHz, asynchronous to ``core_clk``. Ring stations only. No other
+       rate is supported. The clock may stop while no packet is on the ring
+       and neither reset is asserted, and core traffic goes on meanwhile.
    * - ``core_rst_n``
      - Active low, sampled by two flops in each level. Minimum length 32
        ``core_clk`` cycles.
@@ -188,10 +190,10 @@ Ingress rules
   contiguous (taken as its set bits counted from byte 0, at least one), or the
   length field is 0 or over 2048, the fragment is marked as a mismatch. The
   lane still scans it, and the composer abandons its flow.
-- Four bytes a cycle need the source to interleave: round robin over the TIDs
-  that have data, with at most four beats in a row for one TID while another
-  TID has data. A source that sends whole fragments one after another gets
-  one byte a cycle.
+- Four bytes a cycle need the source to interleave in round robin over the
+  TIDs that have data, one beat a turn. Turns of varying length can lose up
+  to a fifth of the rate. A source that sends whole fragments one after
+  another gets one byte a cycle.
 - The final-send fragment of a slot starts (first beat) after the first beat
   of every other fragment of that slot.
 - A new first beat is not bound while the hold bit is set. Beats of fragments
@@ -249,11 +251,12 @@ Rescan record (``rescan_data``, 56 bits):
      - reserved
      - zero
 
-All records of one flow leave on one port, in order: the rescan port once the
-flow has sent a rescan record, else the match port. A close is released only
-after every earlier record of its flow has been accepted on both ports, so a
-match record that waits behind ``match_ready`` is never overtaken by the
-flow's close on the rescan port.
+A flow's records leave in order on the match port until its first rescan
+record, and on the rescan port from then on. Across the two ports only the
+close is ordered. It is released only after every earlier record of its flow
+has been accepted on both ports, so a match record that waits behind
+``match_ready`` may be accepted after the flow's abandoned record, but never
+after its close.
 
 Lane partition (``hamal_lane``)
 -------------------------------
@@ -391,11 +394,12 @@ Lane registers (station 1 + ``lane_id``, or the lane broadcast code):
    * - 0x10 + i, i = 0..7
      - START[i]
      - config
-     - bits 6:0 start state i
+     - bits 6:0 start state i. No reset, unknown until written
    * - 0x20 + j, j = 0..3
      - TABLE_DATA[j]
      - config
-     - staging word, j = 0 is bits 31:0 of the 128-bit table word
+     - staging word, j = 0 is bits 31:0 of the 128-bit table word. No reset,
+       unknown until written
    * - 0x24
      - TABLE_WRITE
      - config, write
@@ -411,7 +415,8 @@ Lane registers (station 1 + ``lane_id``, or the lane broadcast code):
    * - 0x40 + k, k = 0..63
      - CLASS[k]
      - config
-     - bytes 4k to 4k+3: bits 4:0, 12:8, 20:16, 28:24
+     - bytes 4k to 4k+3: bits 4:0, 12:8, 20:16, 28:24. No reset, unknown
+       until written
 
 Table word layout: word address {state[6:0], class[4]}; bit 16*b + c of the
 128-bit word is bit b of the entry for class[3:0] = c, with bits 6:0 of an
@@ -520,7 +525,8 @@ Composer registers (station 5):
    * - 0x10 + i, i = 0..7
      - START[i]
      - config
-     - bits 6:0, the composer's copy of start state i
+     - bits 6:0, the composer's copy of start state i. No reset, unknown
+       until written
 
 Run model
 ~~~~~~~~~
@@ -542,6 +548,10 @@ A map M = [s, s + len) of flow f that is taken from an input register:
    than 65,535 bytes, f is abandoned.
 7. Otherwise M waits in the pending store. If the store is full, f is
    abandoned.
+
+The overlap test of rule 5 comes before the joins of rule 4. A map that
+starts at next or ends at base and also overlaps a pending map of f therefore
+abandons f and is not joined.
 
 After each append or prepend, the pending entries of f are searched for the
 successor (an entry that starts at the new next) and then for the predecessor
@@ -640,13 +650,13 @@ A configuration write is refused with busy unless the top signals quiesced.
 Every access, read or write, is carried into ``core_clk`` by a four-phase
 handshake of about 6 ``ring_clk`` cycles, and a station answers busy to any
 packet that arrives while its previous handshake is still open or while its
-core side is in reset. Two back-to-back packets to one station therefore give
-done and busy, and the host retries the second.
+core side is in reset. The second of two back-to-back packets to one station
+may therefore come back busy, and the host retries it.
 
-The crossing is designed for ``ring_clk`` at its specified 125 MHz. A bench run
-with ``ring_clk`` at 1.3 ns lost the low data half of configuration writes,
-and one at 2 ns did not, so a ring clock faster than about 2 ns is not
-supported.
+A write to a STATUS register or to an unmapped address changes nothing. It is
+answered as any write to its station, so at a lane or the composer it returns
+busy unless the top signals quiesced. Bits outside a register's fields are
+ignored on a write and read as 0.
 
 Top registers (station 0):
 
@@ -674,6 +684,13 @@ open flow.
 
 Configuration sequence: set hold; wait for drained; write flush; wait for
 quiesced; write the configuration; clear hold.
+
+The flush visits the 256 flow slots one after another, three ``core_clk``
+cycles each, so it takes about 770 cycles, more while records wait on the
+ports. It abandons a flow that opens meanwhile on a slot it has not yet
+reached. ``open_flows`` covers the walk, so quiesced rises only after it ends.
+The host clears hold only after quiesced, also when it writes no
+configuration.
 
 Cases where requests meet
 -------------------------

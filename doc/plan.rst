@@ -56,15 +56,13 @@ fragment boundary and to gaps in the interleave. Four lanes then give
 There is no fragment buffer, because the 36 SRAMs leave no room for one. Each
 lane has a four-beat FIFO in the dispatcher, and one ``ingress_tready`` serves
 all four TIDs. A beat for a full FIFO holds up the whole port. The rate of
-four bytes a cycle therefore needs the source to interleave:
-
-- round robin over the TIDs that have data,
-- at most four beats in a row for one TID while another TID has data.
-
-Four beats fill one FIFO, which then lasts the lane 32 cycles, while the
-other three TIDs are served. A source that sends each fragment whole stalls
-on the first full FIFO and gets one byte a cycle. The rule is stated for the
-upstream in the integration notes.
+four bytes a cycle therefore needs the source to interleave in round robin
+over the TIDs that have data, one beat a turn, as the workload run does.
+Turns of varying length can lose up to a fifth of the rate, because a TID
+that comes round again while its FIFO is full holds the port and the other
+lanes run dry. A source that sends each fragment whole stalls on the first
+full FIFO and gets one byte a cycle. The rule is stated for the upstream in
+the integration notes.
 
 The composer completes one composition a cycle. With long fragments it is
 idle most of the time. With fragments of a few bytes the four lanes can offer

@@ -68,7 +68,7 @@ built from release 1.3 (8e59c08) equal release 1.2's at all six levels
 | static IR drop, lane / composer / top | 1% / 1% / 2% | 0.82% / 0.56% / 0.92% | 0.82% / 0.56% / 0.92% | 0.65% / 0.56% / 0.91% | release-1.2 |
 | power, lane / top | | 58.1 / 272.8 mW | 58.1 / 272.8 mW | 57.6 / 270.7 mW | release-1.2 |
 | top outline and aspect | 1.52 to 1.68 | 495.9 x 304.6 um, 1.628 | same | same | top back end |
-| throughput, lane cycles for 1,500 bytes, compose latency, chain cycles per map | 3.95 bytes a cycle, 1,515, 13, 1.0 | 3.989, 1,504, 12, 1.0 | same | same | bench |
+| throughput (round robin over the TIDs with data, one beat a turn), lane cycles for 1,500 bytes, compose latency, chain cycles per map | 3.95 bytes a cycle, 1,515, 13, 1.0 | 3.989, 1,504, 12, 1.0 | same | same | bench |
 | mutants caught, lane / composer / top | 85% of 30, 70% of 20 in control | 93%, 90% / 93%, 100% / 93%, 95% | same | 93%, 90% / 93%, 100% / 93%, 95% | release-1.2 |
 | line and branch coverage | 90% | 100% at every level | same | same | release-1.2 |
 | routing at the SRAM pins | no router marker | every pin reached, 0 router markers (lane 2,136, composer 1,159, top 2,799 pins) | same | every pin reached | SRAM pin check, release-1.2 |
