@@ -15,6 +15,9 @@ module hamal_sfm_tb;
   localparam int RESET_POINTS = 20;
   localparam int TABLE_CUT_FIRST = 6;     // core cycles from the packet's header to the first cut
   localparam int TABLE_CUT_POINTS = 16;
+  localparam int ACCESS_CUT_POINTS = 24;
+  localparam int ACCESS_CUT_STEP = 4;      // core cycles between the cut points
+  localparam int ACCESS_CUT_LEAD = 16;     // core cycles by which the first read cut leads the packet
 
   // RING CODES
   localparam logic [3:0] STATION_TOP = 4'd0;
@@ -34,6 +37,7 @@ module hamal_sfm_tb;
   localparam logic [15:0] TOP_CONTROL = 16'h0000;
   localparam logic [15:0] TOP_STATUS = 16'h0001;
   localparam logic [15:0] LANE_STATUS = 16'h0000;
+  localparam logic [31:0] LANE_STATUS_FIXED = 32'h0000_f300;   // NUM_WALKERS and lane_id
   localparam logic [15:0] LANE_START = 16'h0010;
   localparam logic [15:0] LANE_TABLE_WRITE = 16'h0024;
   localparam logic [15:0] LANE_DELIMITER = 16'h0030;
@@ -1414,6 +1418,7 @@ module hamal_sfm_tb;
     end
     expect_read(STATION_TOP, TOP_STATUS, 32'h0000_0001, 32'h0, "hold after reload");
     run_traffic("traffic after reload");
+    run_access_cuts();
   endtask
 
   // CLASS MAP READBACK
@@ -1679,6 +1684,102 @@ module hamal_sfm_tb;
              done_count, busy_count);
     if (done_count == 0 || busy_count == 0)
       fail("table write cuts never split between a taken and a refused write");
+  endtask
+
+  // ACCESSES CUT BY A CORE RESET
+  // A lane 0 STATUS read and a top CONTROL write meet a core reset of the
+  // minimum length that starts at each of a row of core cycles across the
+  // station's handshake, the read cuts from before the packet. A read that
+  // returns done must carry the register. Hold must be clear after the
+  // reset, which clears it, so a write that meets the reset must not be made
+  // after it. The ring run gives the crossing its specified ring_clk.
+  task automatic cut_access(input logic [63:0] packet, input int lead, input int offset, output logic [63:0] returned);
+    returned = '1;
+    @(negedge ring_clk);
+    while (ring_in_ready !== 1'b1)
+      @(negedge ring_clk);
+    fork
+      begin
+        repeat (lead) @(negedge core_clk);
+        @(negedge ring_clk);
+        for (int w = 0; w < 4; w++) begin
+          ring_in_valid = 1'b1;
+          ring_in_data = packet[16*w +: 16];
+          @(negedge ring_clk);
+        end
+        ring_in_valid = 1'b0;
+      end
+      begin
+        repeat (lead + offset) @(negedge core_clk);
+        core_rst_n = 1'b0;
+        repeat (CORE_RESET_CYCLES) @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+    join
+    for (int wait_cycles = 0; wait_cycles < 400 && ring_returned.size() == 0; wait_cycles++)
+      @(negedge ring_clk);
+    if (ring_returned.size() == 0) begin
+      fail($sformatf("ring packet %016h cut by a core reset never came back", packet));
+      return;
+    end
+    returned = ring_returned.pop_front();
+  endtask
+
+  task automatic run_access_cuts();
+    logic [63:0] returned;
+    logic [31:0] status_value;
+    logic [31:0] data;
+    int read_done;
+    int read_busy;
+    int write_done;
+    int write_busy;
+    ring_read(STATION_LANE0, LANE_STATUS, status_value);
+    status_value = status_value & LANE_STATUS_FIXED;
+    read_done = 0;
+    read_busy = 0;
+    write_done = 0;
+    write_busy = 0;
+    for (int point = 0; point < ACCESS_CUT_POINTS; point++) begin
+      int offset;
+
+      // lane STATUS read
+      offset = ACCESS_CUT_STEP * point - ACCESS_CUT_LEAD;
+      cut_access(make_packet(STATION_LANE0, OP_READ, 8'(point), LANE_STATUS, 32'd0), ACCESS_CUT_LEAD, offset,
+                 returned);
+      if (returned[9:8] == STATUS_DONE) begin
+        read_done++;
+        if ((returned[63:32] & LANE_STATUS_FIXED) !== status_value)
+          fail($sformatf("lane STATUS read with a core reset %0d core cycles after its first word returned done with %08h, expected %08h under mask %08h",
+                         offset, returned[63:32], status_value, LANE_STATUS_FIXED));
+      end else if (returned[9:8] == STATUS_BUSY) begin
+        read_busy++;
+      end else begin
+        fail($sformatf("lane STATUS read with a core reset %0d core cycles after its first word returned %016h",
+                       offset, returned));
+      end
+
+      // top CONTROL write that sets hold
+      offset = ACCESS_CUT_STEP * point;
+      cut_access(make_packet(STATION_TOP, OP_WRITE, 8'(point), TOP_CONTROL, 32'h1), 0, offset, returned);
+      if (returned[9:8] == STATUS_DONE)
+        write_done++;
+      else if (returned[9:8] == STATUS_BUSY)
+        write_busy++;
+      else
+        fail($sformatf("CONTROL write with a core reset %0d core cycles after its first word returned %016h",
+                       offset, returned));
+      repeat (16) @(negedge ring_clk);
+      ring_read(STATION_TOP, TOP_STATUS, data);
+      if (data[0] !== 1'b0) begin
+        fail($sformatf("hold is set after a CONTROL write with a core reset %0d core cycles after its first word (reply status %0d)",
+                       offset, returned[9:8]));
+        ring_write(STATION_TOP, TOP_CONTROL, 32'h0);
+      end
+    end
+    $display("[%0t] accesses cut by a core reset at %0d points: reads %0d done, %0d busy; writes %0d done, %0d busy",
+             $time, ACCESS_CUT_POINTS, read_done, read_busy, write_done, write_busy);
+    if (read_done == 0 || read_busy == 0 || write_done == 0 || write_busy == 0)
+      fail("access cuts never split between a taken and a refused access");
   endtask
 
   // RING RESET
