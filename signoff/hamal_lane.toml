@@ -84,6 +84,11 @@ from = ["u_registers.u_station.request", "u_registers.u_station.acknowledge", "u
 reason = "levels of the ring station's four-phase handshake, each through two flops"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset_sync.stage2"]
+reason = "the synchronized ring reset, which resets the core side of the ring station's crossing, through two core_clk flops"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_registers.u_station.request_address", "u_registers.u_station.request_data", "u_registers.u_station.request_write"]
 reason = "held in ring_clk from before the request rises until the acknowledge falls, and copied in core_clk only after the synchronized request"
@@ -91,7 +96,7 @@ reason = "held in ring_clk from before the request rises until the acknowledge f
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.u_station.read_hold"]
-reason = "loaded in core_clk before the acknowledge rises, and read in ring_clk only after the synchronized acknowledge"
+reason = "loaded in core_clk on the edge that raises the acknowledge, and read in ring_clk only after the synchronized acknowledge"
 
 [[crossing]]
 scheme = "static"

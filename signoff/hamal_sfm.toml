@@ -156,6 +156,11 @@ from = ["u_registers.drained", "u_registers.u_station.request", "u_registers.u_s
 reason = "the drained level for the flush refusal and the levels of the top station's four-phase handshake, each through two flops"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_reset_sync.stage2"]
+reason = "the synchronized ring reset, which resets the core side of the ring station's crossing, through two core_clk flops"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_registers.u_station.request_address", "u_registers.u_station.request_data", "u_registers.u_station.request_write"]
 reason = "held in ring_clk from before the request rises until the acknowledge falls, and copied in core_clk only after the synchronized request"
@@ -163,7 +168,7 @@ reason = "held in ring_clk from before the request rises until the acknowledge f
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.u_station.read_hold"]
-reason = "loaded in core_clk before the acknowledge rises, and read in ring_clk only after the synchronized acknowledge"
+reason = "loaded in core_clk on the edge that raises the acknowledge, and read in ring_clk only after the synchronized acknowledge"
 
 # Release 1.1: a setup guard band at SS that a chip integrator can spend.
 [[goal]]

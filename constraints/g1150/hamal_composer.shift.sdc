@@ -96,8 +96,9 @@ set held_request [get_cells {*request_write$* *request_address* *request_data*}]
 set_max_delay 1886 -ignore_clock_latency -from $held_request -to [get_clocks core_clk]
 set_false_path -hold -from $held_request -to [get_clocks core_clk]
 
-# The request level enters its core_clk synchronizer.
-set request_sync [get_cells *u_request_sync.stage1*]
+# The request level and the synchronized ring reset, which resets the core
+# side of the crossing, enter their core_clk synchronizers.
+set request_sync [get_cells {*u_request_sync.stage1* *u_access_reset_sync.stage1*}]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks ring_clk] -to $request_sync
 set_false_path -hold -from [get_clocks ring_clk] -to $request_sync
 
@@ -107,9 +108,9 @@ set level_syncs [get_cells {*u_acknowledge_sync.stage1* *u_alive_sync.stage1*}]
 set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to $level_syncs
 set_false_path -hold -from [get_clocks core_clk] -to $level_syncs
 
-# Register reads: read_hold loads one core cycle after the acknowledge rises,
-# and the ring side reads it only after the acknowledge has passed two ring_clk
-# flops, so the word is quasi-static there.
+# Register reads: read_hold loads on the core_clk edge that raises the
+# acknowledge, and the ring side reads it only after the acknowledge has passed
+# two ring_clk flops, so the word is quasi-static there.
 set read_hold [get_cells *read_hold*]
 set_max_delay 943 -ignore_clock_latency -from $read_hold -to [get_clocks ring_clk]
 set_false_path -hold -from $read_hold -to [get_clocks ring_clk]

@@ -23,7 +23,8 @@ module hamal_ring_station #(
   output logic        reg_read,        // one core_clk cycle
   output logic [15:0] reg_address,
   output logic [31:0] reg_write_data,
-  input  logic [31:0] reg_read_data    // decoded from reg_address
+  input  logic [31:0] reg_read_data,   // decoded from reg_address
+  output logic        access_rst_n     // core domain, the reset of the crossing's core side
 );
 
   // HOP REGISTERS
@@ -240,11 +241,20 @@ module hamal_ring_station #(
   // CORE SIDE OF THE CROSSING
   // The held request is copied into core_clk flops when the synchronized
   // request rises, and acted on one cycle later, so the register blocks see
-  // core_clk signals only. A core reset while the request is high repeats
-  // the access, which writes the same data again.
+  // core_clk signals only. The core side is reset by the ring reset, brought
+  // to core_clk, and not by the core reset: an access that the ring side has
+  // launched completes through a core reset, once, and the ring side launches
+  // none while it sees the core side in reset. A read then returns the
+  // register, and a write lands before the core reset ends.
+  hamal_reset_sync u_access_reset_sync (
+    .clk(core_clk),
+    .rst_n_in(ring_rst_n),
+    .rst_n_out(access_rst_n)
+  );
+
   hamal_sync u_request_sync (
     .clk(core_clk),
-    .rst_n(core_rst_n),
+    .rst_n(access_rst_n),
     .d(request),
     .q(request_core)
   );
@@ -252,17 +262,23 @@ module hamal_ring_station #(
   assign action = request_core && !taken;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!access_rst_n) begin
       taken <= 1'b0;
       acknowledge <= 1'b0;
       reg_write <= 1'b0;
       reg_read <= 1'b0;
-      core_alive <= 1'b0;
     end else begin
       taken <= request_core;
       acknowledge <= request_core && taken;
       reg_write <= action && request_write;
       reg_read <= action && !request_write;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_alive <= 1'b0;
+    end else begin
       core_alive <= 1'b1;
     end
   end

@@ -60,7 +60,8 @@ module hamal_composer_registers (
     .reg_read(),
     .reg_address(reg_address),
     .reg_write_data(reg_write_data),
-    .reg_read_data(reg_read_data)
+    .reg_read_data(reg_read_data),
+    .access_rst_n()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -170,9 +170,9 @@ module hamal_lane #(
   end
 
 `ifndef SYNTHESIS
-  // A table write cut by a core reset is repeated once the reset ends, without
-  // the quiesced condition. It must still never meet a walker read of the
-  // SRAMs it writes. The check starts once the synchronized reset has been low.
+  // A table write that the station took just before a core reset lands during
+  // the reset. It must still never meet a walker read of the SRAMs it writes.
+  // The check starts once the synchronized reset has been low.
   logic reset_seen = 1'b0;
 
   always @(posedge core_clk) begin

@@ -38,6 +38,7 @@ module hamal_lane_registers #(
   logic [15:0] reg_address;
   logic [31:0] reg_write_data;
   logic [31:0] reg_read_data;
+  logic        access_rst_n;
 
   // STATION
   // The lane needs no read strobe and refuses no write of its own.
@@ -63,7 +64,8 @@ module hamal_lane_registers #(
     .reg_read(),
     .reg_address(reg_address),
     .reg_write_data(reg_write_data),
-    .reg_read_data(reg_read_data)
+    .reg_read_data(reg_read_data),
+    .access_rst_n(access_rst_n)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -123,9 +125,10 @@ module hamal_lane_registers #(
   end
 
   // The write address is registered beside the strobe, so the SRAM inputs
-  // come from core_clk flops only.
+  // come from core_clk flops only. The strobe has the station's reset, so a
+  // table write that the station makes during a core reset is made in full.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!access_rst_n) begin
       table_write <= 1'b0;
     end else begin
       table_write <= reg_write && hit_table_write;

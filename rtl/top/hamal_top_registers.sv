@@ -55,6 +55,7 @@ module hamal_top_registers
   logic [31:0] reg_write_data;
   logic [31:0] reg_read_data;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   hamal_ring_station #(
     .ANSWER_BROADCAST(1'b0),
     .WRITE_NEEDS_QUIESCED(1'b0)
@@ -76,8 +77,10 @@ module hamal_top_registers
     .reg_read(),
     .reg_address(reg_address),
     .reg_write_data(reg_write_data),
-    .reg_read_data(reg_read_data)
+    .reg_read_data(reg_read_data),
+    .access_rst_n()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   hamal_sync u_drained_sync (
     .clk(ring_clk),
