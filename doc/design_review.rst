@@ -67,7 +67,10 @@ row says otherwise.
      - With ``rescan_ready`` low, a flow's close leaves on the match port
        ahead of its rescan record, which then hits the reused slot.
      - serious
-     - All records of a flow leave on one port, in order.
+     - A flow's records leave in order on the match port until its first
+       rescan record, and on the rescan port from then on. The close waits
+       until every earlier record of its flow has been accepted on both
+       ports.
      - backpressure run
      - fixed in the design
    * - R7
@@ -286,14 +289,14 @@ netlists.
      - abandon run (wide case)
      - specified
    * - 10
-     - The ring station repeats a table write that a core reset cut, without
-       the quiesced condition. It kept clear of the walkers by margin, not by
-       a stated rule.
+     - A table write that a core reset cut had to keep clear of the walkers,
+       and did so by margin, not by a stated rule.
      - moderate
-     - The specification gives the interval (SRAM written at the seventh edge
-       after the reset, first walker read at the ninth at the earliest) and
-       why it holds. An assertion in the lane (``table_write_alone``) fails
-       any cycle in which a table write meets a walker read.
+     - The station completes an access that it took before the core reset
+       during that reset (X1 below), so the SRAM is written by cycle 27
+       after ``core_rst_n`` falls, while the walkers are in reset. An
+       assertion in the lane (``table_write_alone``) fails any cycle in
+       which a table write meets a walker read.
      - reset_core run (core reset at each of 16 cycles across a table write's
        handshake, a beat in the first cycle after each reset)
      - specified
@@ -412,8 +415,9 @@ test runs after the reset_core run) and its layout checks.
    * - D12
      - A read of DELIMITER that meets a core reset had no stated outcome.
      - minor
-     - It returns done with the old or the cleared enable.
-     - none (a timing window of a few ring cycles)
+     - It returns busy, or done with the class and the old or the cleared
+       enable.
+     - delimiter test (read cut by a core reset at a row of cycles)
      - specified
    * - D13
      - Reserved bits were undefined, and the host could not tell the
@@ -856,4 +860,48 @@ script.
        for it: the w6 top routed with 0 violations and its flow setup
        +46.2 ps.
      - top sign-off
+     - fixed
+
+Review of the ring station under a core reset
+---------------------------------------------
+
+The released RTL was read for what a ring access does when a core reset
+meets its crossing, and the readings were run in the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 18 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - X1
+     - A read of lane 0 STATUS with ``core_rst_n`` falling 32 to 52
+       ``core_clk`` cycles after its first word came back done with data 0,
+       at every station and for every register. A CONTROL write of 0x1 with
+       the reset 20 to 44 cycles after its first word came back done and was
+       made again after the reset, so hold stayed set and no new first beat
+       was bound. A DELIMITER write with the enable set left the enable set
+       after the reset in about a third of such cuts. The station fixed a
+       reply's status when it took the access, and the core reset cleared
+       the core side of the crossing while the ring side kept its request.
+     - serious
+     - The core side of each crossing is reset by the ring reset through its
+       own synchronizer, so an access that a station took completes during
+       the core reset, once, and the lane's table write strobe follows it.
+       The station takes no access once it sees its core side in reset.
+     - ring run (STATUS read and CONTROL write at 24 reset points each);
+       delimiter test (DELIMITER write and read and composer START read,
+       each with a reset at a row of points)
+     - fixed
+   * - X2
+     - The floorplan check compared the lane's top routing layer with the
+       same setting, so its routing-layer and pin-layer items could not
+       fail.
+     - moderate
+     - The wanted layer is the lane limits' top layer.
+     - floorplan check, seen to fail on a lane set to M6
      - fixed

@@ -105,9 +105,13 @@ After a core reset:
 
 A ring reset clears the ring stations and loses any packet on the ring. It
 does not touch core state or traffic. ``ring_in_ready`` is low during the
-reset and for 4 ``ring_clk`` cycles after it. A configuration write whose
-handshake is cut by either reset has been done once or not at all, and the
-host sends it again.
+reset and for 4 ``ring_clk`` cycles after it. A packet lost to a ring reset
+has been made once or not at all, and the host sends it again.
+
+A configuration access answered done has been made, also when a core reset
+follows it. A read returns the register, and a write lands before the reset
+ends, so hold and the delimiter enable are clear after the reset. A station
+whose core side is in reset answers busy.
 
 Fragment source
 ---------------
@@ -188,8 +192,9 @@ composer and comes back on ``ring_out_*``.
 - The host always accepts ``ring_out_*``. It matches replies to requests by
   the header's tag.
 - A reply with status busy is retried by the host. A configuration write is
-  busy while the block is not quiesced, and any write is busy while the
-  station's previous write is still crossing into ``core_clk``.
+  busy while the block is not quiesced, and any access is busy while the
+  station's previous access is still crossing into ``core_clk`` or its core
+  side is in reset.
 - Station 14 addresses all four lanes at once. A station only raises a
   packet's status. A broadcast that one lane refused therefore comes back
   busy and is sent again in full.

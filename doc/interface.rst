@@ -33,8 +33,8 @@ Clocks and resets
 Both clocks must run during a reset, because every level samples its resets
 with its own clock. The minimum lengths cover the synchronizer flops, the
 deepest pipeline that a reset must clear (the composer, 5 stages), and the
-four-phase configuration handshake, whose other side must see the request or
-acknowledge of the reset side fall.
+configuration access that a station takes just before it sees a core reset,
+which must land within that reset.
 
 A core reset clears all fragment and flow state: ingress skid buffer, TID
 bindings, lane FIFOs and serializers, lane pipelines and map registers, the
@@ -45,22 +45,21 @@ and every fragment in progress is ended. After a core reset the upstream
 discards all open flows, and begins every TID with a new first beat.
 
 A ring reset clears the ring stations (their hop registers, packet word
-counters and the ring side of each configuration crossing). It leaves core
+counters and both sides of each configuration crossing). It leaves core
 state alone. All registers, the top's hold bit among them, are held in the
 ``core_clk`` domain, so a core reset clears the hold bit and keeps the rest of
-the configuration. A configuration write whose handshake is cut
-by either reset is either done once in full or not done. A request that is
-repeated after a reset of the core side writes the same data again, which is
-harmless.
+the configuration.
 
-A table write that a core reset cut is repeated without the quiesced
-condition, so it must keep clear of the walkers by a fixed interval. Counted
-in rising edges of ``core_clk`` after ``core_rst_n`` rises, the repeated write
-reaches the walkers' SRAMs at the seventh edge, and a walker reads them at the
-ninth edge at the earliest, for a beat offered in the first cycle after the
-reset. A core reset empties every stage ahead of the walkers, so the interval
-holds after a reset of any length. A table write and a walker read of the
-same SRAM never fall in one cycle.
+A core reset does not cut a configuration access that a station has already
+taken. The access completes during the reset, once, and its reply carries the
+status given when it was taken. A read answered done returns the register as
+it stands when the core side reads it, which during the reset is the value
+that the reset leaves. A write answered done lands before the reset ends, so
+a field that the reset clears (hold, the flush request, the delimiter enable)
+is clear after the reset, and a configuration field keeps the written value.
+Once a station sees its core side in reset, it takes no further access and
+answers busy. A packet cut by a ring reset is lost, and a write that it
+carried is made once in full or not at all.
 
 While its logic is in reset, no port accepts a transfer: ``ingress_tready``,
 ``ring_in_ready``, ``frag_ready`` and ``map_ready`` are low, and every
@@ -452,8 +451,8 @@ The host keeps these rules in the delimiter revision:
   the enable set, state 0 should be one of the start states, because
   otherwise the next fragment of the flow is always rescanned, and the rescan
   must apply the same rule.
-- A read of DELIMITER that meets a core reset returns done with the old or
-  the cleared enable.
+- A read of DELIMITER that meets a core reset returns busy, or done with the
+  class and the old or the cleared enable.
 - The host tells the revisions apart by writing a nonzero class with the
   enable clear and reading it back. The base revision reads 0.
 

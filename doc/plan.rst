@@ -632,10 +632,12 @@ the reset clears, and the configuration handshake.
      - 3
    * - skew between levels
      - 1
-   * - ring side of each configuration crossing sees the acknowledge low
-       (three ``ring_clk`` cycles through its synchronizer, 24 ns)
-     - 26
-   * - total, 30, rounded up
+   * - a station's core-alive level falls and passes two ``ring_clk``
+       flops, during which the station can still take an access (16 ns)
+     - 18
+   * - that access's request synchronizer, register strobe and SRAM write
+     - 5
+   * - total, 27, rounded up
      - 32
 
 The composer's 5 stages, the deepest core pipeline, are cleared well within
@@ -652,8 +654,8 @@ that window.
      - 1
    * - a station's four-word hold, the deepest ring pipeline
      - 4
-   * - core side of each crossing sees the request low (three ``core_clk``
-       cycles, 2.8 ns)
+   * - core side of each crossing reset through its own synchronizer (three
+       ``core_clk`` cycles, 2.8 ns)
      - within the above
    * - total
      - 8
@@ -668,46 +670,25 @@ gives in 'Clocks and resets':
   it also clears the delimiter enable. The ring keeps running, and
   configuration writes are refused with busy until the host sets hold again
   and the block is quiesced.
-- A ring reset clears the ring stations and the ring side of each crossing.
+- A ring reset clears the ring stations and both sides of each crossing.
   Packets on the ring are lost, and ``ring_in_ready`` stays low for 4
   ``ring_clk`` cycles after the top leaves reset. Core state and traffic are
   not affected.
-- A configuration write whose handshake is cut by either reset is done once in
-  full or not at all, and repeating it is harmless.
+- A configuration access that a station took before it saw a core reset
+  completes during the reset, once. A read returns the register, and a write
+  lands before the reset ends, so what the reset clears is clear after it.
+  An access cut by a ring reset is made once in full or not at all.
 
-A table write that a core reset cuts is repeated when the lane leaves reset,
-without the quiesced condition, because the host's hold bit is cleared by the
-same reset. It is safe by the pipeline ahead of the walkers, which the reset
-empties. Counted in ``core_clk`` edges after ``core_rst_n`` rises:
-
-.. list-table::
-   :header-rows: 1
-
-   * - repeated table write
-     - edge
-     - first walker read
-     - edge
-   * - lane's reset synchronizer releases
-     - 2
-     - ``ingress_tready`` low, as after every reset
-     - 1 to 3
-   * - station's request synchronizer
-     - 4
-     - beat through the dispatcher, byte taken by the lane
-     - 7
-   * - register write strobe, then ``table_write``
-     - 6
-     - class stage, walker address
-     - 8
-   * - SRAM written
-     - 7
-     - SRAM read
-     - 9
-
-The write therefore lands two cycles ahead of the first read. The partitions
-leave reset within one cycle of each other, which still leaves one cycle. An
-assertion in the lane checks in every run that ``table_write`` is never high
-in a cycle in which a walker reads its SRAM.
+The core side of each station's crossing is reset by the ring reset, brought
+to ``core_clk`` by its own two flops, and not by the core reset. The
+station's core-alive level follows the core reset, and the ring side takes no
+access while its synchronized copy is low. Counted in ``core_clk`` cycles
+after ``core_rst_n`` falls, an access taken at the last moment reaches its
+register or table by cycle 27 (table above), while the synchronized reset
+holds every level until cycle 33 at the earliest. A table write therefore
+lands while the walkers are still in reset. An assertion in the lane checks
+in every run that ``table_write`` is never high in a cycle in which a walker
+reads its SRAM.
 
 Scan and clock gating
 ---------------------
