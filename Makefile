@@ -69,8 +69,9 @@ ci-flow: $(MAIN_PARTITION)-placed-def floorplan-check equivalence-$(MAIN_PARTITI
 floorplan-check: $(MAIN_PARTITION)-placed-def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/$(MAIN_PARTITION)/flow/placed.def \
 	  --lef $(LAYOUT_LEFS) $(wildcard $(CURDIR)/$(BUILD)/*/flow/abstract/*.lef) \
-	  --plan $(BUILD)/$(MAIN_PARTITION)/flow/floorplan --config flow/$(MAIN_PARTITION)/config.mk \
-	  --top-layer $$(sed -n 's/^export MAX_ROUTING_LAYER *= *//p' flow/$(MAIN_PARTITION)/config.mk)
+	  --plan $(BUILD)/$(MAIN_PARTITION)/flow/floorplan \
+	  --config flow/$(MAIN_PARTITION)/config.mk $(wildcard flow/$(MAIN_PARTITION)/$(VARIANT).mk) \
+	  --limits signoff/$(MAIN_PARTITION).limits.toml
 
 # The composer and the top are judged on their synthesized netlists. The top
 # then has no views of its partitions, so paths into them wait for sign-off.

@@ -3,6 +3,7 @@
 import argparse
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 UTILIZATION = 0.56
@@ -177,8 +178,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--plan", required=True, help="folder written by flow/floorplan.py")
-    parser.add_argument("--config", required=True, help="the level's config.mk")
-    parser.add_argument("--top-layer", required=True)
+    parser.add_argument("--config", nargs="+", required=True,
+                        help="the level's config.mk, then the variant's settings")
+    parser.add_argument("--limits", required=True, help="the level's signoff limits")
     parser.add_argument("--scan-skip", default="stage1")
     parser.add_argument("--scan-clocks", default="core_clk ring_clk",
                         help="clock ports, chains numbered in this order")
@@ -284,16 +286,28 @@ def main():
             report.check(name, detail is None or not detail.startswith("!"),
                          detail.lstrip("!") if detail else "")
 
-    # routing layers in the settings
-    config = Path(args.config).read_text()
-    layer = re.search(r"^export MAX_ROUTING_LAYER\s*=\s*(\S+)", config, re.M)
-    report.check("routing layers", bool(layer) and layer.group(1) == args.top_layer,
-                 f"MAX_ROUTING_LAYER {layer.group(1) if layer else 'unset'} (wanted {args.top_layer})")
-    signal_pins = [n for n, p in layout["pins"].items()
-                   if p["layer"] and int(p["layer"][1:]) > int(args.top_layer[1:])]
-    report.check("pin layers", not signal_pins,
-                 f"every signal pin at or below {args.top_layer}" if not signal_pins
-                 else f"{len(signal_pins)} pins above {args.top_layer}")
+    # routing layers
+    # Take the wanted layer from the sign-off limits, because a layer read
+    # from the settings under test is only compared with itself.
+    with open(args.limits, "rb") as stream:
+        top_layer = tomllib.load(stream).get("routing", {}).get("top_layer")
+    layer, source = None, None
+    for path in args.config:
+        for value in re.findall(r"^(?:override\s+)?export MAX_ROUTING_LAYER\s*:?=\s*(\S+)",
+                                Path(path).read_text(), re.M):
+            layer, source = value, path
+    if top_layer is None:
+        report.check("routing layers", False, f"no routing top_layer in {args.limits}")
+        report.check("pin layers", False, f"no routing top_layer in {args.limits}")
+    else:
+        report.check("routing layers", layer == top_layer,
+                     f"MAX_ROUTING_LAYER {layer or 'unset'}" + (f" in {source}" if source else "")
+                     + f" (wanted {top_layer})")
+        signal_pins = [n for n, p in layout["pins"].items()
+                       if p["layer"] and int(p["layer"][1:]) > int(top_layer[1:])]
+        report.check("pin layers", not signal_pins,
+                     f"every signal pin at or below {top_layer}" if not signal_pins
+                     else f"{len(signal_pins)} pins above {top_layer}")
 
     if report.failures:
         print(f"check_floorplan: {report.failures} checks failed")
