@@ -112,7 +112,7 @@
    localparam logic [15:0] ADDRESS_CLASS = 16'h0040;
  
    logic        reg_write;
-@@ -73,6 +77,7 @@
+@@ -75,6 +79,7 @@
    logic       hit_table_data;
    logic       hit_table_write;
    logic       hit_class;
@@ -120,7 +120,7 @@
    logic [2:0] start_index;
    logic [1:0] table_index;
  
-@@ -81,6 +86,7 @@
+@@ -83,6 +88,7 @@
    assign hit_table_data = reg_address[15:2] == ADDRESS_TABLE_DATA[15:2];
    assign hit_table_write = reg_address == ADDRESS_TABLE_WRITE;
    assign hit_class = reg_address[15:6] == ADDRESS_CLASS[15:6];
@@ -128,7 +128,7 @@
    assign start_index = reg_address[2:0];
    assign table_index = reg_address[1:0];
  
-@@ -143,8 +149,25 @@
+@@ -146,8 +152,25 @@
    assign class_index = reg_address[5:0];
    assign class_write_data = {reg_write_data[28:24], reg_write_data[20:16], reg_write_data[12:8], reg_write_data[4:0]};
  
@@ -155,7 +155,7 @@
    always_comb begin
      reg_read_data = 32'd0;
      if (hit_status) begin
-@@ -155,6 +178,9 @@
+@@ -158,6 +181,9 @@
        reg_read_data[6:0] = start_state[start_index];
      end else if (hit_table_data) begin
        reg_read_data = table_data[32 * table_index +: 32];
