@@ -26,6 +26,17 @@ export SPARE_REACH = 35
 # ROUTE
 export MAX_ROUTING_LAYER = M6
 
+# FINISH
+# The flow-slot overlap compare (compose_overlap) ends several parallel
+# chains of about fifteen LVT OA gates, and can end under the 20 ps setup
+# reserve once routed. Ends under 25 ps on the routed extraction get faster
+# flavours of the cells on their sixteen worst paths where hold keeps 3 ps
+# (setup_eco.tcl).
+export SETUP_ECO_PASSES = 10
+export SETUP_ECO_END_PATHS = 16
+export SETUP_ECO_TARGET = 25
+export SETUP_ECO_HOLD_MARGIN = 3
+
 # SPEED GRADE
 ifneq ($(HAMAL_GRADE),)
 -include $(HAMAL_ROOT)/flow/$(DESIGN_NAME)/$(HAMAL_GRADE).mk

@@ -1,10 +1,12 @@
 # SETUP AFTER ROUTING
 # Ends under SETUP_ECO_TARGET ps of setup on the routed layout's extraction,
 # which reads up to 4 ps above the sign-off's, get faster threshold flavours
-# of the cells on their worst paths. A flavour keeps the
-# footprint and pins, so no wire changes. A swap stays only where the end's
-# setup gains and hold through the cell keeps SETUP_ECO_HOLD_MARGIN at the
-# fast corner.
+# of the cells on their worst paths, SETUP_ECO_END_PATHS paths an end. A
+# flavour keeps the footprint and pins, so no wire changes. A swap stays only
+# where the worked path gains, the end's worst path loses nothing, and hold
+# through the cell keeps SETUP_ECO_HOLD_MARGIN at the fast corner. Judging the
+# worked path, not the end alone, lets parallel paths of equal delay (two
+# compare chains into one flop) gain one after the other.
 set setup_spef $::env(RESULTS_DIR)/6_setup_eco.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $setup_spef
@@ -13,11 +15,12 @@ read_spef $setup_spef
 set faster {R L L SL}
 set hold_margin $::env(SETUP_ECO_HOLD_MARGIN)
 set target $::env(SETUP_ECO_TARGET)
+set end_paths [expr {[info exists ::env(SETUP_ECO_END_PATHS)] ? $::env(SETUP_ECO_END_PATHS) : 1}]
 set swapped 0
 set refused 0
 for {set pass 1} {$pass <= $::env(SETUP_ECO_PASSES)} {incr pass} {
   set tried [dict create]
-  set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $target]
+  set paths [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count $end_paths -slack_max $target]
   if {[llength $paths] == 0} {
     break
   }
@@ -47,11 +50,14 @@ for {set pass 1} {$pass <= $::env(SETUP_ECO_PASSES)} {incr pass} {
       if {[get_lib_cells -quiet */$stem$next] eq ""} {
         continue
       }
-      set before [get_property [lindex [find_timing_paths -to $end -path_delay max] 0] slack]
+      set before [get_property [lindex [find_timing_paths -through $pin -to $end -path_delay max] 0] slack]
+      set end_before [get_property [lindex [find_timing_paths -to $end -path_delay max] 0] slack]
       replace_cell $cell [lindex [get_lib_cells */$stem$next] 0]
-      set after [get_property [lindex [find_timing_paths -to $end -path_delay max] 0] slack]
+      set after [get_property [lindex [find_timing_paths -through $pin -to $end -path_delay max] 0] slack]
+      set end_after [get_property [lindex [find_timing_paths -to $end -path_delay max] 0] slack]
       set hold [find_timing_paths -through $pin -path_delay min]
-      if {$after > $before && ([llength $hold] == 0 || [get_property [lindex $hold 0] slack] >= $hold_margin)} {
+      if {$after > $before && $end_after >= $end_before
+          && ([llength $hold] == 0 || [get_property [lindex $hold 0] slack] >= $hold_margin)} {
         incr swapped
         incr pass_swaps
       } else {
