@@ -748,6 +748,78 @@ flow's own reports. Area is the die area.
      - 0
      - 0
      - 18,050
+   * - station-reset
+     - composer, routed setup step before
+     - flow, routed
+     - -16.3
+     - -16
+     - +5.9
+     - 0
+     - 0
+     - 26,706
+   * - station-reset
+     - composer, routed setup step after
+     - flow, routed
+     - +11.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 26,706
+   * - station-reset
+     - lane
+     - SIGNOFF PASS
+     - +26.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 23,291
+   * - station-reset
+     - composer
+     - SIGNOFF PASS
+     - +21.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 26,706
+   * - station-reset
+     - top
+     - SIGNOFF PASS
+     - +41.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 151,042
+   * - station-reset
+     - delimiter lane
+     - SIGNOFF PASS
+     - +27.7
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 23,291
+   * - station-reset
+     - delimiter composer
+     - SIGNOFF PASS
+     - +21.8
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 26,706
+   * - station-reset
+     - delimiter top
+     - SIGNOFF PASS
+     - +41.2
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 151,042
 
 The records:
 
@@ -788,3 +860,4 @@ The records:
 - release-1.3.rst
 - w6-first-placement.rst
 - w6-closure.rst
+- station-reset.rst

@@ -4,19 +4,19 @@ hamal_composer,bench_chain_cycles_per_map,1
 hamal_composer,bench_compose_latency_cycles,12
 hamal_composer,bench_cycles,12204
 hamal_composer,bench_lane_cycles_1500,1504
-hamal_composer,cell_area_um2,9641.68
+hamal_composer,cell_area_um2,9664.57
 hamal_composer,core_area_um2,26705.9
 hamal_composer,die_area_um2,26705.9
-hamal_composer,excepted_endpoints,192
+hamal_composer,excepted_endpoints,196
 hamal_composer,exceptions,34
-hamal_composer,hold_slack_ns,0.00648
+hamal_composer,hold_slack_ns,0.005739
 hamal_composer,max_delays_ns,11.112
 hamal_composer,period_ns,0.943
-hamal_composer,power_mw,34.1597
-hamal_composer,setup_slack_ns,0.027603
-hamal_composer,synth_cells,47099
-hamal_composer,timed_endpoints,50252
-hamal_composer,wire_length_um,542178
+hamal_composer,power_mw,34.5542
+hamal_composer,setup_slack_ns,0.02175
+hamal_composer,synth_cells,47558
+hamal_composer,timed_endpoints,50258
+hamal_composer,wire_length_um,532567
 hamal_composer-g1150,bench_bytes_per_cycle,3.989
 hamal_composer-g1150,bench_chain_cycles_per_map,1
 hamal_composer-g1150,bench_compose_latency_cycles,12
@@ -58,19 +58,19 @@ hamal_composer_eco,bench_chain_cycles_per_map,1
 hamal_composer_eco,bench_compose_latency_cycles,12
 hamal_composer_eco,bench_cycles,12204
 hamal_composer_eco,bench_lane_cycles_1500,1504
-hamal_composer_eco,cell_area_um2,9570.38
+hamal_composer_eco,cell_area_um2,9664.57
 hamal_composer_eco,core_area_um2,26705.9
 hamal_composer_eco,die_area_um2,26705.9
-hamal_composer_eco,excepted_endpoints,192
+hamal_composer_eco,excepted_endpoints,196
 hamal_composer_eco,exceptions,34
-hamal_composer_eco,hold_slack_ns,0.00844
+hamal_composer_eco,hold_slack_ns,0.005739
 hamal_composer_eco,max_delays_ns,11.112
 hamal_composer_eco,period_ns,0.943
-hamal_composer_eco,power_mw,34.0425
-hamal_composer_eco,setup_slack_ns,0.031289
-hamal_composer_eco,synth_cells,47099
-hamal_composer_eco,timed_endpoints,50148
-hamal_composer_eco,wire_length_um,538528
+hamal_composer_eco,power_mw,34.5542
+hamal_composer_eco,setup_slack_ns,0.02175
+hamal_composer_eco,synth_cells,47558
+hamal_composer_eco,timed_endpoints,50258
+hamal_composer_eco,wire_length_um,532567
 hamal_composer_eco-g1150,bench_bytes_per_cycle,3.989
 hamal_composer_eco-g1150,bench_chain_cycles_per_map,1
 hamal_composer_eco-g1150,bench_compose_latency_cycles,12
@@ -112,19 +112,19 @@ hamal_lane,bench_chain_cycles_per_map,1
 hamal_lane,bench_compose_latency_cycles,12
 hamal_lane,bench_cycles,12204
 hamal_lane,bench_lane_cycles_1500,1504
-hamal_lane,cell_area_um2,1714.13
+hamal_lane,cell_area_um2,1737.78
 hamal_lane,core_area_um2,23290.7
 hamal_lane,die_area_um2,23290.7
-hamal_lane,excepted_endpoints,512
+hamal_lane,excepted_endpoints,516
 hamal_lane,exceptions,34
-hamal_lane,hold_slack_ns,0.006936
+hamal_lane,hold_slack_ns,0.009663
 hamal_lane,max_delays_ns,11.112
 hamal_lane,period_ns,0.943
-hamal_lane,power_mw,58.0592
-hamal_lane,setup_slack_ns,0.032787
-hamal_lane,synth_cells,7200
-hamal_lane,timed_endpoints,13824
-hamal_lane,wire_length_um,154604
+hamal_lane,power_mw,58.3225
+hamal_lane,setup_slack_ns,0.026701
+hamal_lane,synth_cells,7220
+hamal_lane,timed_endpoints,13830
+hamal_lane,wire_length_um,155562
 hamal_lane-g1150,bench_bytes_per_cycle,3.989
 hamal_lane-g1150,bench_chain_cycles_per_map,1
 hamal_lane-g1150,bench_compose_latency_cycles,12
@@ -166,19 +166,19 @@ hamal_lane_eco,bench_chain_cycles_per_map,1
 hamal_lane_eco,bench_compose_latency_cycles,12
 hamal_lane_eco,bench_cycles,12204
 hamal_lane_eco,bench_lane_cycles_1500,1504
-hamal_lane_eco,cell_area_um2,1714.13
+hamal_lane_eco,cell_area_um2,1737.78
 hamal_lane_eco,core_area_um2,23290.7
 hamal_lane_eco,die_area_um2,23290.7
-hamal_lane_eco,excepted_endpoints,512
+hamal_lane_eco,excepted_endpoints,516
 hamal_lane_eco,exceptions,34
-hamal_lane_eco,hold_slack_ns,0.007179
+hamal_lane_eco,hold_slack_ns,0.009595
 hamal_lane_eco,max_delays_ns,11.112
 hamal_lane_eco,period_ns,0.943
-hamal_lane_eco,power_mw,58.0668
-hamal_lane_eco,setup_slack_ns,0.032217
-hamal_lane_eco,synth_cells,7273
-hamal_lane_eco,timed_endpoints,13844
-hamal_lane_eco,wire_length_um,157153
+hamal_lane_eco,power_mw,58.3324
+hamal_lane_eco,setup_slack_ns,0.027662
+hamal_lane_eco,synth_cells,7248
+hamal_lane_eco,timed_endpoints,13850
+hamal_lane_eco,wire_length_um,158670
 hamal_lane_eco-g1150,bench_bytes_per_cycle,3.989
 hamal_lane_eco-g1150,bench_chain_cycles_per_map,1
 hamal_lane_eco-g1150,bench_compose_latency_cycles,12
@@ -220,20 +220,20 @@ hamal_sfm,bench_chain_cycles_per_map,1
 hamal_sfm,bench_compose_latency_cycles,12
 hamal_sfm,bench_cycles,12204
 hamal_sfm,bench_lane_cycles_1500,1504
-hamal_sfm,cell_area_um2,2482.36
+hamal_sfm,cell_area_um2,2508.3
 hamal_sfm,core_area_um2,151042
 hamal_sfm,die_area_um2,151042
 hamal_sfm,die_aspect_ratio,1.62837
-hamal_sfm,excepted_endpoints,228
+hamal_sfm,excepted_endpoints,232
 hamal_sfm,exceptions,34
-hamal_sfm,hold_slack_ns,0.008451
+hamal_sfm,hold_slack_ns,0.006022
 hamal_sfm,max_delays_ns,11.489
 hamal_sfm,period_ns,0.943
-hamal_sfm,power_mw,270.902
-hamal_sfm,setup_slack_ns,0.043271
-hamal_sfm,synth_cells,10996
-hamal_sfm,timed_endpoints,15740
-hamal_sfm,wire_length_um,330331
+hamal_sfm,power_mw,274.442
+hamal_sfm,setup_slack_ns,0.041171
+hamal_sfm,synth_cells,10900
+hamal_sfm,timed_endpoints,15746
+hamal_sfm,wire_length_um,338375
 hamal_sfm-g1150,bench_bytes_per_cycle,3.989
 hamal_sfm-g1150,bench_chain_cycles_per_map,1
 hamal_sfm-g1150,bench_compose_latency_cycles,12
@@ -277,20 +277,20 @@ hamal_sfm_eco,bench_chain_cycles_per_map,1
 hamal_sfm_eco,bench_compose_latency_cycles,12
 hamal_sfm_eco,bench_cycles,12204
 hamal_sfm_eco,bench_lane_cycles_1500,1504
-hamal_sfm_eco,cell_area_um2,2482.36
+hamal_sfm_eco,cell_area_um2,2508.3
 hamal_sfm_eco,core_area_um2,151042
 hamal_sfm_eco,die_area_um2,151042
 hamal_sfm_eco,die_aspect_ratio,1.62837
-hamal_sfm_eco,excepted_endpoints,228
+hamal_sfm_eco,excepted_endpoints,232
 hamal_sfm_eco,exceptions,34
-hamal_sfm_eco,hold_slack_ns,0.008451
+hamal_sfm_eco,hold_slack_ns,0.006022
 hamal_sfm_eco,max_delays_ns,11.489
 hamal_sfm_eco,period_ns,0.943
-hamal_sfm_eco,power_mw,271.03
-hamal_sfm_eco,setup_slack_ns,0.043271
-hamal_sfm_eco,synth_cells,10996
-hamal_sfm_eco,timed_endpoints,15740
-hamal_sfm_eco,wire_length_um,330331
+hamal_sfm_eco,power_mw,274.481
+hamal_sfm_eco,setup_slack_ns,0.041171
+hamal_sfm_eco,synth_cells,10900
+hamal_sfm_eco,timed_endpoints,15746
+hamal_sfm_eco,wire_length_um,338375
 hamal_sfm_eco-g1150,bench_bytes_per_cycle,3.989
 hamal_sfm_eco-g1150,bench_chain_cycles_per_map,1
 hamal_sfm_eco-g1150,bench_compose_latency_cycles,12

@@ -13,16 +13,26 @@ four times with 8 SRAMs each, and `hamal_composer` with 4 SRAMs) and the top
 
 ![Routed top](doc/top_routed.png)
 
-The routed top, M4 to M6: four lanes in two rows with the north row mirrored,
-the composer at the east end, and the dispatcher and egress strips along the
-west and east edges (drawn by `scripts/layout_picture.py` from the merged
-GDS). `doc/lane_routed.png` shows one lane with its wiring, and
-`doc/lane_eco_routed.png` the delimiter lane with the spare cells that the
-change takes in red.
+The routed top of the station repair layouts, M4 to M6: four lanes in two
+rows with the north row mirrored, the composer at the east end, and the
+dispatcher and egress strips along the west and east edges (drawn by
+`scripts/layout_picture.py` from the merged GDS). `doc/lane_routed.png`
+shows one lane with its wiring, and `doc/lane_eco_routed.png` the delimiter
+lane with the spare cells that the change takes in red.
 
-**Status: release 1.3 adds the 1.15 GHz grade of both revisions (below);
-release 1.2, both revisions at 1.06 GHz signed off, stands unchanged; the
-delimiter revision is metal-only.** The block is delivered in two revisions: the base, and the
+**Status: the ring station is repaired (commit 7a9ca19), and every level of
+both revisions at 1.06 GHz was laid out again and signed off, each in a
+whole run of its own. Two of the project's own targets are missed and listed
+in `signoff/pending`. This is not a release.** Releases 1.0 to 1.3 and the
+w6 layouts carry a ring station that answers a register read cut by a core
+reset with data 0, and makes a configuration write cut by a core reset a
+second time after the reset, which leaves hold set (the design review,
+'Review of the ring station under a core reset'). The repaired station
+completes such an access during the reset, once. The g1150 grade and the w6
+derivative build from the repaired RTL and constraints, but were not laid
+out or signed off again.
+
+The block is delivered in two revisions: the base, and the
 delimiter revision, whose lanes carry the delimiter reset (`doc/handoff.rst`
 says which to choose). In release 1.2 every level carries planned spare
 cells (the plan, spare cells), and the delimiter revision is made from the
@@ -30,6 +40,23 @@ base lane's spares by a change of connections and wires alone: no cell is
 added, removed, resized or moved, the fill stays, and the two revisions'
 merged top GDS files are identical on every layer below M1. The delimiter
 revision can therefore share every base-layer mask with the base.
+
+The station repair layouts were built in the working build from commit
+cbdb036 (record `runs/station-reset.rst`). The lane, the top and the
+delimiter levels closed as the flow gave them. The composer missed its
+20 ps setup reserve by one end, and its routed setup step, which now judges
+a threshold swap on the path it works on, took 1,071 cells to a faster
+flavour (sign-off setup from -4.4 to +21.8 ps, no cell moved). The six
+sign-off runs gave hamal_lane 28 passed, hamal_composer 28, hamal_sfm 29,
+hamal_lane_eco 29, hamal_composer_eco 29 and hamal_sfm_eco 30, and
+wrote their figures to `runs/signoff.csv`. Every own check of both
+revisions passed except two items of flat timing: setup at SS is +18.31 ps
+against the 20 ps reserve, at the composer's overlap compare, and the
+reference skew from the composer to lanes 0 and 2 is -33.97 ps against the
+-25 ps floor, because the top's tree reaches those lanes' clock pins about
+10 ps late (flat hold at FF is still +7.46 ps). No clean-checkout
+`make signoff`, hand-off, DRC seed run or checksum file was made from these
+layouts.
 
 Release 1.2 is commit 8a2fefb. `make signoff SIGNOFF_FLAGS=--release`, run
 end to end from a clean checkout of it with an empty build folder (run record
@@ -50,31 +77,53 @@ Release 1.2 is rebuilt the same way from 8a2fefb; the 1.06 GHz layouts
 built from release 1.3 (8e59c08) equal release 1.2's at all six levels
 (`make layout-sums`, `runs/release-1.3.rst`).
 
-| target | limit | release 1.2, base | release 1.2, delimiter | release 1.1, base / delimiter | run |
+| target | limit | station repair, base | station repair, delimiter | release 1.2, base / delimiter | run |
 |---|---|---|---|---|---|
-| setup at SS in func, lane / composer / top | at least +20 ps | +32.8 / +27.6 / +43.3 ps | +32.2 / +27.6 / +43.3 ps | +36.4 / +31.3 / +42.3 ps, +36.5 / +31.3 / +42.3 ps | release-1.2 |
-| hold at FF, lane / composer / top | at least 0 | +6.9 / +6.5 / +8.5 ps | +7.2 / +6.5 / +8.5 ps | +8.4 / +8.4 / +6.3 ps, +8.5 / +8.4 / +6.3 ps | release-1.2 |
-| flat timing across the hierarchy: setup at SS in func, hold at FF and SS in both modes | at least +20 ps setup, 0 hold | +37.7 ps setup; hold +8.5 ps (FF), +33.4 ps (SS) | +36.9 ps setup; hold +8.5 ps (FF), +33.4 ps (SS) | +30.0 ps, +7.2 ps; +29.5 ps, +7.2 ps | flat-timing check, release-1.2 |
-| reference skew between a lane and the composer at FF | at least -25 ps | -16.9 ps (the composer to lane 0) | -16.9 ps (the composer to lane 0) | -22.6 ps, -22.1 ps | flat-timing check, release-1.2 |
-| cells the delimiter change adds, removes, resizes or moves | 0 (1.2 goal) | | 0, 0, 0, 0; 157 spares taken | 146 added | metal-eco, release-1.2 |
-| merged top GDS, layers below M1 | identical in both revisions | 19 of 19 layers equal | | 13 layers differ | shared-mask check, release-1.2 |
-| scan chains of the lane | the same lengths in both revisions | 367, 367, 367, 368, 367, 367, 368 and 133 | the same | 364 to 365; 365 to 368 | scan-shift check, release-1.2 |
-| walker loop at SS | the base keeps 60 ps at every address pin, the change takes at most 60 | +149.6 ps at the worst pin | at most 37.7 ps taken at one pin | +172.9 ps; 40.7 ps (worst paths compared) | walker-loop check, metal-eco |
-| spare cells, lane / composer / top | share within the plan (3.5%, 1.1%, 1.1%) | 298 / 572 / 170 (3.1%, 1.0%, 1.0%) | 157 of the lane's 265 (ties not counted) taken, 108 free | none | targets check, spares-1 |
-| spare reach, lane / composer / top | 60 / 35 / 65 um | 53.0 / 21.3 / 56.8 um | | | targets check |
-| the top's placed cells without its spares | at most 17,700 | 17,627 (17,797 with them) | the same | 17,686 | release-1.2, targets check |
-| utilization, lane / composer | 56%, within 1% | 56.0% / 55.5% | same layouts | 55.9% / 55.2% | targets check |
-| SLVT share, lane / composer / top | at most 32% | 4.2% / 14.2% / 9.0% | not measured | 6.0% / 14.0% / 7.8% | targets check |
-| static IR drop, lane / composer / top | 1% / 1% / 2% | 0.82% / 0.56% / 0.92% | 0.82% / 0.56% / 0.92% | 0.65% / 0.56% / 0.91% | release-1.2 |
-| power, lane / top | | 58.1 / 272.8 mW | 58.1 / 272.8 mW | 57.6 / 270.7 mW | release-1.2 |
-| top outline and aspect | 1.52 to 1.68 | 495.9 x 304.6 um, 1.628 | same | same | top back end |
-| throughput (round robin over the TIDs with data, one beat a turn), lane cycles for 1,500 bytes, compose latency, chain cycles per map | 3.95 bytes a cycle, 1,515, 13, 1.0 | 3.989, 1,504, 12, 1.0 | same | same | bench |
-| mutants caught, lane / composer / top | 85% of 30, 70% of 20 in control | 93%, 90% / 93%, 100% / 93%, 95% | same | 93%, 90% / 93%, 100% / 93%, 95% | release-1.2 |
-| line and branch coverage | 90% | 100% at every level | same | same | release-1.2 |
-| routing at the SRAM pins | no router marker | every pin reached, 0 router markers (lane 2,136, composer 1,159, top 2,799 pins) | same | every pin reached | SRAM pin check, release-1.2 |
-| DRC at both tops, seeds 2 to 5 | no marker | seeds 2 to 5 and the release's draw: 0 judged markers, 310 of 1,550 windows each | the same at `hamal_sfm_eco` | seed 2 only | drc-seeds |
+| setup at SS in func, lane / composer / top | at least +20 ps | +26.7 / +21.8 / +41.2 ps | +27.7 / +21.8 / +41.2 ps | +32.8 / +27.6 / +43.3 ps; +32.2 / +27.6 / +43.3 ps | station-reset |
+| hold at FF, lane / composer / top | at least 0 | +9.7 / +5.7 / +6.0 ps | +9.6 / +5.7 / +6.0 ps | +6.9 / +6.5 / +8.5 ps; +7.2 / +6.5 / +8.5 ps | station-reset |
+| flat timing across the hierarchy: setup at SS in func, hold at FF and SS in both modes | at least +20 ps setup, 0 hold | +18.31 ps setup (missed, `signoff/pending`); hold +7.46 ps (FF), +22.89 ps (SS) | +18.31 ps setup (missed); hold +7.46 ps (FF), +22.89 ps (SS) | +37.7 ps setup; hold +8.5 ps (FF), +33.4 ps (SS); +36.9 ps setup; hold +8.5 ps (FF), +33.4 ps (SS) | flat-timing check, station-reset |
+| reference skew between a lane and the composer at FF | at least -25 ps | -33.97 ps, the composer to lane 0 (missed, `signoff/pending`) | -34.69 ps, the composer to lane 0 (missed) | -16.9 ps (the composer to lane 0) | flat-timing check, station-reset |
+| cells the delimiter change adds, removes, resizes or moves | 0 (1.2 goal) |  | 0, 0, 0, 0; 162 spares taken | 0, 0, 0, 0; 157 spares taken | station-reset |
+| merged top GDS, layers below M1 | identical in both revisions | 19 of 19 layers equal |  | 19 of 19 layers equal | shared-mask check, station-reset |
+| scan chains of the lane | the same lengths in both revisions | 367, 367, 368, 367, 368, 367, 368 and 133 | the same | 367, 367, 367, 368, 367, 367, 368 and 133 | scan-shift check, station-reset |
+| walker loop at SS | the base keeps 60 ps at every address pin, the change takes at most 60 | +152.0 ps at the worst pin | at most 41.2 ps taken at one pin | +149.6 ps at the worst pin; at most 37.7 ps taken at one pin | walker-loop check, station-reset |
+| spare cells, lane / composer / top | share within the plan (3.5%, 1.1%, 1.1%) | 298 / 572 / 170 (3.05%, 0.98%, 0.96%) | 162 of the lane's 265 taken | 298 / 572 / 170 (3.1%, 1.0%, 1.0%); 157 of the lane's 265 (ties not counted) taken, 108 free | targets check, station-reset |
+| spare reach, lane / composer / top | 60 / 35 / 65 um | 53.1 / 21.4 / 56.9 um |  | 53.0 / 21.3 / 56.8 um | targets check, station-reset |
+| the top's placed cells without its spares | at most 17,700 | 17,484 (17,654 with them) | the same | 17,627 (17,797 with them) | targets check, station-reset |
+| utilization, lane / composer | 56%, within 1% | 56.1% / 55.5% | same layouts | 56.0% / 55.5% | targets check, station-reset |
+| SLVT share, lane / composer / top | at most 32% | 4.8% / 14.0% / 11.1% | not measured | 4.2% / 14.2% / 9.0%; not measured | targets check, station-reset |
+| static IR drop, lane / composer / top | 1% / 1% / 2% | 0.68% / 0.56% / 1.03% | 0.68% / 0.56% / 1.03% | 0.82% / 0.56% / 0.92% | station-reset |
+| power, lane / top |  | 58.3 / 274.4 mW | 58.3 / 274.5 mW | 58.1 / 272.8 mW | station-reset |
+| top outline and aspect | 1.52 to 1.68 | 495.9 x 304.6 um, 1.628 | same | 495.9 x 304.6 um, 1.628 | top back end |
+| throughput (round robin over the TIDs with data, one beat a turn), lane cycles for 1,500 bytes, compose latency, chain cycles per map | 3.95 bytes a cycle, 1,515, 13, 1.0 | 3.989, 1,504, 12, 1.0 | same | 3.989, 1,504, 12, 1.0 | bench |
+| mutants caught, lane / composer / top | 85% of 30, 70% of 20 in control | 93%, 90% / 93%, 100% / 93%, 95% (the design's own bench alone) | 93%, 90% / 93%, 100% / 93%, 95% | 93%, 90% / 93%, 100% / 93%, 95% | station-reset |
+| line and branch coverage | 90% | 100% at every level | same | 100% at every level | station-reset |
+| routing at the SRAM pins | no router marker | every pin reached, 0 router markers | every pin reached, 0 router markers | every pin reached, 0 router markers (lane 2,136, composer 1,159, top 2,799 pins) | SRAM pin check, station-reset |
+| DRC at both tops, seeds 2 to 5 | no marker | the sign-off's own draw only: 0 judged markers | the same at `hamal_sfm_eco` | seeds 2 to 5 and the release's draw: 0 judged markers, 310 of 1,550 windows each; the same at `hamal_sfm_eco` | station-reset |
 
 What is open:
+
+- Flat timing of the station repair layouts misses two targets, listed in
+  `signoff/pending` with their causes: setup at SS (+18.31 ps, reserve
+  +20 ps) at the composer's overlap compare, and the reference skew from the
+  composer to lanes 0 and 2 at FF (-33.97 and -33.72 ps, floor -25 ps). The
+  composer's routed setup step needs to aim about 5 ps higher, and the top's
+  tree must reach the four lanes' clock pins together.
+- The g1150 grade and the w6 derivative take the repaired station in their
+  RTL and constraints, but their layouts and sign-off runs are still those
+  of the station before the repair.
+- No clean-checkout `make signoff`, `make handoff`, DRC seed run or checksum
+  file was made from the station repair layouts.
+- The delimiter test sweeps its cut accesses at the 2 ns ring clock of the
+  reset run. The specified 8 ns clock is swept only for the lane STATUS read
+  and the CONTROL write, in the ring run.
+- The floorplan check holds the lane's routing layer to its limit. The
+  composer's and the top's layer settings are held by no check of their own.
+- Two mutation survivors now stand for other reasons than in
+  `runs/mutants-2.rst`: both concern the lane's table write strobe, which
+  follows the station's own reset (`runs/station-reset.rst`).
+
+Carried from release 1.2:
 
 - DRC: each draw judges 310 of the 1,550 windows of a top. The five draws
   of each top (the release run's and seeds 2 to 5) passed and covered 830
@@ -87,13 +136,10 @@ What is open:
 - At the top the general set serves hold, scan, ring and slack-rich fixes.
   A detour to a spare up to 57 um away costs a path roughly 50 to 150 ps at SS (the
   plan, general set).
-- The top has 73 cells left under its 17,700 without spares, and the new
-  lane views cost it about 370 (`runs/spares-1.rst`).
+- The top has 216 cells left under its 17,700 without spares in the station
+  repair layout (73 in release 1.2, `runs/spares-1.rst`).
 - The lane's drop rose from 0.65% to 0.82% of VDD, its hold at FF from +8.4
   to +6.9 ps and its setup from +36.4 to +32.8 ps, all within their limits.
-- The delimiter composer's record rows keep release 1.1's figures (within
-  2% of the composer's new ones), and the top's power row keeps release
-  1.0's whole-run figure, since a partial run counts no partition power.
 - Carried from release 1.1: the composer keeps most of its hold cells on its
   map inputs, the port registers' clock arrival was not moved, and the SRAM
   pin check reads the main route's report rather than the post-route hold
@@ -125,7 +171,8 @@ The grade's routed top from the release run's build (M4 to M6, drawn by
 `scripts/layout_picture.py` from the merged GDS): the same floorplan as at
 1.06 GHz.
 
-**Status: release 1.3, both revisions of the grade signed off.** Release
+**Status: release 1.3, both revisions of the grade signed off, with the ring
+station before its repair.** Release
 1.3 is commit 8e59c08. `make GRADE=g1150 signoff SIGNOFF_FLAGS=--release`,
 run end to end from a clean checkout of it with an empty build folder (run
 record `runs/release-1.3.rst`), built both revisions of the grade and gave
@@ -205,8 +252,7 @@ floorplan settings in `flow/LEVEL/w6.mk`, its cases in `tests/cases-w6`
 (written by `model/gen_cases.py --walkers 6`), and signs it off with the
 configurations `signoff/LEVEL-w6.toml`, which `scripts/part_configs.py`
 writes from the 1.06 GHz ones with the derivative's goals (die area,
-utilization) and its top's power feed points. Plain `make signoff` and
-`make signoff GRADE=g1150` build what releases 1.2 and 1.3 built. The
+utilization) and its top's power feed points. The
 derivation is in the design plan ('Six-walker derivative w6'), its review
 in the design review ('Review of the six-walker derivative').
 
@@ -218,8 +264,8 @@ working build whose levels were signed off): lanes of three walker pairs, the co
 redrawn to the lower lane rows, and both logic strips widened to keep the
 aspect.
 
-**Status: every level of both revisions signed off one by one; release 1.4
-is not made yet.** Each of the six levels gave SIGNOFF PASS in a whole run
+**Status: every level of both revisions signed off one by one, with the
+ring station before its repair; release 1.4 is not made.** Each of the six levels gave SIGNOFF PASS in a whole run
 of its own on the working build (records `runs/w6-first-placement.rst`,
 `runs/w6-closure.rst`), and those runs wrote the derivative's rows of
 `runs/signoff.csv`. The clean-checkout release run
@@ -249,7 +295,7 @@ all six levels each (`make layout-sums` against `runs/release-1.2.sums` and
 | power, lane / composer / top | | 43.4 / 34.0 / 214.0 mW | 43.4 / 34.0 / 214.1 mW | 58.1 / 34.2 / 272.8 mW | w6-closure |
 | rescan rate at 8 / 6 walkers | (no target) | sustained workload 20.83% / 25.28%; boundaries in eight start states 0% / 32.35% | the same | | `model/rescan_rate.py` |
 | throughput, lane cycles for 1,500 bytes, compose latency, chain cycles | 3.95, 1,515, 13, 1.0 | 3.989, 1,504, 12, 1.0 | the same | the same | bench |
-| mutants caught, lane / composer / top | 85% of 30, 70% of 20 in control | 97%, 95% / 93%, 100% / 93%, 95% | passed | 93%, 90% / 93%, 100% / 93%, 95% | w6-closure |
+| mutants caught, lane / composer / top | 85% of 30, 70% of 20 in control | 93%, 90% / 93%, 100% / 93%, 95% (the design's own bench alone) | passed | 93%, 90% / 93%, 100% / 93%, 95% | w6-closure |
 | line and branch coverage | 90% | 100% at every level | the same | the same | w6-closure |
 | DRC at both tops | no judged marker | each level's draw and seeds 2 and 3: 0 judged markers, 256 of 1,276 windows each, 518 together | the same: 0 judged markers in each of the three draws, 518 windows together | 0; 830 of 1,550 together | drc-seeds |
 | hand-off SDCs read back | within 1 ps of sign-off | 18 of 18 within 0.000 ps | 18 of 18 within 0.001 ps | 36 of 36 within 0.001 ps | hand-off check |
@@ -284,6 +330,10 @@ The RTL is frozen at commit beff0be. The frozen outline is a die of
 holds as a goal, with the lane at 179.7 x 129.6 um (55.9% utilization) and
 the composer at 91.6 x 291.6 um (55.4%). From here on an RTL change needs a
 reason from a report, a review finding or a failing test.
+Since the freeze the lanes took their walker count from one package setting
+(commit 3b8eccd, the same netlists at 8 walkers), and the ring station's
+crossing was repaired for a failing ring run (commit 7a9ca19, design review
+X1).
 
 ## Building and testing
 
@@ -300,7 +350,7 @@ chain assertion check (the composer's tag store with a forced double hit,
 which must fail exactly once), and the early sign-off run of every level.
 It also checks that the g1150 and w6 configurations are up to date with the
 files they are written from, and runs the lock, design and bench checks of
-the w6 lane and top on the six-walker cases. CI took 27 minutes on a clean
+the w6 lane and top on the six-walker cases. CI took 33 minutes on a clean
 clone with an empty HOME and `SIGNOFF_CORES=6`, beside other runs.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS: every
