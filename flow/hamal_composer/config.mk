@@ -28,12 +28,16 @@ export MAX_ROUTING_LAYER = M6
 
 # FINISH
 # The flow-slot overlap compare (compose_overlap) ends several parallel
-# chains of about fifteen LVT OA gates, and can end under the 20 ps setup
-# reserve once routed. Ends under 25 ps on the routed extraction get faster
-# flavours of the cells on their sixteen worst paths where hold keeps 3 ps
-# (setup_eco.tcl).
+# chains of about fifteen OA gates, and can end under the 20 ps setup reserve
+# once routed: its launch flops sit behind a longer gated branch of the tree
+# than the capture flop. Ends under 25 ps on the routed extraction get faster
+# flavours of the cells on their 400 worst paths, and of the flop at the end,
+# where hold keeps 3 ps (setup_eco.tcl). The routed extraction orders these
+# chains differently from the sign-off's, so sixteen paths an end left four
+# LVT gates on the chain that sign-off reads worst.
 export SETUP_ECO_PASSES = 10
-export SETUP_ECO_END_PATHS = 16
+export SETUP_ECO_END_PATHS = 400
+export SETUP_ECO_END_FLOPS = 1
 export SETUP_ECO_TARGET = 25
 export SETUP_ECO_HOLD_MARGIN = 3
 
