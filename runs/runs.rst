@@ -821,6 +821,70 @@ flow's own reports. Area is the die area.
      - 0
      - 151,042
 
+   * - flat-closure
+     - composer, routed setup step, 400 paths an end
+     - flow, routed
+     - +11.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 26,706
+   * - flat-closure
+     - top, clock pin buffers (trial)
+     - flow, routed
+     - +27.4
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 151,042
+   * - flat-closure
+     - top, as built
+     - flow, routed
+     - +24.0
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 151,042
+   * - flat-closure
+     - composer
+     - SIGNOFF PASS
+     - +29.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 26,706
+   * - flat-closure
+     - top
+     - SIGNOFF PASS
+     - +28.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 151,042
+   * - flat-closure
+     - delimiter composer
+     - SIGNOFF PASS
+     - +29.1
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 26,706
+   * - flat-closure
+     - delimiter top
+     - SIGNOFF PASS
+     - +28.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 151,042
+
 The records:
 
 - trial-placement.rst
@@ -861,3 +925,4 @@ The records:
 - w6-first-placement.rst
 - w6-closure.rst
 - station-reset.rst
+- flat-closure.rst

@@ -9,11 +9,11 @@ hamal_composer,core_area_um2,26705.9
 hamal_composer,die_area_um2,26705.9
 hamal_composer,excepted_endpoints,196
 hamal_composer,exceptions,34
-hamal_composer,hold_slack_ns,0.005739
+hamal_composer,hold_slack_ns,0.005963
 hamal_composer,max_delays_ns,11.112
 hamal_composer,period_ns,0.943
-hamal_composer,power_mw,34.5542
-hamal_composer,setup_slack_ns,0.02175
+hamal_composer,power_mw,34.557
+hamal_composer,setup_slack_ns,0.029139
 hamal_composer,synth_cells,47558
 hamal_composer,timed_endpoints,50258
 hamal_composer,wire_length_um,532567
@@ -63,11 +63,11 @@ hamal_composer_eco,core_area_um2,26705.9
 hamal_composer_eco,die_area_um2,26705.9
 hamal_composer_eco,excepted_endpoints,196
 hamal_composer_eco,exceptions,34
-hamal_composer_eco,hold_slack_ns,0.005739
+hamal_composer_eco,hold_slack_ns,0.005963
 hamal_composer_eco,max_delays_ns,11.112
 hamal_composer_eco,period_ns,0.943
-hamal_composer_eco,power_mw,34.5542
-hamal_composer_eco,setup_slack_ns,0.02175
+hamal_composer_eco,power_mw,34.557
+hamal_composer_eco,setup_slack_ns,0.029139
 hamal_composer_eco,synth_cells,47558
 hamal_composer_eco,timed_endpoints,50258
 hamal_composer_eco,wire_length_um,532567
@@ -220,20 +220,20 @@ hamal_sfm,bench_chain_cycles_per_map,1
 hamal_sfm,bench_compose_latency_cycles,12
 hamal_sfm,bench_cycles,12204
 hamal_sfm,bench_lane_cycles_1500,1504
-hamal_sfm,cell_area_um2,2508.3
+hamal_sfm,cell_area_um2,2488.82
 hamal_sfm,core_area_um2,151042
 hamal_sfm,die_area_um2,151042
 hamal_sfm,die_aspect_ratio,1.62837
 hamal_sfm,excepted_endpoints,232
 hamal_sfm,exceptions,34
-hamal_sfm,hold_slack_ns,0.006022
+hamal_sfm,hold_slack_ns,0.010087
 hamal_sfm,max_delays_ns,11.489
 hamal_sfm,period_ns,0.943
-hamal_sfm,power_mw,274.442
-hamal_sfm,setup_slack_ns,0.041171
+hamal_sfm,power_mw,274.651
+hamal_sfm,setup_slack_ns,0.027979
 hamal_sfm,synth_cells,10900
 hamal_sfm,timed_endpoints,15746
-hamal_sfm,wire_length_um,338375
+hamal_sfm,wire_length_um,336810
 hamal_sfm-g1150,bench_bytes_per_cycle,3.989
 hamal_sfm-g1150,bench_chain_cycles_per_map,1
 hamal_sfm-g1150,bench_compose_latency_cycles,12
@@ -277,20 +277,20 @@ hamal_sfm_eco,bench_chain_cycles_per_map,1
 hamal_sfm_eco,bench_compose_latency_cycles,12
 hamal_sfm_eco,bench_cycles,12204
 hamal_sfm_eco,bench_lane_cycles_1500,1504
-hamal_sfm_eco,cell_area_um2,2508.3
+hamal_sfm_eco,cell_area_um2,2488.82
 hamal_sfm_eco,core_area_um2,151042
 hamal_sfm_eco,die_area_um2,151042
 hamal_sfm_eco,die_aspect_ratio,1.62837
 hamal_sfm_eco,excepted_endpoints,232
 hamal_sfm_eco,exceptions,34
-hamal_sfm_eco,hold_slack_ns,0.006022
+hamal_sfm_eco,hold_slack_ns,0.010087
 hamal_sfm_eco,max_delays_ns,11.489
 hamal_sfm_eco,period_ns,0.943
-hamal_sfm_eco,power_mw,274.481
-hamal_sfm_eco,setup_slack_ns,0.041171
+hamal_sfm_eco,power_mw,274.69
+hamal_sfm_eco,setup_slack_ns,0.027979
 hamal_sfm_eco,synth_cells,10900
 hamal_sfm_eco,timed_endpoints,15746
-hamal_sfm_eco,wire_length_um,338375
+hamal_sfm_eco,wire_length_um,336810
 hamal_sfm_eco-g1150,bench_bytes_per_cycle,3.989
 hamal_sfm_eco-g1150,bench_chain_cycles_per_map,1
 hamal_sfm_eco-g1150,bench_compose_latency_cycles,12
