@@ -22,8 +22,8 @@ lane with the spare cells that the change takes in red.
 
 **Status: the ring station is repaired (commit 7a9ca19), and every level of
 both revisions at 1.06 GHz was laid out again and signed off, each in a
-whole run of its own. Two of the project's own targets are missed and listed
-in `signoff/pending`. This is not a release.** Releases 1.0 to 1.3 and the
+whole run of its own, and every own check of both revisions passes. This is
+not a release: no clean-checkout run was made from these layouts.** Releases 1.0 to 1.3 and the
 w6 layouts carry a ring station that answers a register read cut by a core
 reset with data 0, and makes a configuration write cut by a core reset a
 second time after the reset, which leaves hold set (the design review,
@@ -42,21 +42,24 @@ merged top GDS files are identical on every layer below M1. The delimiter
 revision can therefore share every base-layer mask with the base.
 
 The station repair layouts were built in the working build from commit
-cbdb036 (record `runs/station-reset.rst`). The lane, the top and the
-delimiter levels closed as the flow gave them. The composer missed its
-20 ps setup reserve by one end, and its routed setup step, which now judges
-a threshold swap on the path it works on, took 1,071 cells to a faster
-flavour (sign-off setup from -4.4 to +21.8 ps, no cell moved). The six
-sign-off runs gave hamal_lane 28 passed, hamal_composer 28, hamal_sfm 29,
-hamal_lane_eco 29, hamal_composer_eco 29 and hamal_sfm_eco 30, and
-wrote their figures to `runs/signoff.csv`. Every own check of both
-revisions passed except two items of flat timing: setup at SS is +18.31 ps
-against the 20 ps reserve, at the composer's overlap compare, and the
-reference skew from the composer to lanes 0 and 2 is -33.97 ps against the
--25 ps floor, because the top's tree reaches those lanes' clock pins about
-10 ps late (flat hold at FF is still +7.46 ps). No clean-checkout
-`make signoff`, hand-off, DRC seed run or checksum file was made from these
-layouts.
+cbdb036 (record `runs/station-reset.rst`), and the composer and the top
+again from commit 36c7131 (record `runs/flat-closure.rst`). The lane and
+the delimiter lane closed as the flow gave them. The composer's routed
+setup step, which judges a threshold swap on the path it works on, now
+works 400 paths an end and may swap the flop at the end too: it took 1,313
+cells to a faster flavour (sign-off setup +29.1 ps, no cell moved), where
+16 paths an end had left the overlap compare 1.7 ps under the flat setup
+reserve. The top, built again on the new composer's views, came out with a
+tree that reaches the four lanes' clock pins within 1.6 ps of each other,
+where the earlier top reached lanes 0 and 2 about 10 ps late and missed
+the reference-skew floor. The six sign-off runs gave hamal_lane 28 passed,
+hamal_composer 28, hamal_sfm 29, hamal_lane_eco 29, hamal_composer_eco 29
+and hamal_sfm_eco 30, and wrote their figures to `runs/signoff.csv`. Every
+own check of both revisions passed: flat setup at SS is +22.86 ps against
+the 20 ps reserve, flat hold at FF +10.09 ps, and the worst reference skew
+between a lane and the composer -15.47 ps against the -25 ps floor. No
+clean-checkout `make signoff`, hand-off, DRC seed run or checksum file was
+made from these layouts.
 
 Release 1.2 is commit 8a2fefb. `make signoff SIGNOFF_FLAGS=--release`, run
 end to end from a clean checkout of it with an empty build folder (run record
@@ -79,21 +82,21 @@ built from release 1.3 (8e59c08) equal release 1.2's at all six levels
 
 | target | limit | station repair, base | station repair, delimiter | release 1.2, base / delimiter | run |
 |---|---|---|---|---|---|
-| setup at SS in func, lane / composer / top | at least +20 ps | +26.7 / +21.8 / +41.2 ps | +27.7 / +21.8 / +41.2 ps | +32.8 / +27.6 / +43.3 ps; +32.2 / +27.6 / +43.3 ps | station-reset |
-| hold at FF, lane / composer / top | at least 0 | +9.7 / +5.7 / +6.0 ps | +9.6 / +5.7 / +6.0 ps | +6.9 / +6.5 / +8.5 ps; +7.2 / +6.5 / +8.5 ps | station-reset |
-| flat timing across the hierarchy: setup at SS in func, hold at FF and SS in both modes | at least +20 ps setup, 0 hold | +18.31 ps setup (missed, `signoff/pending`); hold +7.46 ps (FF), +22.89 ps (SS) | +18.31 ps setup (missed); hold +7.46 ps (FF), +22.89 ps (SS) | +37.7 ps setup; hold +8.5 ps (FF), +33.4 ps (SS); +36.9 ps setup; hold +8.5 ps (FF), +33.4 ps (SS) | flat-timing check, station-reset |
-| reference skew between a lane and the composer at FF | at least -25 ps | -33.97 ps, the composer to lane 0 (missed, `signoff/pending`) | -34.69 ps, the composer to lane 0 (missed) | -16.9 ps (the composer to lane 0) | flat-timing check, station-reset |
+| setup at SS in func, lane / composer / top | at least +20 ps | +26.7 / +29.1 / +28.0 ps | +27.7 / +29.1 / +28.0 ps | +32.8 / +27.6 / +43.3 ps; +32.2 / +27.6 / +43.3 ps | station-reset, flat-closure |
+| hold at FF, lane / composer / top | at least 0 | +9.7 / +6.0 / +10.1 ps | +9.6 / +6.0 / +10.1 ps | +6.9 / +6.5 / +8.5 ps; +7.2 / +6.5 / +8.5 ps | station-reset, flat-closure |
+| flat timing across the hierarchy: setup at SS in func, hold at FF and SS in both modes | at least +20 ps setup, 0 hold | +22.86 ps setup; hold +10.09 ps (FF), +22.89 ps (SS) | +23.91 ps setup; hold +10.09 ps (FF), +22.89 ps (SS) | +37.7 ps setup; hold +8.5 ps (FF), +33.4 ps (SS); +36.9 ps setup; hold +8.5 ps (FF), +33.4 ps (SS) | flat-timing check, flat-closure |
+| reference skew between a lane and the composer at FF | at least -25 ps | -15.47 ps (lane 1 to the composer) | -14.75 ps (lane 1 to the composer) | -16.9 ps (the composer to lane 0) | flat-timing check, flat-closure |
 | cells the delimiter change adds, removes, resizes or moves | 0 (1.2 goal) |  | 0, 0, 0, 0; 162 spares taken | 0, 0, 0, 0; 157 spares taken | station-reset |
 | merged top GDS, layers below M1 | identical in both revisions | 19 of 19 layers equal |  | 19 of 19 layers equal | shared-mask check, station-reset |
 | scan chains of the lane | the same lengths in both revisions | 367, 367, 368, 367, 368, 367, 368 and 133 | the same | 367, 367, 367, 368, 367, 367, 368 and 133 | scan-shift check, station-reset |
 | walker loop at SS | the base keeps 60 ps at every address pin, the change takes at most 60 | +152.0 ps at the worst pin | at most 41.2 ps taken at one pin | +149.6 ps at the worst pin; at most 37.7 ps taken at one pin | walker-loop check, station-reset |
-| spare cells, lane / composer / top | share within the plan (3.5%, 1.1%, 1.1%) | 298 / 572 / 170 (3.05%, 0.98%, 0.96%) | 162 of the lane's 265 taken | 298 / 572 / 170 (3.1%, 1.0%, 1.0%); 157 of the lane's 265 (ties not counted) taken, 108 free | targets check, station-reset |
-| spare reach, lane / composer / top | 60 / 35 / 65 um | 53.1 / 21.4 / 56.9 um |  | 53.0 / 21.3 / 56.8 um | targets check, station-reset |
-| the top's placed cells without its spares | at most 17,700 | 17,484 (17,654 with them) | the same | 17,627 (17,797 with them) | targets check, station-reset |
+| spare cells, lane / composer / top | share within the plan (3.5%, 1.1%, 1.1%) | 298 / 572 / 170 (3.05%, 0.98%, 0.97%) | 162 of the lane's 265 taken | 298 / 572 / 170 (3.1%, 1.0%, 1.0%); 157 of the lane's 265 (ties not counted) taken, 108 free | targets check, station-reset |
+| spare reach, lane / composer / top | 60 / 35 / 65 um | 53.1 / 21.4 / 56.5 um |  | 53.0 / 21.3 / 56.8 um | targets check, flat-closure |
+| the top's placed cells without its spares | at most 17,700 | 17,281 (17,451 with them) | the same | 17,627 (17,797 with them) | targets check, flat-closure |
 | utilization, lane / composer | 56%, within 1% | 56.1% / 55.5% | same layouts | 56.0% / 55.5% | targets check, station-reset |
-| SLVT share, lane / composer / top | at most 32% | 4.8% / 14.0% / 11.1% | not measured | 4.2% / 14.2% / 9.0%; not measured | targets check, station-reset |
-| static IR drop, lane / composer / top | 1% / 1% / 2% | 0.68% / 0.56% / 1.03% | 0.68% / 0.56% / 1.03% | 0.82% / 0.56% / 0.92% | station-reset |
-| power, lane / top |  | 58.3 / 274.4 mW | 58.3 / 274.5 mW | 58.1 / 272.8 mW | station-reset |
+| SLVT share, lane / composer / top | at most 32% | 4.8% / 14.4% / 6.9% | not measured | 4.2% / 14.2% / 9.0%; not measured | targets check, flat-closure |
+| static IR drop, lane / composer / top | 1% / 1% / 2% | 0.68% / 0.56% / 0.88% | 0.68% / 0.56% / 0.88% | 0.82% / 0.56% / 0.92% | station-reset, flat-closure |
+| power, lane / top |  | 58.3 / 274.7 mW | 58.3 / 274.7 mW | 58.1 / 272.8 mW | station-reset, flat-closure |
 | top outline and aspect | 1.52 to 1.68 | 495.9 x 304.6 um, 1.628 | same | 495.9 x 304.6 um, 1.628 | top back end |
 | throughput (round robin over the TIDs with data, one beat a turn), lane cycles for 1,500 bytes, compose latency, chain cycles per map | 3.95 bytes a cycle, 1,515, 13, 1.0 | 3.989, 1,504, 12, 1.0 | same | 3.989, 1,504, 12, 1.0 | bench |
 | mutants caught, lane / composer / top | 85% of 30, 70% of 20 in control | 93%, 90% / 93%, 100% / 93%, 95% (the design's own bench alone) | 93%, 90% / 93%, 100% / 93%, 95% | 93%, 90% / 93%, 100% / 93%, 95% | station-reset |
@@ -103,12 +106,11 @@ built from release 1.3 (8e59c08) equal release 1.2's at all six levels
 
 What is open:
 
-- Flat timing of the station repair layouts misses two targets, listed in
-  `signoff/pending` with their causes: setup at SS (+18.31 ps, reserve
-  +20 ps) at the composer's overlap compare, and the reference skew from the
-  composer to lanes 0 and 2 at FF (-33.97 and -33.72 ps, floor -25 ps). The
-  composer's routed setup step needs to aim about 5 ps higher, and the top's
-  tree must reach the four lanes' clock pins together.
+- No flow step holds the partitions' clock pins together at the top. The
+  top's present tree reaches them within 1.6 ps of each other because of
+  where its buffers fell; the earlier one did not, and the flat-timing
+  check is what shows such a tree. Buffers at three clock pins, sized on the
+  earlier tree, overshot on the present one (`runs/flat-closure.rst`).
 - The g1150 grade and the w6 derivative take the repaired station in their
   RTL and constraints, but their layouts and sign-off runs are still those
   of the station before the repair.
@@ -136,7 +138,7 @@ Carried from release 1.2:
 - At the top the general set serves hold, scan, ring and slack-rich fixes.
   A detour to a spare up to 57 um away costs a path roughly 50 to 150 ps at SS (the
   plan, general set).
-- The top has 216 cells left under its 17,700 without spares in the station
+- The top has 419 cells left under its 17,700 without spares in the station
   repair layout (73 in release 1.2, `runs/spares-1.rst`).
 - The lane's drop rose from 0.65% to 0.82% of VDD, its hold at FF from +8.4
   to +6.9 ps and its setup from +36.4 to +32.8 ps, all within their limits.
@@ -350,8 +352,9 @@ chain assertion check (the composer's tag store with a forced double hit,
 which must fail exactly once), and the early sign-off run of every level.
 It also checks that the g1150 and w6 configurations are up to date with the
 files they are written from, and runs the lock, design and bench checks of
-the w6 lane and top on the six-walker cases. CI took 33 minutes on a clean
-clone with an empty HOME and `SIGNOFF_CORES=6`, beside other runs.
+the w6 lane and top on the six-walker cases. CI took 28 minutes on a clean
+clone of commit 36c7131 with an empty HOME and `SIGNOFF_CORES=5`, beside a
+sign-off run.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS: every
 base level with its spare cells, then the delimiter lane by its metal-only
