@@ -33,8 +33,8 @@ export MAX_ROUTING_LAYER = M6
 # than the capture flop. Ends under 25 ps on the routed extraction get faster
 # flavours of the cells on their 400 worst paths, and of the flop at the end,
 # where hold keeps 3 ps (setup_eco.tcl). The routed extraction orders these
-# chains differently from the sign-off's, so sixteen paths an end left four
-# LVT gates on the chain that sign-off reads worst.
+# chains differently from the sign-off's, so the step works far more paths
+# an end than the sign-off's worst few.
 export SETUP_ECO_PASSES = 10
 export SETUP_ECO_END_PATHS = 400
 export SETUP_ECO_END_FLOPS = 1

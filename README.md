@@ -42,24 +42,19 @@ merged top GDS files are identical on every layer below M1. The delimiter
 revision can therefore share every base-layer mask with the base.
 
 The station repair layouts were built in the working build from commit
-cbdb036 (record `runs/station-reset.rst`), and the composer and the top
-again from commit 36c7131 (record `runs/flat-closure.rst`). The lane and
-the delimiter lane closed as the flow gave them. The composer's routed
-setup step, which judges a threshold swap on the path it works on, now
-works 400 paths an end and may swap the flop at the end too: it took 1,313
-cells to a faster flavour (sign-off setup +29.1 ps, no cell moved), where
-16 paths an end had left the overlap compare 1.7 ps under the flat setup
-reserve. The top, built again on the new composer's views, came out with a
-tree that reaches the four lanes' clock pins within 1.6 ps of each other,
-where the earlier top reached lanes 0 and 2 about 10 ps late and missed
-the reference-skew floor. The six sign-off runs gave hamal_lane 28 passed,
-hamal_composer 28, hamal_sfm 29, hamal_lane_eco 29, hamal_composer_eco 29
-and hamal_sfm_eco 30, and wrote their figures to `runs/signoff.csv`. Every
-own check of both revisions passed: flat setup at SS is +22.86 ps against
-the 20 ps reserve, flat hold at FF +10.09 ps, and the worst reference skew
-between a lane and the composer -15.47 ps against the -25 ps floor. No
-clean-checkout `make signoff`, hand-off, DRC seed run or checksum file was
-made from these layouts.
+cbdb036 (record `runs/station-reset.rst`), the composer and the top again
+from commit 36c7131 (record `runs/flat-closure.rst`). The composer's routed
+setup step, which judges a threshold swap on the path it works on, works
+400 paths an end and may swap the flop at the end too; it took 1,313 cells
+to a faster flavour and moved none. The top's tree reaches the four lanes'
+clock pins within 1.6 ps of each other. The six sign-off runs gave
+hamal_lane 28 passed, hamal_composer 28, hamal_sfm 29, hamal_lane_eco 29,
+hamal_composer_eco 29 and hamal_sfm_eco 30, and wrote their figures to
+`runs/signoff.csv`. Every own check of both revisions passed: flat setup at
+SS is +22.86 ps against the 20 ps reserve, flat hold at FF +10.09 ps, and
+the worst reference skew between a lane and the composer -15.47 ps against
+the -25 ps floor. No clean-checkout `make signoff`, hand-off, DRC seed run
+or checksum file was made from these layouts.
 
 Release 1.2 is commit 8a2fefb. `make signoff SIGNOFF_FLAGS=--release`, run
 end to end from a clean checkout of it with an empty build folder (run record
@@ -106,11 +101,10 @@ built from release 1.3 (8e59c08) equal release 1.2's at all six levels
 
 What is open:
 
-- No flow step holds the partitions' clock pins together at the top. The
-  top's present tree reaches them within 1.6 ps of each other because of
-  where its buffers fell; the earlier one did not, and the flat-timing
-  check is what shows such a tree. Buffers at three clock pins, sized on the
-  earlier tree, overshot on the present one (`runs/flat-closure.rst`).
+- No flow step holds the partitions' clock pins together at the top: the
+  present tree reaches them within 1.6 ps of each other, and the
+  flat-timing check is what shows a tree that does not
+  (`runs/flat-closure.rst`).
 - The g1150 grade and the w6 derivative take the repaired station in their
   RTL and constraints, but their layouts and sign-off runs are still those
   of the station before the repair.
