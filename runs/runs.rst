@@ -885,6 +885,25 @@ flow's own reports. Area is the die area.
      - 0
      - 151,042
 
+   * - w6-station-trial
+     - w6 lane
+     - SIGNOFF PASS
+     - +36.3
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - not recorded
+   * - w6-station-trial
+     - w6 composer
+     - SIGNOFF FAIL (electrical, goals)
+     - +11.7
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - not recorded
+
 The records:
 
 - trial-placement.rst
@@ -926,3 +945,4 @@ The records:
 - w6-closure.rst
 - station-reset.rst
 - flat-closure.rst
+- w6-station-trial.rst

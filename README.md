@@ -106,8 +106,11 @@ What is open:
   flat-timing check is what shows a tree that does not
   (`runs/flat-closure.rst`).
 - The g1150 grade and the w6 derivative take the repaired station in their
-  RTL and constraints, but their layouts and sign-off runs are still those
-  of the station before the repair.
+  RTL and constraints, but their layouts and sign-off runs in force are
+  still those of the station before the repair. The w6 levels laid out again
+  on the repaired RTL gave a lane that passes its sign-off and a composer
+  that misses the 20 ps setup reserve at its result port's clock gates
+  (+11.66 ps) and one port buffer (`runs/w6-station-trial.rst`).
 - No clean-checkout `make signoff`, `make handoff`, DRC seed run or checksum
   file was made from the station repair layouts.
 - The delimiter test sweeps its cut accesses at the 2 ns ring clock of the
