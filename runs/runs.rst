@@ -893,7 +893,7 @@ flow's own reports. Area is the die area.
      - +5.0
      - 0
      - 0
-     - not recorded
+     - 18,050
    * - w6-station-trial
      - w6 composer
      - SIGNOFF FAIL (electrical, goals)
@@ -902,7 +902,7 @@ flow's own reports. Area is the die area.
      - +6.4
      - 0
      - 0
-     - not recorded
+     - 26,689
 
 The records:
 
