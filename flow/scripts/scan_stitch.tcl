@@ -278,6 +278,21 @@ foreach chain $chains {
     [$block findBTerm "scan_in\[$number\]"] connect $in_net
   }
   set previous $in_net
+  # With SCAN_IN_BUFFERS, an input buffer stands halfway between the port and
+  # the first flop, as the port buffers stand at the other inputs: the chains
+  # are stitched after those were put in, so a chain's first SI met the port
+  # with no buffer unless repair happened to put one there.
+  if {[info exists ::env(SCAN_IN_BUFFERS)] && $::env(SCAN_IN_BUFFERS)} {
+    set first_net [odb::dbNet_create $block "scan_in_chain_$number"]
+    set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$number"]
+    [$in_buffer findITerm A] connect $in_net
+    [$in_buffer findITerm Y] connect $first_net
+    lassign [inst_center [lindex $flops 0]] flop_x flop_y
+    lassign [pin_center "scan_in\[$number\]"] port_x port_y
+    $in_buffer setLocation [expr {($flop_x + $port_x) / 2}] [expr {($flop_y + $port_y) / 2}]
+    $in_buffer setPlacementStatus PLACED
+    set previous $first_net
+  }
   foreach inst $flops {
     [$inst findITerm SI] connect $previous
     set output [$inst findITerm QN]
