@@ -420,6 +420,51 @@ for {set walker 0} {$walker < $eco_walkers} {incr walker} {
   }
 }
 
+# CLASS FAN-OUT BY HALVES
+# Where the lane has fan-out clusters (spare_fanout0 for the lower half of
+# the pairs, spare_fanout1 for the upper), each class bit and the enable
+# reach each half's compares through a BUFx4 of that half's cluster, so that
+# no one wire spans all four compares.
+set fanout_halves 0
+foreach inst $spares {
+  if {[regexp {^spare_fanout[01]_} [$inst getName]]} {
+    set fanout_halves 1
+  }
+}
+if {$fanout_halves} {
+  set half_pairs [expr {$eco_walkers / 4}]
+  set nets {}
+  for {set bit 0} {$bit < 5} {incr bit} {
+    lappend nets $class_far($bit) eco_delimiter_class_half_$bit
+  }
+  lappend nets $enable_far eco_delimiter_enable_half
+  foreach {net name} $nets {
+    set halves [dict create 0 {} 1 {}]
+    foreach iterm [loads_of $net] {
+      if {![regexp {^spare_compare([0-9]+)_} [[$iterm getInst] getName] -> pair]} {
+        error "[$net getName] reaches [[$iterm getInst] getName] outside the compares"
+      }
+      dict lappend halves [expr {$pair >= $half_pairs}] $iterm
+    }
+    foreach half {0 1} {
+      set loads [dict get $halves $half]
+      if {[llength $loads] == 0} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach iterm $loads {
+        lassign [place_of [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set centre [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+        [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+      buffer_loads $net $loads "^spare_fanout${half}_" ${name}_$half $centre BUFx4
+    }
+  }
+}
+
 # GLOBAL ROUTE OF THE CHANGE
 proc reroute {nets} {
   foreach net $nets {
@@ -437,7 +482,7 @@ report_checks -path_delay max -through [get_nets eco_delimiter_*] -format full_c
 
 # Repair takes spares from the delimiter set only, so the general set stays
 # whole for later fixes.
-set delimiter_set {^spare_(entry|hit|compare|register)}
+set delimiter_set {^spare_(entry|hit|compare|register|fanout)}
 
 proc report_lines {command} {
   sta::redirect_string_begin

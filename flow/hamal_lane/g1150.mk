@@ -32,3 +32,14 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 export SETUP_ECO_PASSES = 3
 export SETUP_ECO_TARGET = 6
 export SETUP_ECO_HOLD_MARGIN = 3
+
+# SPARE CELLS
+# At the grade the pairs' address-stage class copies, and with them the
+# compares of the delimiter set, lie spread across the lane (x = 23 to
+# 116 um on the layout of the repaired station), and one BUFx4 from the
+# register cluster reached the farthest compare at 368 ps of slew at SS
+# (limit 320), which the change's slew repair could not mend with the
+# delimiter set. Two fan-out clusters, one at the centre of each half of the
+# pairs' compares, give each class bit and the enable a BUFx4 repeater a
+# half (spares_delimiter.tcl, eco/delimiter.tcl).
+export SPARE_FANOUT_KINDS = BUFx4 BUFx4 BUFx4 BUFx4 BUFx4 BUFx4

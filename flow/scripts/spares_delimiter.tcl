@@ -114,6 +114,26 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
   place_cluster spare_compare$pair $::env(SPARE_COMPARE_KINDS) [centre_of $flops]
 }
 
+# CLASS FAN-OUT
+# With SPARE_FANOUT_KINDS, the class bits and the enable reach the compares
+# of each half of the pairs through a repeater of their own, from a cluster
+# at the centre of that half's compares. Where the pairs' class copies lie
+# far apart across the lane, one buffer from the register cluster cannot
+# drive all four compares within the slew limit.
+if {[info exists ::env(SPARE_FANOUT_KINDS)] && $::env(SPARE_FANOUT_KINDS) ne ""} {
+  set half_pairs [expr {$pairs / 2}]
+  foreach {side first last} [list 0 0 [expr {$half_pairs - 1}] 1 $half_pairs [expr {$pairs - 1}]] {
+    set flops {}
+    for {set pair $first} {$pair <= $last} {incr pair} {
+      set low [expr {5 * ($pairs - 1 - $pair)}]
+      for {set bit $low} {$bit < $low + 5} {incr bit} {
+        lappend flops {*}[named "^u_class_stage\\.address_class\\\[$bit\\\]"]
+      }
+    }
+    place_cluster spare_fanout$side $::env(SPARE_FANOUT_KINDS) [centre_of $flops]
+  }
+}
+
 # REGISTER DECODE
 set flops [concat [named {^u_registers\.u_station\.reg_address}] [named {^u_registers\.u_station\.reg_write_data}]]
 place_cluster spare_register $::env(SPARE_REGISTER_KINDS) [centre_of $flops]
