@@ -15,6 +15,10 @@ foreach lib $::env(ECO_FAST_LIBS) {
 read_db $::env(ECO_START_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The constraints are read after the parasitics: the port budgets count from
+# the register nearest the mean clock arrival, picked when they are read, and
+# the pick on the routed extraction is the sign-off's.
+read_spef $::env(ECO_START_SPEF)
 source $::env(SDC_HELPERS)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
