@@ -24,6 +24,9 @@ layout_cts_args = -sink_clustering_enable -repair_clock_nets -buf_list $(or $(LA
 # no common clock path with their reference register, so they pay the
 # derates on the whole latency, and the SLVT tree is shorter.
 LAYOUT_CTS_BUFFER_hamal_composer = $(if $(filter g1150,$(GRADE)),BUFx12_ASAP7_75t_SL)
+# The 1.15 GHz lane too: its ready port paths were 8 to 25 ps short with the
+# LVT tree on the repaired station, and +2.4 ps at sign-off with the SLVT one.
+LAYOUT_CTS_BUFFER_hamal_lane = $(if $(filter g1150,$(GRADE)),BUFx12_ASAP7_75t_SL)
 
 # The flow copies the netlist and constraints in as its synthesis results; -o
 # keeps it from rebuilding them, so each call starts at the floorplan.
