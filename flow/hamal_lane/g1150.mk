@@ -26,12 +26,23 @@ export LATE_CLOCK_CELLS = u_map_builder.u_skid_gate.u_icg*:2 u_map_builder.skid_
 export PORT_DRIVER_CELL = BUFx6f_ASAP7_75t_SL
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
+# Hold cells on the ready and byte-stage port paths are paid at SS for their
+# delay at FF: RVT and LVT buffers and delay cells take 2.1 to 2.7 times that
+# delay, SLVT ones 1.8 to 2.0, and the two largest SLVT delay cells pad by
+# up to 10 ps past the need. On the first lane on the repaired station an
+# RVT BUFx4 (39 ps at SS) stood on map_ready's path to ends_pending[1].
+export HOLD_EXCLUDED_CELLS = */BUF*_ASAP7_75t_R */HB*_ASAP7_75t_R */BUF*_ASAP7_75t_L */HB*_ASAP7_75t_L \
+  */HB3*_ASAP7_75t_SL */HB4*_ASAP7_75t_SL
+
 # FINISH
 # Ends under 6 ps on the routed extraction get faster flavours of their
-# cells where hold keeps 3 ps (setup_eco.tcl).
+# cells where hold keeps 3 ps (setup_eco.tcl), on up to 400 paths an end,
+# and the end flop may take a faster flavour too.
 export SETUP_ECO_PASSES = 3
 export SETUP_ECO_TARGET = 6
 export SETUP_ECO_HOLD_MARGIN = 3
+export SETUP_ECO_END_PATHS = 400
+export SETUP_ECO_END_FLOPS = 1
 
 # SPARE CELLS
 # At the grade the pairs' address-stage class copies, and with them the
