@@ -54,3 +54,12 @@ export SETUP_ECO_END_FLOPS = 1
 # pairs' compares, give each class bit and the enable a BUFx4 repeater a
 # half (spares_delimiter.tcl, eco/delimiter.tcl).
 export SPARE_FANOUT_KINDS = BUFx4 BUFx4 BUFx4 BUFx4 BUFx4 BUFx4
+
+# CLOCK BUFFER SPACING
+# With the SLVT tree, eight leaf and branch BUFx12 and an SRAM clock buffer
+# were legalized within 5 x 2 um beside the map builder, and the static drop
+# there reached 1.23% of VDD on VSS (limit 1%). Six sites of padding on each
+# side of the tree's buffers spread them: 0.89% on the trial lane, setup
+# +6.34 ps and hold +4.28 ps at sign-off.
+export CLOCK_BUFFER_PADDING = 6
+export CLOCK_BUFFER_PADDING_MASTERS = BUFx12_ASAP7_75t_SL

@@ -155,6 +155,14 @@ if {$keep_hold} {
   utl::info FLW 1033 "$kept_hold hold cells kept from later repair"
 }
 
+# CLOCK BUFFER SPACING
+# With CLOCK_BUFFER_PADDING (sites on each side), the tree's buffers are
+# legalized apart from each other and their neighbours, so that no cluster of
+# them draws its current from a few rail segments.
+if {[info exists ::env(CLOCK_BUFFER_PADDING)] && $::env(CLOCK_BUFFER_PADDING) > 0} {
+  set padded_masters [get_lib_cells $::env(CLOCK_BUFFER_PADDING_MASTERS)]
+  set_placement_padding -masters $padded_masters -left $::env(CLOCK_BUFFER_PADDING) -right $::env(CLOCK_BUFFER_PADDING)
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
