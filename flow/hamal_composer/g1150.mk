@@ -58,7 +58,10 @@ export ROUTE_HOLD_SLACK_MARGIN = -100
 
 # FINISH
 # Hold after routing picks the port reference on the extraction, and may
-# spend setup down to the grade's goal of 0, not the 25 ps that the 1.06 GHz
-# grade keeps; the port paths end with less.
+# spend setup down to 8 ps, not the 25 ps that the 1.06 GHz grade keeps; the
+# port paths end with less. With 0 ps, the composer laid out on the repaired
+# station ended at -3.49 ps at sign-off on scan_in[21] behind five hold cells,
+# whose end kept +15.7 ps of hold at FF; with 8 ps, setup +6.18 ps and hold
+# +2.16 ps (sign-off slack check of a trial from the same routed layout).
 export HOLD_ECO_REFERENCE_EXTRACTED = 1
-export HOLD_ECO_SETUP_MARGIN = 0
+export HOLD_ECO_SETUP_MARGIN = 8
