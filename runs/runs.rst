@@ -904,6 +904,52 @@ flow's own reports. Area is the die area.
      - 0
      - 26,689
 
+   * - w6-station-closure
+     - w6 composer
+     - SIGNOFF PASS
+     - +38.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 26,689
+   * - w6-station-closure
+     - w6 lane
+     - SIGNOFF PASS
+     - +36.3
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 18,050
+   * - w6-station-closure
+     - w6 delimiter lane
+     - SIGNOFF PASS
+     - +36.4
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - 18,050
+   * - g1150-station
+     - g1150 lane
+     - SIGNOFF PASS
+     - +6.3
+     - 0
+     - +4.3
+     - 0
+     - 0
+     - 23,291
+   * - station-release-1
+     - lane, composer, top, delimiter lane
+     - SIGNOFF PASS (release bars); the delimiter composer and top stopped
+     - +26.7, +29.1, +28.0, +27.7
+     - 0
+     - +9.7, +6.0, +10.1, +9.6
+     - 0
+     - 0
+     - 23,291; 26,706; 151,042; 23,291
+
 The records:
 
 - trial-placement.rst
@@ -946,3 +992,6 @@ The records:
 - station-reset.rst
 - flat-closure.rst
 - w6-station-trial.rst
+- station-release-1.rst
+- w6-station-closure.rst
+- g1150-station.rst

@@ -40,19 +40,19 @@ hamal_composer-w6,bench_chain_cycles_per_map,1
 hamal_composer-w6,bench_compose_latency_cycles,12
 hamal_composer-w6,bench_cycles,12204
 hamal_composer-w6,bench_lane_cycles_1500,1504
-hamal_composer-w6,cell_area_um2,9688.91
+hamal_composer-w6,cell_area_um2,9772.94
 hamal_composer-w6,core_area_um2,26689.1
 hamal_composer-w6,die_area_um2,26689.1
-hamal_composer-w6,excepted_endpoints,192
+hamal_composer-w6,excepted_endpoints,196
 hamal_composer-w6,exceptions,34
-hamal_composer-w6,hold_slack_ns,0.005533
+hamal_composer-w6,hold_slack_ns,0.00509
 hamal_composer-w6,max_delays_ns,11.112
 hamal_composer-w6,period_ns,0.943
-hamal_composer-w6,power_mw,33.9831
-hamal_composer-w6,setup_slack_ns,0.033205
-hamal_composer-w6,synth_cells,47099
-hamal_composer-w6,timed_endpoints,50252
-hamal_composer-w6,wire_length_um,524889
+hamal_composer-w6,power_mw,34.496
+hamal_composer-w6,setup_slack_ns,0.038065
+hamal_composer-w6,synth_cells,47558
+hamal_composer-w6,timed_endpoints,50258
+hamal_composer-w6,wire_length_um,519710
 hamal_composer_eco,bench_bytes_per_cycle,3.989
 hamal_composer_eco,bench_chain_cycles_per_map,1
 hamal_composer_eco,bench_compose_latency_cycles,12
@@ -130,37 +130,37 @@ hamal_lane-g1150,bench_chain_cycles_per_map,1
 hamal_lane-g1150,bench_compose_latency_cycles,12
 hamal_lane-g1150,bench_cycles,12463
 hamal_lane-g1150,bench_lane_cycles_1500,1504
-hamal_lane-g1150,cell_area_um2,1734.57
+hamal_lane-g1150,cell_area_um2,1759.19
 hamal_lane-g1150,core_area_um2,23290.7
 hamal_lane-g1150,die_area_um2,23290.7
-hamal_lane-g1150,excepted_endpoints,512
+hamal_lane-g1150,excepted_endpoints,516
 hamal_lane-g1150,exceptions,34
-hamal_lane-g1150,hold_slack_ns,0.003014
+hamal_lane-g1150,hold_slack_ns,0.004276
 hamal_lane-g1150,max_delays_ns,13.928
 hamal_lane-g1150,period_ns,0.869
-hamal_lane-g1150,power_mw,60.164
-hamal_lane-g1150,setup_slack_ns,0.004405
-hamal_lane-g1150,synth_cells,7199
-hamal_lane-g1150,timed_endpoints,13824
-hamal_lane-g1150,wire_length_um,152884
+hamal_lane-g1150,power_mw,60.5839
+hamal_lane-g1150,setup_slack_ns,0.006341
+hamal_lane-g1150,synth_cells,7118
+hamal_lane-g1150,timed_endpoints,13830
+hamal_lane-g1150,wire_length_um,155581
 hamal_lane-w6,bench_bytes_per_cycle,3.989
 hamal_lane-w6,bench_chain_cycles_per_map,1
 hamal_lane-w6,bench_compose_latency_cycles,12
 hamal_lane-w6,bench_cycles,12204
 hamal_lane-w6,bench_lane_cycles_1500,1504
-hamal_lane-w6,cell_area_um2,1562.47
+hamal_lane-w6,cell_area_um2,1569.39
 hamal_lane-w6,core_area_um2,18050.3
 hamal_lane-w6,die_area_um2,18050.3
-hamal_lane-w6,excepted_endpoints,512
+hamal_lane-w6,excepted_endpoints,516
 hamal_lane-w6,exceptions,34
-hamal_lane-w6,hold_slack_ns,0.006151
+hamal_lane-w6,hold_slack_ns,0.004961
 hamal_lane-w6,max_delays_ns,11.112
 hamal_lane-w6,period_ns,0.943
-hamal_lane-w6,power_mw,43.431
-hamal_lane-w6,setup_slack_ns,0.035103
-hamal_lane-w6,synth_cells,6555
-hamal_lane-w6,timed_endpoints,12590
-hamal_lane-w6,wire_length_um,118972
+hamal_lane-w6,power_mw,43.6178
+hamal_lane-w6,setup_slack_ns,0.03634
+hamal_lane-w6,synth_cells,6556
+hamal_lane-w6,timed_endpoints,12596
+hamal_lane-w6,wire_length_um,118140
 hamal_lane_eco,bench_bytes_per_cycle,3.989
 hamal_lane_eco,bench_chain_cycles_per_map,1
 hamal_lane_eco,bench_compose_latency_cycles,12
@@ -202,19 +202,19 @@ hamal_lane_eco-w6,bench_chain_cycles_per_map,1
 hamal_lane_eco-w6,bench_compose_latency_cycles,12
 hamal_lane_eco-w6,bench_cycles,12204
 hamal_lane_eco-w6,bench_lane_cycles_1500,1504
-hamal_lane_eco-w6,cell_area_um2,1562.47
+hamal_lane_eco-w6,cell_area_um2,1569.39
 hamal_lane_eco-w6,core_area_um2,18050.3
 hamal_lane_eco-w6,die_area_um2,18050.3
-hamal_lane_eco-w6,excepted_endpoints,512
+hamal_lane_eco-w6,excepted_endpoints,516
 hamal_lane_eco-w6,exceptions,34
-hamal_lane_eco-w6,hold_slack_ns,0.006156
+hamal_lane_eco-w6,hold_slack_ns,0.004617
 hamal_lane_eco-w6,max_delays_ns,11.112
 hamal_lane_eco-w6,period_ns,0.943
-hamal_lane_eco-w6,power_mw,43.4376
-hamal_lane_eco-w6,setup_slack_ns,0.035281
-hamal_lane_eco-w6,synth_cells,6658
-hamal_lane_eco-w6,timed_endpoints,12608
-hamal_lane_eco-w6,wire_length_um,121030
+hamal_lane_eco-w6,power_mw,43.6233
+hamal_lane_eco-w6,setup_slack_ns,0.036375
+hamal_lane_eco-w6,synth_cells,6632
+hamal_lane_eco-w6,timed_endpoints,12614
+hamal_lane_eco-w6,wire_length_um,120238
 hamal_sfm,bench_bytes_per_cycle,3.989
 hamal_sfm,bench_chain_cycles_per_map,1
 hamal_sfm,bench_compose_latency_cycles,12

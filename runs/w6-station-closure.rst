@@ -1,0 +1,69 @@
+Six-walker part w6 on the repaired station: the composer closed
+==============================================================
+
+The first w6 composer on the repaired station missed sign-off (record
+'Six-walker part w6 on the repaired station: first layouts'): +11.66 ps
+against the 20 ps setup reserve at the enables of the result port's
+clock-gate copies from ``result_ready``, and ``scan_in[12]`` met logic with
+no port buffer.
+
+Causes
+------
+
+- The gates' clock pins sit at a leaf of the main tree, 100 ps ahead of the
+  port budgets' reference register (0.2475 ns against 0.3477 ns at SS),
+  which is itself behind a clock gate and a buffer. The read gate, on the
+  same input, kept +21.19 ps. The outputs that the port gate's registers
+  drive (``result_data``) kept +74 ps or more, and the read gate's more.
+- The scan chains are stitched after the flow's port buffers are put in,
+  so each chain's first SI met its ``scan_in`` port directly. Repair or hold
+  cells happened to stand in front of the other 29 chains' first flops.
+
+Changes (commit c1e0b5b)
+------------------------
+
+- ``flow/hamal_composer/w6.mk``: the port gate and the read gate go one
+  ``BUFx2`` later (``LATE_CLOCK_CELLS``), as in the g1150 composer.
+- ``flow/scripts/scan_stitch.tcl``: with ``SCAN_IN_BUFFERS`` (set for the w6
+  composer alone) a buffer stands halfway between each ``scan_in`` port and
+  its chain's first flop, as the output buffer stands at ``scan_out``.
+
+The composer was laid out again from the placement on in the working build
+at 4 threads: routed setup +23.05 ps in the flow's report (+12.6 before),
+five gates clocked later, every ``scan_in`` behind its own buffer. The top
+was then built again on the new views (flow setup +25.80 ps), and the
+delimiter levels after it, the delimiter lane with the change's script of
+commit 39f6194 (no cell added, removed, resized or moved).
+
+Sign-off runs (working build)
+-----------------------------
+
+.. code-block:: text
+
+   hamal_composer-w6   first whole run: SIGNOFF FAIL, record alone (excepted endpoints 196
+                       against 192 recorded: the five later clocks and the new buffers)
+   hamal_composer-w6   SIGNOFF PASS, 28 passed, --record: setup +38.07 ps, hold +5.09 ps,
+                       drop 0.574%, 34.50 mW, 60,212 cells
+   hamal_lane-w6       SIGNOFF PASS, 28 passed, --record (the lane of the first trial, unchanged):
+                       setup +36.34 ps, hold +4.96 ps, drop 0.711%, 43.62 mW, 8,446 cells
+   hamal_lane_eco-w6   SIGNOFF PASS, 29 passed, --record: setup +36.37 ps, hold +4.62 ps,
+                       cells added, removed, resized, moved 0, 0, 0, 0
+   hamal_sfm-w6        first whole run: SIGNOFF FAIL, levels alone: the lane's own run had been
+                       started again (with --record) after the top's began, and had emptied
+                       its folder; setup +25.47 ps, hold +8.15 ps
+   hamal_sfm-w6        second whole run: stopped by the machine, which ran out of memory with
+                       eight runs side by side; no verdict
+   hamal_composer_eco-w6  first whole run: stopped the same way; no verdict
+
+The passing runs wrote the part's rows of ``runs/signoff.csv`` for the
+lane, the composer and the delimiter lane. The top's first run wrote its rows
+too, since ``--record`` writes them on a fail; they were set back to the
+earlier rows, so the part's top and delimiter levels keep the records of the
+station before its repair (record 'Closure of the six-walker derivative').
+
+Not run
+-------
+
+- A whole sign-off of the top, the delimiter composer and the delimiter top
+  that completes, and the part's own checks (``make PART=w6 own-checks``,
+  ``make PART=w6 eco-own-checks``) on these layouts.

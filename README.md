@@ -23,14 +23,16 @@ lane with the spare cells that the change takes in red.
 **Status: the ring station is repaired (commit 7a9ca19), and every level of
 both revisions at 1.06 GHz was laid out again and signed off, each in a
 whole run of its own, and every own check of both revisions passes. This is
-not a release: no clean-checkout run was made from these layouts.** Releases 1.0 to 1.3 and the
-w6 layouts carry a ring station that answers a register read cut by a core
+not a release: the clean-checkout release call rebuilt the same layouts and
+passed four of the six levels and every own check, and the two delimiter
+runs were stopped by the machine (`runs/station-release-1.rst`).** Releases 1.0 to 1.3
+carry a ring station that answers a register read cut by a core
 reset with data 0, and makes a configuration write cut by a core reset a
 second time after the reset, which leaves hold set (the design review,
 'Review of the ring station under a core reset'). The repaired station
 completes such an access during the reset, once. The g1150 grade and the w6
-derivative build from the repaired RTL and constraints, but were not laid
-out or signed off again.
+derivative were laid out again on the repaired RTL; their sections below say
+which of their levels are signed off so far.
 
 The block is delivered in two revisions: the base, and the
 delimiter revision, whose lanes carry the delimiter reset (`doc/handoff.rst`
@@ -53,8 +55,15 @@ hamal_composer_eco 29 and hamal_sfm_eco 30, and wrote their figures to
 `runs/signoff.csv`. Every own check of both revisions passed: flat setup at
 SS is +22.86 ps against the 20 ps reserve, flat hold at FF +10.09 ps, and
 the worst reference skew between a lane and the composer -15.47 ps against
-the -25 ps floor. No clean-checkout `make signoff`, hand-off, DRC seed run
-or checksum file was made from these layouts.
+the -25 ps floor. A release call (`make signoff SIGNOFF_FLAGS=--release`)
+from a clean clone of commit 7218060 rebuilt all six levels with the same
+final DEFs, gave SIGNOFF PASS at the lane, the composer, the top and the
+delimiter lane and passed every own check of both revisions; the delimiter
+composer's and top's runs were stopped by the machine running out of memory
+with other runs beside them (`runs/station-release-1.rst`). DRC seeds 2 to
+5 passed at the base top: with the release call's draw they judged 828 of
+its 1,550 windows. No hand-off or checksum file was made from these
+layouts.
 
 Release 1.2 is commit 8a2fefb. `make signoff SIGNOFF_FLAGS=--release`, run
 end to end from a clean checkout of it with an empty build folder (run record
@@ -105,14 +114,17 @@ What is open:
   present tree reaches them within 1.6 ps of each other, and the
   flat-timing check is what shows a tree that does not
   (`runs/flat-closure.rst`).
-- The g1150 grade and the w6 derivative take the repaired station in their
-  RTL and constraints, but their layouts and sign-off runs in force are
-  still those of the station before the repair. The w6 levels laid out again
-  on the repaired RTL gave a lane that passes its sign-off and a composer
-  that misses the 20 ps setup reserve at its result port's clock gates
-  (+11.66 ps) and one port buffer (`runs/w6-station-trial.rst`).
-- No clean-checkout `make signoff`, `make handoff`, DRC seed run or checksum
-  file was made from the station repair layouts.
+- The g1150 grade's release in force (1.3) and the w6 part's records of
+  the top and the delimiter composer and top are still those of the station
+  before the repair. On the repaired station the g1150 lane and the w6
+  lane, composer and delimiter lane are signed off in whole runs; the rest
+  is listed in the two sections below (`runs/g1150-station.rst`,
+  `runs/w6-station-closure.rst`).
+- No release call of the station repair layouts has ended: the delimiter
+  composer's and top's runs of the one that got furthest were stopped by
+  the machine. The hand-off, the checksum file and DRC seeds 2 to 5 at the
+  delimiter top are still to be made from such a call
+  (`runs/station-release-1.rst`).
 - The delimiter test sweeps its cut accesses at the 2 ns ring clock of the
   reset run. The specified 8 ns clock is swept only for the lane STATUS read
   and the CONTROL write, in the ring run.
@@ -171,7 +183,18 @@ The grade's routed top from the release run's build (M4 to M6, drawn by
 1.06 GHz.
 
 **Status: release 1.3, both revisions of the grade signed off, with the ring
-station before its repair.** Release
+station before its repair; the layouts on the repaired station are not yet
+signed off.** The grade's levels were laid out again on the repaired RTL
+(record `runs/g1150-station.rst`). The lane now builds its tree of SLVT
+buffers, spaced six sites apart, takes SLVT hold cells only and swaps end
+flops after routing; its delimiter set has two fan-out clusters for the
+class bits; and the composer's hold step after routing keeps 8 ps of
+setup. From a clean clone of commit 8eb53a3 the lane gave SIGNOFF PASS in a
+whole run (setup +6.34 ps, hold +4.28 ps, drop 0.893%, which wrote its
+record rows); the composer's whole run was still going when this page was
+written, and the top and the delimiter levels, the grade's own checks, its
+release run, hand-off and DRC seeds were not run on these layouts. Release
+1.3 is described below. Release
 1.3 is commit 8e59c08. `make GRADE=g1150 signoff SIGNOFF_FLAGS=--release`,
 run end to end from a clean checkout of it with an empty build folder (run
 record `runs/release-1.3.rst`), built both revisions of the grade and gave
@@ -230,7 +253,13 @@ What is open for the grade:
   passes both.
 - The grade keeps no setup guard band (its target is 0 ps), and the margins
   are thin: lane +4.4 ps, composer +3.2 ps, top +8.8 ps at sign-off; flat
-  hold +4.89 ps at FF.
+  hold +4.89 ps at FF. On the repaired station the lane gives +6.34 ps and
+  the composer +6.18 ps (the slack check of a trial), with the composer's
+  scan inputs at +2.16 ps of hold.
+- Release 1.3 carries the station before its repair. The layouts on the
+  repaired station need whole sign-off runs of the composer, the top and
+  the three delimiter levels, the grade's own checks, then a clean-checkout
+  release run, hand-off and DRC seeds (`runs/g1150-station.rst`).
 - DRC: each draw judges 310 of the 1,550 windows of a top; the grade's three
   draws covered 643 windows of the base top together (643 of
   the delimiter top), so 907 were never judged at the grade.
@@ -263,8 +292,21 @@ working build whose levels were signed off): lanes of three walker pairs, the co
 redrawn to the lower lane rows, and both logic strips widened to keep the
 aspect.
 
-**Status: every level of both revisions signed off one by one, with the
-ring station before its repair; release 1.4 is not made.** Each of the six levels gave SIGNOFF PASS in a whole run
+**Status: on the repaired station the lane, the composer and the delimiter
+lane are signed off; the top and the delimiter composer and top are not.
+Release 1.4 is not made.** The composer laid out on the repaired station
+missed the setup reserve at its result port's clock gates and one port
+buffer; both gates now go one buffer later and every chain's `scan_in` has
+its own buffer (record `runs/w6-station-closure.rst`). On the working build
+the lane, the composer and the delimiter lane gave SIGNOFF PASS in whole
+runs that wrote their record rows (composer setup +38.07 ps, hold
++5.09 ps). The top's first whole run failed only the check that its lane's
+own run had judged the same GDS, since that run had been started again;
+its second run and the delimiter composer's were stopped by the machine
+running out of memory. Those three levels and the part's own checks were
+not run to a verdict on these layouts, so the table below and the record
+rows of the top and the delimiter composer and top are still those of the
+station before its repair. Before the repair, each of the six levels gave SIGNOFF PASS in a whole run
 of its own on the working build (records `runs/w6-first-placement.rst`,
 `runs/w6-closure.rst`), and those runs wrote the derivative's rows of
 `runs/signoff.csv`. The clean-checkout release run
@@ -301,6 +343,9 @@ all six levels each (`make layout-sums` against `runs/release-1.2.sums` and
 
 What is open for the derivative:
 
+- On the repaired station: whole sign-off runs of the top, the delimiter
+  composer and the delimiter top, and the part's own checks
+  (`runs/w6-station-closure.rst`).
 - Release 1.4 is not made: the clean-checkout run
   `make signoff PART=w6 SIGNOFF_FLAGS=--release`, the checksum comparison
   of both released builds from that run's commit, and the hand-off and DRC
