@@ -159,10 +159,12 @@ moved. Whole sign-off runs with ``--record`` on that build:
 
    SIGNOFF PASS hamal_lane-g1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
      setup +6.34 ps, hold +4.28 ps, drop 0.893%, 60.58 mW, 9,724 cells
+   SIGNOFF PASS hamal_composer-g1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+     setup +6.18 ps, hold +2.16 ps, drop 0.578%, 36.61 mW, 60,351 cells
 
 Not run
 -------
 
-- The whole sign-off runs of the composer, the top and the three delimiter
-  levels of the grade on this build, the grade's own checks, its
+- The whole sign-off runs of the top and the three delimiter levels of the
+  grade on this build, the grade's own checks, its
   clean-checkout release run, hand-off and DRC seeds.

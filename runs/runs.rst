@@ -940,6 +940,15 @@ flow's own reports. Area is the die area.
      - 0
      - 0
      - 23,291
+   * - g1150-station
+     - g1150 composer
+     - SIGNOFF PASS
+     - +6.2
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 26,706
    * - station-release-1
      - lane, composer, top, delimiter lane
      - SIGNOFF PASS (release bars); the delimiter composer and top stopped

@@ -22,19 +22,19 @@ hamal_composer-g1150,bench_chain_cycles_per_map,1
 hamal_composer-g1150,bench_compose_latency_cycles,12
 hamal_composer-g1150,bench_cycles,12463
 hamal_composer-g1150,bench_lane_cycles_1500,1504
-hamal_composer-g1150,cell_area_um2,9747.82
+hamal_composer-g1150,cell_area_um2,9786.11
 hamal_composer-g1150,core_area_um2,26705.9
 hamal_composer-g1150,die_area_um2,26705.9
-hamal_composer-g1150,excepted_endpoints,192
+hamal_composer-g1150,excepted_endpoints,196
 hamal_composer-g1150,exceptions,34
-hamal_composer-g1150,hold_slack_ns,0.004941
+hamal_composer-g1150,hold_slack_ns,0.00216
 hamal_composer-g1150,max_delays_ns,13.928
 hamal_composer-g1150,period_ns,0.869
-hamal_composer-g1150,power_mw,36.5708
-hamal_composer-g1150,setup_slack_ns,0.003243
-hamal_composer-g1150,synth_cells,46940
-hamal_composer-g1150,timed_endpoints,50252
-hamal_composer-g1150,wire_length_um,549459
+hamal_composer-g1150,power_mw,36.606
+hamal_composer-g1150,setup_slack_ns,0.006181
+hamal_composer-g1150,synth_cells,47455
+hamal_composer-g1150,timed_endpoints,50258
+hamal_composer-g1150,wire_length_um,555319
 hamal_composer-w6,bench_bytes_per_cycle,3.989
 hamal_composer-w6,bench_chain_cycles_per_map,1
 hamal_composer-w6,bench_compose_latency_cycles,12

@@ -71,11 +71,12 @@ DRC seeds on the same layouts
 ``scripts/drc_windows.py`` over the second call's own draw at the base top
 and the four seeds: 310 windows each; 310, 166, 151, 116 and 85 new; 828 of
 the 1,550 windows (53.4%) judged together, 722 never. At the delimiter top
-seeds 2 and 3 were running when this record was written, and seeds 4 and 5
-were stopped to free memory.
+(``signoff/hamal_sfm_eco.toml``) seeds 2 and 3 passed (3 of 3 items, 5,371
+and 5,357 s), 489 windows together, and seeds 4 and 5 were stopped to free
+memory; the release call's own draw there did not run.
 
 Not done
 --------
 
 - A release call that ends, the hand-off, and a checksum file from it.
-- DRC seeds 2 to 5 at the delimiter top.
+- DRC seeds 4 and 5 at the delimiter top.

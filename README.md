@@ -62,8 +62,8 @@ delimiter lane and passed every own check of both revisions; the delimiter
 composer's and top's runs were stopped by the machine running out of memory
 with other runs beside them (`runs/station-release-1.rst`). DRC seeds 2 to
 5 passed at the base top: with the release call's draw they judged 828 of
-its 1,550 windows. No hand-off or checksum file was made from these
-layouts.
+its 1,550 windows; seeds 2 and 3 passed at the delimiter top (489 windows).
+No hand-off or checksum file was made from these layouts.
 
 Release 1.2 is commit 8a2fefb. `make signoff SIGNOFF_FLAGS=--release`, run
 end to end from a clean checkout of it with an empty build folder (run record
@@ -122,8 +122,8 @@ What is open:
   `runs/w6-station-closure.rst`).
 - No release call of the station repair layouts has ended: the delimiter
   composer's and top's runs of the one that got furthest were stopped by
-  the machine. The hand-off, the checksum file and DRC seeds 2 to 5 at the
-  delimiter top are still to be made from such a call
+  the machine. The hand-off, the checksum file and DRC seeds 4 and 5 at the
+  delimiter top are still to be made
   (`runs/station-release-1.rst`).
 - The delimiter test sweeps its cut accesses at the 2 ns ring clock of the
   reset run. The specified 8 ns clock is swept only for the lane STATUS read
@@ -189,10 +189,10 @@ signed off.** The grade's levels were laid out again on the repaired RTL
 buffers, spaced six sites apart, takes SLVT hold cells only and swaps end
 flops after routing; its delimiter set has two fan-out clusters for the
 class bits; and the composer's hold step after routing keeps 8 ps of
-setup. From a clean clone of commit 8eb53a3 the lane gave SIGNOFF PASS in a
-whole run (setup +6.34 ps, hold +4.28 ps, drop 0.893%, which wrote its
-record rows); the composer's whole run was still going when this page was
-written, and the top and the delimiter levels, the grade's own checks, its
+setup. From a clean clone of commit 8eb53a3 the lane and the composer gave
+SIGNOFF PASS in whole runs that wrote their record rows (lane setup
++6.34 ps, hold +4.28 ps, drop 0.893%; composer +6.18 ps, +2.16 ps,
+0.578%). The top and the delimiter levels, the grade's own checks, its
 release run, hand-off and DRC seeds were not run on these layouts. Release
 1.3 is described below. Release
 1.3 is commit 8e59c08. `make GRADE=g1150 signoff SIGNOFF_FLAGS=--release`,
@@ -254,11 +254,11 @@ What is open for the grade:
 - The grade keeps no setup guard band (its target is 0 ps), and the margins
   are thin: lane +4.4 ps, composer +3.2 ps, top +8.8 ps at sign-off; flat
   hold +4.89 ps at FF. On the repaired station the lane gives +6.34 ps and
-  the composer +6.18 ps (the slack check of a trial), with the composer's
-  scan inputs at +2.16 ps of hold.
+  the composer +6.18 ps, with the composer's scan inputs at +2.16 ps of
+  hold.
 - Release 1.3 carries the station before its repair. The layouts on the
-  repaired station need whole sign-off runs of the composer, the top and
-  the three delimiter levels, the grade's own checks, then a clean-checkout
+  repaired station need whole sign-off runs of the top and the three
+  delimiter levels, the grade's own checks, then a clean-checkout
   release run, hand-off and DRC seeds (`runs/g1150-station.rst`).
 - DRC: each draw judges 310 of the 1,550 windows of a top; the grade's three
   draws covered 643 windows of the base top together (643 of
