@@ -931,6 +931,15 @@ flow's own reports. Area is the die area.
      - 0
      - 0
      - 18,050
+   * - w6-station-closure
+     - w6 delimiter composer
+     - SIGNOFF PASS
+     - +38.1
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 26,689
    * - g1150-station
      - g1150 lane
      - SIGNOFF PASS

@@ -94,19 +94,19 @@ hamal_composer_eco-w6,bench_chain_cycles_per_map,1
 hamal_composer_eco-w6,bench_compose_latency_cycles,12
 hamal_composer_eco-w6,bench_cycles,12204
 hamal_composer_eco-w6,bench_lane_cycles_1500,1504
-hamal_composer_eco-w6,cell_area_um2,9688.91
+hamal_composer_eco-w6,cell_area_um2,9772.94
 hamal_composer_eco-w6,core_area_um2,26689.1
 hamal_composer_eco-w6,die_area_um2,26689.1
-hamal_composer_eco-w6,excepted_endpoints,192
+hamal_composer_eco-w6,excepted_endpoints,196
 hamal_composer_eco-w6,exceptions,34
-hamal_composer_eco-w6,hold_slack_ns,0.005533
+hamal_composer_eco-w6,hold_slack_ns,0.00509
 hamal_composer_eco-w6,max_delays_ns,11.112
 hamal_composer_eco-w6,period_ns,0.943
-hamal_composer_eco-w6,power_mw,33.9831
-hamal_composer_eco-w6,setup_slack_ns,0.033205
-hamal_composer_eco-w6,synth_cells,47099
-hamal_composer_eco-w6,timed_endpoints,50252
-hamal_composer_eco-w6,wire_length_um,524889
+hamal_composer_eco-w6,power_mw,34.496
+hamal_composer_eco-w6,setup_slack_ns,0.038065
+hamal_composer_eco-w6,synth_cells,47558
+hamal_composer_eco-w6,timed_endpoints,50258
+hamal_composer_eco-w6,wire_length_um,519710
 hamal_lane,bench_bytes_per_cycle,3.989
 hamal_lane,bench_chain_cycles_per_map,1
 hamal_lane,bench_compose_latency_cycles,12

@@ -115,9 +115,9 @@ What is open:
   flat-timing check is what shows a tree that does not
   (`runs/flat-closure.rst`).
 - The g1150 grade's release in force (1.3) and the w6 part's records of
-  the top and the delimiter composer and top are still those of the station
-  before the repair. On the repaired station the g1150 lane and the w6
-  lane, composer and delimiter lane are signed off in whole runs; the rest
+  its two tops are still those of the station
+  before the repair. On the repaired station the g1150 lane and composer
+  and the w6 partitions of both revisions are signed off in whole runs; the rest
   is listed in the two sections below (`runs/g1150-station.rst`,
   `runs/w6-station-closure.rst`).
 - No release call of the station repair layouts has ended: the delimiter
@@ -292,21 +292,20 @@ working build whose levels were signed off): lanes of three walker pairs, the co
 redrawn to the lower lane rows, and both logic strips widened to keep the
 aspect.
 
-**Status: on the repaired station the lane, the composer and the delimiter
-lane are signed off; the top and the delimiter composer and top are not.
+**Status: on the repaired station the lane, the composer and both
+delimiter partitions are signed off; the top and the delimiter top are not.
 Release 1.4 is not made.** The composer laid out on the repaired station
 missed the setup reserve at its result port's clock gates and one port
 buffer; both gates now go one buffer later and every chain's `scan_in` has
 its own buffer (record `runs/w6-station-closure.rst`). On the working build
-the lane, the composer and the delimiter lane gave SIGNOFF PASS in whole
-runs that wrote their record rows (composer setup +38.07 ps, hold
-+5.09 ps). The top's first whole run failed only the check that its lane's
-own run had judged the same GDS, since that run had been started again;
-its second run and the delimiter composer's were stopped by the machine
-running out of memory. Those three levels and the part's own checks were
-not run to a verdict on these layouts, so the table below and the record
-rows of the top and the delimiter composer and top are still those of the
-station before its repair. Before the repair, each of the six levels gave SIGNOFF PASS in a whole run
+the lane, the composer, the delimiter lane and the delimiter composer gave
+SIGNOFF PASS in whole runs that wrote their record rows (composer setup
++38.07 ps, hold +5.09 ps). The top's first whole run failed only the check
+that its lane's own run had judged the same GDS, since that run had been
+started again, and its second run was stopped by the machine running out
+of memory. The two tops and the part's own checks were not run to a verdict
+on these layouts, so the table below and the record rows of the two tops
+are still those of the station before its repair. Before the repair, each of the six levels gave SIGNOFF PASS in a whole run
 of its own on the working build (records `runs/w6-first-placement.rst`,
 `runs/w6-closure.rst`), and those runs wrote the derivative's rows of
 `runs/signoff.csv`. The clean-checkout release run
@@ -343,8 +342,8 @@ all six levels each (`make layout-sums` against `runs/release-1.2.sums` and
 
 What is open for the derivative:
 
-- On the repaired station: whole sign-off runs of the top, the delimiter
-  composer and the delimiter top, and the part's own checks
+- On the repaired station: whole sign-off runs of the top and the
+  delimiter top, and the part's own checks
   (`runs/w6-station-closure.rst`).
 - Release 1.4 is not made: the clean-checkout run
   `make signoff PART=w6 SIGNOFF_FLAGS=--release`, the checksum comparison
