@@ -393,9 +393,9 @@ chain assertion check (the composer's tag store with a forced double hit,
 which must fail exactly once), and the early sign-off run of every level.
 It also checks that the g1150 and w6 configurations are up to date with the
 files they are written from, and runs the lock, design and bench checks of
-the w6 lane and top on the six-walker cases. CI took 28 minutes on a clean
-clone of commit 36c7131 with an empty HOME and `SIGNOFF_CORES=5`, beside a
-sign-off run.
+the w6 lane and top on the six-walker cases. CI took 33 minutes on a clean
+clone of commit 6c5d0d3 with an empty HOME and `SIGNOFF_CORES=4`, beside
+four sign-off runs.
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS: every
 base level with its spare cells, then the delimiter lane by its metal-only
