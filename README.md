@@ -125,6 +125,16 @@ What is open:
   the machine. The hand-off, the checksum file and DRC seeds 4 and 5 at the
   delimiter top are still to be made
   (`runs/station-release-1.rst`).
+- The scan chains are stitched after the port buffers are put in, so a
+  chain's first flop meets its `scan_in` port directly unless repair puts a
+  cell there. The 1.06 GHz and g1150 composers pass the sign-off's port
+  buffer check by the hold cells in front of them; only the w6 composer sets
+  `SCAN_IN_BUFFERS`, which gives every chain its own input buffer
+  (`runs/w6-station-closure.rst`).
+- The delimiter change's slew repair gives a slow net one buffer at the
+  centre of its far loads, which cannot help where those loads lie far
+  apart. The g1150 lane's fan-out clusters stand in for it there
+  (`runs/g1150-station.rst`).
 - The delimiter test sweeps its cut accesses at the 2 ns ring clock of the
   reset run. The specified 8 ns clock is swept only for the lane STATUS read
   and the CONTROL write, in the ring run.
