@@ -53,18 +53,19 @@ Sign-off runs (working build)
                        its folder; setup +25.47 ps, hold +8.15 ps
    hamal_sfm-w6        second whole run: stopped by the machine, which ran out of memory with
                        eight runs side by side; no verdict
+   hamal_sfm-w6        third whole run: SIGNOFF PASS, 29 passed, --record: setup +25.47 ps,
+                       hold +8.15 ps, drop 0.872%, 215.38 mW, 16,586 cells
    hamal_composer_eco-w6  first whole run: stopped the same way; no verdict
    hamal_composer_eco-w6  SIGNOFF PASS, 29 passed, --record: setup +38.07 ps, hold +5.09 ps,
                        cells added, removed, resized, moved 0, 0, 0, 0
 
 The passing runs wrote the part's rows of ``runs/signoff.csv`` for the
-lane, the composer, the delimiter lane and the delimiter composer. The top's first run wrote its rows
-too, since ``--record`` writes them on a fail; they were set back to the
-earlier rows, so the part's top and delimiter top keep the records of the
-station before its repair (record 'Closure of the six-walker derivative').
+lane, the composer, the top, the delimiter lane and the delimiter composer.
+The top's first run wrote its rows too, since ``--record`` writes them on a
+fail; its third run wrote them again.
 
 Not run
 -------
 
-- A whole sign-off of the top and the delimiter top that completes, and the part's own checks (``make PART=w6 own-checks``,
+- A whole sign-off of the delimiter top that completes, and the part's own checks (``make PART=w6 own-checks``,
   ``make PART=w6 eco-own-checks``) on these layouts.

@@ -114,10 +114,10 @@ What is open:
   present tree reaches them within 1.6 ps of each other, and the
   flat-timing check is what shows a tree that does not
   (`runs/flat-closure.rst`).
-- The g1150 grade's release in force (1.3) and the w6 part's records of
-  its two tops are still those of the station
+- The g1150 grade's release in force (1.3) and the w6 part's record of its
+  delimiter top are still those of the station
   before the repair. On the repaired station the g1150 lane and composer
-  and the w6 partitions of both revisions are signed off in whole runs; the rest
+  and the w6 levels but the delimiter top are signed off in whole runs; the rest
   is listed in the two sections below (`runs/g1150-station.rst`,
   `runs/w6-station-closure.rst`).
 - No release call of the station repair layouts has ended: the delimiter
@@ -298,24 +298,25 @@ in the design review ('Review of the six-walker derivative').
 
 The derivative's routed top at the same scale as the 8-walker top above
 (M4 to M6, drawn by `scripts/layout_picture.py` from the merged GDS of the
-working build whose levels were signed off): lanes of three walker pairs, the composer
+working build of the repaired station, whose top passed its sign-off): lanes of three walker pairs, the composer
 redrawn to the lower lane rows, and both logic strips widened to keep the
 aspect.
 
-**Status: on the repaired station the lane, the composer and both
-delimiter partitions are signed off; the top and the delimiter top are not.
-Release 1.4 is not made.** The composer laid out on the repaired station
+**Status: on the repaired station every level of the base and both
+delimiter partitions are signed off; the delimiter top is not. Release 1.4
+is not made.** The composer laid out on the repaired station
 missed the setup reserve at its result port's clock gates and one port
 buffer; both gates now go one buffer later and every chain's `scan_in` has
 its own buffer (record `runs/w6-station-closure.rst`). On the working build
 the lane, the composer, the delimiter lane and the delimiter composer gave
 SIGNOFF PASS in whole runs that wrote their record rows (composer setup
-+38.07 ps, hold +5.09 ps). The top's first whole run failed only the check
-that its lane's own run had judged the same GDS, since that run had been
-started again, and its second run was stopped by the machine running out
-of memory. The two tops and the part's own checks were not run to a verdict
-on these layouts, so the table below and the record rows of the two tops
-are still those of the station before its repair. Before the repair, each of the six levels gave SIGNOFF PASS in a whole run
++38.07 ps, hold +5.09 ps), and so did the top in its third run (setup
++25.47 ps, hold +8.15 ps, drop 0.872%, 215.38 mW); its first failed only the
+check that its lane's own run had judged the same GDS, since that run had
+been started again, and its second was stopped by the machine running out
+of memory. The delimiter top and the part's own checks were not run to a
+verdict on these layouts, so the table below and the delimiter top's record
+rows are still those of the station before its repair. Before the repair, each of the six levels gave SIGNOFF PASS in a whole run
 of its own on the working build (records `runs/w6-first-placement.rst`,
 `runs/w6-closure.rst`), and those runs wrote the derivative's rows of
 `runs/signoff.csv`. The clean-checkout release run
@@ -352,8 +353,8 @@ all six levels each (`make layout-sums` against `runs/release-1.2.sums` and
 
 What is open for the derivative:
 
-- On the repaired station: whole sign-off runs of the top and the
-  delimiter top, and the part's own checks
+- On the repaired station: a whole sign-off run of the delimiter top, and
+  the part's own checks
   (`runs/w6-station-closure.rst`).
 - Release 1.4 is not made: the clean-checkout run
   `make signoff PART=w6 SIGNOFF_FLAGS=--release`, the checksum comparison
