@@ -64,8 +64,26 @@ lane, the composer, the top, the delimiter lane and the delimiter composer.
 The top's first run wrote its rows too, since ``--record`` writes them on a
 fail; its third run wrote them again.
 
+Own checks of the base (working build)
+--------------------------------------
+
+``make PART=w6 own-checks`` on these layouts passed:
+
+.. code-block:: text
+
+   flat timing:  func SS setup +28.53 ps (reserve +20), hold +27.64 ps; FF hold +3.07 ps;
+                 shift SS hold +27.64 ps, FF hold +3.07 ps; reference skew worst -18.71 ps
+                 (the composer to lane 2, floor -25 ps)
+   scan shift:   PASS hamal_lane 8 chains, hamal_composer 30, hamal_sfm 72, 0 faults
+   targets:      all passed: SLVT 5.3% / 20.3% / 4.0%, utilization 55.82% / 55.96%,
+                 drop 0.711% / 0.574% / 0.872%, die 125,266 um2 (aspect 1.541), the top's
+                 16,416 cells without its 170 spares, spares 235 / 572 / 170, reach
+                 54.1 / 21.4 / 51.9 um
+   four-state reset: XCHECK PASS
+   SRAM pins:    PASS at every level
+
 Not run
 -------
 
-- A whole sign-off of the delimiter top that completes, and the part's own checks (``make PART=w6 own-checks``,
-  ``make PART=w6 eco-own-checks``) on these layouts.
+- A whole sign-off of the delimiter top that completes, and the part's own
+  checks of the delimiter revision (``make PART=w6 eco-own-checks``).

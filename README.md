@@ -314,9 +314,11 @@ SIGNOFF PASS in whole runs that wrote their record rows (composer setup
 +25.47 ps, hold +8.15 ps, drop 0.872%, 215.38 mW); its first failed only the
 check that its lane's own run had judged the same GDS, since that run had
 been started again, and its second was stopped by the machine running out
-of memory. The delimiter top and the part's own checks were not run to a
-verdict on these layouts, so the table below and the delimiter top's record
-rows are still those of the station before its repair. Before the repair, each of the six levels gave SIGNOFF PASS in a whole run
+of memory. The base's own checks passed on these layouts (flat setup at SS
++28.53 ps, flat hold at FF +3.07 ps, reference skew worst -18.71 ps). The
+delimiter top and the delimiter revision's own checks were not run to a
+verdict, so the table below and the delimiter top's record rows are still
+those of the station before its repair. Before the repair, each of the six levels gave SIGNOFF PASS in a whole run
 of its own on the working build (records `runs/w6-first-placement.rst`,
 `runs/w6-closure.rst`), and those runs wrote the derivative's rows of
 `runs/signoff.csv`. The clean-checkout release run
@@ -354,7 +356,7 @@ all six levels each (`make layout-sums` against `runs/release-1.2.sums` and
 What is open for the derivative:
 
 - On the repaired station: a whole sign-off run of the delimiter top, and
-  the part's own checks
+  the delimiter revision's own checks
   (`runs/w6-station-closure.rst`).
 - Release 1.4 is not made: the clean-checkout run
   `make signoff PART=w6 SIGNOFF_FLAGS=--release`, the checksum comparison
