@@ -161,10 +161,19 @@ moved. Whole sign-off runs with ``--record`` on that build:
      setup +6.34 ps, hold +4.28 ps, drop 0.893%, 60.58 mW, 9,724 cells
    SIGNOFF PASS hamal_composer-g1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
      setup +6.18 ps, hold +2.16 ps, drop 0.578%, 36.61 mW, 60,351 cells
+   SIGNOFF FAIL hamal_sfm-g1150: 28 passed; failed: goals
+     fail placed_cells: 17953 (at most 17870)
+     setup +16.01 ps, hold +10.77 ps, 285.91 mW
+
+The top has 83 cells more than its goal of 17,700 without its 170 spares
+(17,175 in release 1.3). Where they went (the tree, hold or repair cells)
+was not read before this record was written. The top's run wrote its rows
+to ``runs/signoff.csv`` too, since ``--record`` writes them on a fail; they
+were not taken into the project's copy, which keeps release 1.3's.
 
 Not run
 -------
 
-- The whole sign-off runs of the top and the three delimiter levels of the
-  grade on this build, the grade's own checks, its
+- A top within its cell goal, the whole sign-off runs of the three
+  delimiter levels of the grade, the grade's own checks, its
   clean-checkout release run, hand-off and DRC seeds.

@@ -967,6 +967,15 @@ flow's own reports. Area is the die area.
      - 0
      - 0
      - 26,706
+   * - g1150-station
+     - g1150 top
+     - SIGNOFF FAIL (goals: placed cells)
+     - +16.0
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 151,042
    * - station-release-1
      - lane, composer, top, delimiter lane
      - SIGNOFF PASS (release bars); the delimiter composer and top stopped

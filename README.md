@@ -202,8 +202,10 @@ class bits; and the composer's hold step after routing keeps 8 ps of
 setup. From a clean clone of commit 8eb53a3 the lane and the composer gave
 SIGNOFF PASS in whole runs that wrote their record rows (lane setup
 +6.34 ps, hold +4.28 ps, drop 0.893%; composer +6.18 ps, +2.16 ps,
-0.578%). The top and the delimiter levels, the grade's own checks, its
-release run, hand-off and DRC seeds were not run on these layouts. Release
+0.578%). The top built on their views failed its whole run on one goal:
+17,953 placed cells where 17,870 are allowed (setup +16.01 ps, hold
++10.77 ps). The delimiter levels, the grade's own checks, its release run,
+hand-off and DRC seeds were not run on these layouts. Release
 1.3 is described below. Release
 1.3 is commit 8e59c08. `make GRADE=g1150 signoff SIGNOFF_FLAGS=--release`,
 run end to end from a clean checkout of it with an empty build folder (run
@@ -266,9 +268,9 @@ What is open for the grade:
   hold +4.89 ps at FF. On the repaired station the lane gives +6.34 ps and
   the composer +6.18 ps, with the composer's scan inputs at +2.16 ps of
   hold.
-- Release 1.3 carries the station before its repair. The layouts on the
-  repaired station need whole sign-off runs of the top and the three
-  delimiter levels, the grade's own checks, then a clean-checkout
+- Release 1.3 carries the station before its repair. On the repaired
+  station the top has 83 cells over its goal, not yet traced to their
+  cause; then the three delimiter levels need their whole sign-off runs, the grade's own checks, then a clean-checkout
   release run, hand-off and DRC seeds (`runs/g1150-station.rst`).
 - DRC: each draw judges 310 of the 1,550 windows of a top; the grade's three
   draws covered 643 windows of the base top together (643 of
