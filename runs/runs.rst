@@ -949,6 +949,15 @@ flow's own reports. Area is the die area.
      - 0
      - 0
      - 125,266
+   * - w6-station-closure
+     - w6 delimiter top
+     - SIGNOFF PASS
+     - +25.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 125,266
    * - g1150-station
      - g1150 lane
      - SIGNOFF PASS

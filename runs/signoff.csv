@@ -315,17 +315,17 @@ hamal_sfm_eco-w6,bench_chain_cycles_per_map,1
 hamal_sfm_eco-w6,bench_compose_latency_cycles,12
 hamal_sfm_eco-w6,bench_cycles,12204
 hamal_sfm_eco-w6,bench_lane_cycles_1500,1504
-hamal_sfm_eco-w6,cell_area_um2,2376.85
+hamal_sfm_eco-w6,cell_area_um2,2416.55
 hamal_sfm_eco-w6,core_area_um2,125266
 hamal_sfm_eco-w6,die_area_um2,125266
 hamal_sfm_eco-w6,die_aspect_ratio,1.54091
-hamal_sfm_eco-w6,excepted_endpoints,228
+hamal_sfm_eco-w6,excepted_endpoints,232
 hamal_sfm_eco-w6,exceptions,34
-hamal_sfm_eco-w6,hold_slack_ns,0.00786
+hamal_sfm_eco-w6,hold_slack_ns,0.008152
 hamal_sfm_eco-w6,max_delays_ns,11.489
 hamal_sfm_eco-w6,period_ns,0.943
-hamal_sfm_eco-w6,power_mw,214.075
-hamal_sfm_eco-w6,setup_slack_ns,0.062163
-hamal_sfm_eco-w6,synth_cells,10996
-hamal_sfm_eco-w6,timed_endpoints,15740
-hamal_sfm_eco-w6,wire_length_um,281334
+hamal_sfm_eco-w6,power_mw,215.397
+hamal_sfm_eco-w6,setup_slack_ns,0.025468
+hamal_sfm_eco-w6,synth_cells,10900
+hamal_sfm_eco-w6,timed_endpoints,15746
+hamal_sfm_eco-w6,wire_length_um,281253

@@ -55,12 +55,14 @@ Sign-off runs (working build)
                        eight runs side by side; no verdict
    hamal_sfm-w6        third whole run: SIGNOFF PASS, 29 passed, --record: setup +25.47 ps,
                        hold +8.15 ps, drop 0.872%, 215.38 mW, 16,586 cells
+   hamal_sfm_eco-w6    SIGNOFF PASS, 30 passed, --record: setup +25.47 ps, hold +8.15 ps,
+                       drop 0.872%, 215.40 mW, cells added, removed, resized, moved 0, 0, 0, 0
    hamal_composer_eco-w6  first whole run: stopped the same way; no verdict
    hamal_composer_eco-w6  SIGNOFF PASS, 29 passed, --record: setup +38.07 ps, hold +5.09 ps,
                        cells added, removed, resized, moved 0, 0, 0, 0
 
-The passing runs wrote the part's rows of ``runs/signoff.csv`` for the
-lane, the composer, the top, the delimiter lane and the delimiter composer.
+The passing runs wrote the part's rows of ``runs/signoff.csv`` for all six
+levels.
 The top's first run wrote its rows too, since ``--record`` writes them on a
 fail; its third run wrote them again.
 
@@ -85,5 +87,6 @@ Own checks of the base (working build)
 Not run
 -------
 
-- A whole sign-off of the delimiter top that completes, and the part's own
-  checks of the delimiter revision (``make PART=w6 eco-own-checks``).
+- The part's own checks of the delimiter revision (``make PART=w6
+  eco-own-checks``) were started after the delimiter top's run and had not
+  ended when this record was written.

@@ -114,10 +114,9 @@ What is open:
   present tree reaches them within 1.6 ps of each other, and the
   flat-timing check is what shows a tree that does not
   (`runs/flat-closure.rst`).
-- The g1150 grade's release in force (1.3) and the w6 part's record of its
-  delimiter top are still those of the station
-  before the repair. On the repaired station the g1150 lane and composer
-  and the w6 levels but the delimiter top are signed off in whole runs; the rest
+- The g1150 grade's release in force (1.3) carries the station before the
+  repair. On the repaired station the g1150 lane and composer
+  and all six w6 levels are signed off in whole runs; the rest
   is listed in the two sections below (`runs/g1150-station.rst`,
   `runs/w6-station-closure.rst`).
 - No release call of the station repair layouts has ended: the delimiter
@@ -304,9 +303,9 @@ working build of the repaired station, whose top passed its sign-off): lanes of 
 redrawn to the lower lane rows, and both logic strips widened to keep the
 aspect.
 
-**Status: on the repaired station every level of the base and both
-delimiter partitions are signed off; the delimiter top is not. Release 1.4
-is not made.** The composer laid out on the repaired station
+**Status: on the repaired station every level of both revisions is signed
+off one by one and the base's own checks pass; the delimiter revision's own
+checks have not ended. Release 1.4 is not made.** The composer laid out on the repaired station
 missed the setup reserve at its result port's clock gates and one port
 buffer; both gates now go one buffer later and every chain's `scan_in` has
 its own buffer (record `runs/w6-station-closure.rst`). On the working build
@@ -316,11 +315,11 @@ SIGNOFF PASS in whole runs that wrote their record rows (composer setup
 +25.47 ps, hold +8.15 ps, drop 0.872%, 215.38 mW); its first failed only the
 check that its lane's own run had judged the same GDS, since that run had
 been started again, and its second was stopped by the machine running out
-of memory. The base's own checks passed on these layouts (flat setup at SS
-+28.53 ps, flat hold at FF +3.07 ps, reference skew worst -18.71 ps). The
-delimiter top and the delimiter revision's own checks were not run to a
-verdict, so the table below and the delimiter top's record rows are still
-those of the station before its repair. Before the repair, each of the six levels gave SIGNOFF PASS in a whole run
+of memory. The delimiter top passed too (30 passed, no cell changed). The
+base's own checks passed on these layouts (flat setup at SS +28.53 ps, flat
+hold at FF +3.07 ps, reference skew worst -18.71 ps). The record rows of all
+six levels are now the repaired station's; the table below is still that of
+the layouts before the repair. Before the repair, each of the six levels gave SIGNOFF PASS in a whole run
 of its own on the working build (records `runs/w6-first-placement.rst`,
 `runs/w6-closure.rst`), and those runs wrote the derivative's rows of
 `runs/signoff.csv`. The clean-checkout release run
@@ -357,8 +356,7 @@ all six levels each (`make layout-sums` against `runs/release-1.2.sums` and
 
 What is open for the derivative:
 
-- On the repaired station: a whole sign-off run of the delimiter top, and
-  the delimiter revision's own checks
+- On the repaired station: the delimiter revision's own checks
   (`runs/w6-station-closure.rst`).
 - Release 1.4 is not made: the clean-checkout run
   `make signoff PART=w6 SIGNOFF_FLAGS=--release`, the checksum comparison
