@@ -84,9 +84,17 @@ Own checks of the base (working build)
    four-state reset: XCHECK PASS
    SRAM pins:    PASS at every level
 
+Own checks of the delimiter revision (working build)
+----------------------------------------------------
+
+``make PART=w6 eco-own-checks`` passed: flat setup at SS +30.06 ps, hold
++29.25 ps; flat hold at FF +3.12 ps; reference skew worst -18.78 ps (the
+composer to lane 2); scan shift, four-state reset (patched RTL), grid and
+macros (0 faults), shared masks (SHARED MASKS PASS), walker loop (base worst
+pin +178.8 ps, the change takes at most 40.7 ps of the 60 ps reserve), SRAM
+pins, and both equivalence proofs of the delimiter lane (exit 0).
+
 Not run
 -------
 
-- The part's own checks of the delimiter revision (``make PART=w6
-  eco-own-checks``) were started after the delimiter top's run and had not
-  ended when this record was written.
+- The part's clean-checkout release run (release 1.4 stays deferred).

@@ -304,8 +304,8 @@ redrawn to the lower lane rows, and both logic strips widened to keep the
 aspect.
 
 **Status: on the repaired station every level of both revisions is signed
-off one by one and the base's own checks pass; the delimiter revision's own
-checks have not ended. Release 1.4 is not made.** The composer laid out on the repaired station
+off one by one, and every own check of both revisions passes. Release 1.4
+is not made.** The composer laid out on the repaired station
 missed the setup reserve at its result port's clock gates and one port
 buffer; both gates now go one buffer later and every chain's `scan_in` has
 its own buffer (record `runs/w6-station-closure.rst`). On the working build
@@ -316,8 +316,9 @@ SIGNOFF PASS in whole runs that wrote their record rows (composer setup
 check that its lane's own run had judged the same GDS, since that run had
 been started again, and its second was stopped by the machine running out
 of memory. The delimiter top passed too (30 passed, no cell changed). The
-base's own checks passed on these layouts (flat setup at SS +28.53 ps, flat
-hold at FF +3.07 ps, reference skew worst -18.71 ps). The record rows of all
+own checks of both revisions passed on these layouts (flat setup at SS
++28.53 ps base and +30.06 ps delimiter, flat hold at FF +3.07 and +3.12 ps,
+reference skew worst -18.71 ps). The record rows of all
 six levels are now the repaired station's; the table below is still that of
 the layouts before the repair. Before the repair, each of the six levels gave SIGNOFF PASS in a whole run
 of its own on the working build (records `runs/w6-first-placement.rst`,
@@ -356,8 +357,6 @@ all six levels each (`make layout-sums` against `runs/release-1.2.sums` and
 
 What is open for the derivative:
 
-- On the repaired station: the delimiter revision's own checks
-  (`runs/w6-station-closure.rst`).
 - Release 1.4 is not made: the clean-checkout run
   `make signoff PART=w6 SIGNOFF_FLAGS=--release`, the checksum comparison
   of both released builds from that run's commit, and the hand-off and DRC
