@@ -319,8 +319,8 @@ of memory. The delimiter top passed too (30 passed, no cell changed). The
 own checks of both revisions passed on these layouts (flat setup at SS
 +28.53 ps base and +30.06 ps delimiter, flat hold at FF +3.07 and +3.12 ps,
 reference skew worst -18.71 ps). The record rows of all
-six levels are now the repaired station's; the table below is still that of
-the layouts before the repair. Before the repair, each of the six levels gave SIGNOFF PASS in a whole run
+six levels are the repaired station's, and so are the table's figures
+unless a row says otherwise. Before the repair, each of the six levels gave SIGNOFF PASS in a whole run
 of its own on the working build (records `runs/w6-first-placement.rst`,
 `runs/w6-closure.rst`), and those runs wrote the derivative's rows of
 `runs/signoff.csv`. The clean-checkout release run
@@ -334,26 +334,26 @@ all six levels each (`make layout-sums` against `runs/release-1.2.sums` and
 |---|---|---|---|---|---|
 | die of the top | at most 128,000 um2, aspect 1.52 to 1.68 | 439.344 x 285.12 um, 125,266 um2 (17.1% less), 1.541 | the same | 495.936 x 304.56 um, 151,042 um2, 1.628 | targets check |
 | SRAMs | 24 in the lanes, 4 in the composer | 6 a lane, 4 in the composer, 28 in all; every pin reached, 0 router markers | the same | 36 | targets and SRAM pin checks |
-| utilization, lane / composer | 56%, within 1% | 55.8% / 55.6% | the same | 56.0% / 55.5% | targets check |
-| setup at SS in func, lane / composer / top | at least +20 ps | +35.1 / +33.2 / +62.2 ps | +35.3 / +33.2 / +62.2 ps | +32.8 / +27.6 / +43.3 ps | w6-closure |
-| hold at FF, lane / composer / top | at least 0 | +6.2 / +5.5 / +7.9 ps | +6.2 / +5.5 / +7.9 ps | +6.9 / +6.5 / +8.5 ps | w6-closure |
-| flat timing: setup at SS, hold at FF and SS | at least +20 ps, 0 | +39.3 ps; +7.86 ps (FF), +32.2 ps (SS) | +39.3 ps; +7.86 ps (FF), +31.0 ps (SS) | +37.7 ps; +8.5 ps, +33.4 ps | flat-timing check |
-| reference skew between a lane and the composer at FF | at least -25 ps | -18.5 ps (the composer to lane 1) | -19.0 ps (the composer to lane 1) | -16.9 ps | flat-timing check |
-| die-wide reference less the top's own, SS / FF | (moving together) | +6.3 / +5.4 ps | | (g1150: about 18 ps apart) | w6-closure |
+| utilization, lane / composer | 56%, within 1% | 55.82% / 55.96% | the same | 56.0% / 55.5% | targets check |
+| setup at SS in func, lane / composer / top | at least +20 ps | +36.34 / +38.07 / +25.47 ps | +36.37 / +38.07 / +25.47 ps | +32.8 / +27.6 / +43.3 ps | w6-station-closure |
+| hold at FF, lane / composer / top | at least 0 | +4.96 / +5.09 / +8.15 ps | +4.62 / +5.09 / +8.15 ps | +6.9 / +6.5 / +8.5 ps | w6-station-closure |
+| flat timing: setup at SS, hold at FF and SS | at least +20 ps, 0 | +28.53 ps; +3.07 ps (FF), +27.64 ps (SS) | +30.06 ps; +3.12 ps (FF), +29.25 ps (SS) | +37.7 ps; +8.5 ps, +33.4 ps | flat-timing check, w6-station-closure |
+| reference skew between a lane and the composer at FF | at least -25 ps | -18.71 ps (the composer to lane 2) | -18.78 ps (the composer to lane 2) | -16.9 ps | flat-timing check, w6-station-closure |
+| die-wide reference less the top's own, SS / FF | (moving together) | +6.3 / +5.4 ps (layouts before the repair; not measured on the repaired ones) | | (g1150: about 18 ps apart) | w6-closure |
 | cells the delimiter change adds, removes, resizes or moves | 0 | | 0, 0, 0, 0; 128 of the lane's 210 spares taken (48 of 48 LVT `AND2x2`) | 0, 0, 0, 0 | hamal_lane_eco-w6 |
-| walker loop at SS | the base keeps 60 ps at every address pin, the change takes at most 60 | +167.2 ps at the worst pin | at most 39.5 ps taken at one pin (worst pin +130.2 ps) | +149.6 ps; 37.7 ps taken | walker-loop check |
+| walker loop at SS | the base keeps 60 ps at every address pin, the change takes at most 60 | +178.8 ps at the worst pin | at most 40.7 ps taken at one pin | +149.6 ps; 37.7 ps taken | walker-loop check |
 | scan chains | every chain shifts, lengths as planned | lane 342 or 343 (7) and 133; composer 397 (29) and 109; top as planned | the same lane chains | as planned | scan-shift check |
-| SLVT, lane / composer / top | at most 32% | 3.6% / 19.8% / 5.6% | the same cells | 4.2% / 14.2% / 9.0% | targets check |
-| spares, lane / composer / top | 3.5% / 1.1% / 1.1%; reach 60 / 35 / 65 um | 235 / 572 / 170 (2.8%, 1.0%, 1.0%); 54.7 / 21.8 / 51.8 um | | 298 / 572 / 170 | targets check |
-| the top's placed cells without its spares | at most 17,700 | 16,373 | the same | 17,627 | targets check |
-| static IR drop, lane / composer / top | 1% / 1% / 2% | 0.67% / 0.57% / 0.87% | 0.67% / 0.57% / 0.87% | 0.82% / 0.56% / 0.92% | w6-closure |
-| power, lane / composer / top | | 43.4 / 34.0 / 214.0 mW | 43.4 / 34.0 / 214.1 mW | 58.1 / 34.2 / 272.8 mW | w6-closure |
+| SLVT, lane / composer / top | at most 32% | 5.3% / 20.3% / 4.0% | the same cells | 4.2% / 14.2% / 9.0% | targets check |
+| spares, lane / composer / top | 3.5% / 1.1% / 1.1%; reach 60 / 35 / 65 um | 235 / 572 / 170 (2.8%, 1.0%, 1.0%); 54.1 / 21.4 / 51.9 um | | 298 / 572 / 170 | targets check |
+| the top's placed cells without its spares | at most 17,700 | 16,416 | the same | 17,627 | targets check |
+| static IR drop, lane / composer / top | 1% / 1% / 2% | 0.711% / 0.574% / 0.872% | 0.711% / 0.574% / 0.872% | 0.82% / 0.56% / 0.92% | w6-station-closure |
+| power, lane / composer / top | | 43.62 / 34.50 / 215.38 mW | 43.62 / 34.50 / 215.40 mW | 58.1 / 34.2 / 272.8 mW | w6-station-closure |
 | rescan rate at 8 / 6 walkers | (no target) | sustained workload 20.83% / 25.28%; boundaries in eight start states 0% / 32.35% | the same | | `model/rescan_rate.py` |
 | throughput, lane cycles for 1,500 bytes, compose latency, chain cycles | 3.95, 1,515, 13, 1.0 | 3.989, 1,504, 12, 1.0 | the same | the same | bench |
-| mutants caught, lane / composer / top | 85% of 30, 70% of 20 in control | 93%, 90% / 93%, 100% / 93%, 95% (the design's own bench alone) | passed | 93%, 90% / 93%, 100% / 93%, 95% | w6-closure |
-| line and branch coverage | 90% | 100% at every level | the same | the same | w6-closure |
-| DRC at both tops | no judged marker | each level's draw and seeds 2 and 3: 0 judged markers, 256 of 1,276 windows each, 518 together | the same: 0 judged markers in each of the three draws, 518 windows together | 0; 830 of 1,550 together | drc-seeds |
-| hand-off SDCs read back | within 1 ps of sign-off | 18 of 18 within 0.000 ps | 18 of 18 within 0.001 ps | 36 of 36 within 0.001 ps | hand-off check |
+| mutants caught, lane / composer / top | 85% of 30, 70% of 20 in control | 96.7%, 95% / 93.3%, 100% / 93.3%, 95% (the design's own bench alone) | passed | 93%, 90% / 93%, 100% / 93%, 95% | hamal_LEVEL-w6 runs of w6-station-closure |
+| line and branch coverage | 90% | 100% at every level | the same | the same | w6-station-closure |
+| DRC at both tops | no judged marker | each level's own draw on the repaired layouts: 0 judged markers; seeds 2 and 3 ran on the layouts before the repair (256 of 1,276 windows each, 518 together) | the same | 0; 830 of 1,550 together | drc-seeds |
+| hand-off SDCs read back (layouts before the repair) | within 1 ps of sign-off | 18 of 18 within 0.000 ps | 18 of 18 within 0.001 ps | 36 of 36 within 0.001 ps | hand-off check |
 
 What is open for the derivative:
 
@@ -361,8 +361,9 @@ What is open for the derivative:
   `make signoff PART=w6 SIGNOFF_FLAGS=--release`, the checksum comparison
   of both released builds from that run's commit, and the hand-off and DRC
   seeds from its build have not been run. The figures above come from each
-  level's own whole sign-off on the working build, and the hand-off and
-  DRC seeds ran on that build.
+  level's own whole sign-off on the working build; the hand-off read-back
+  and DRC seeds 2 and 3 ran on the working build's layouts before the
+  repair, and not on the repaired ones.
 - DRC: each draw judges 256 of the 1,276 windows of a w6 top. The three
   draws of the base top covered 518 windows together, so 758 (59%) were
   never judged (`scripts/drc_windows.py`).
