@@ -27,3 +27,9 @@ export HOLD_ECO_SETUP_MARGIN = 5
 # at FF) still meets.
 export HOLD_ECO_REFERENCE_EXTRACTED = 1
 export HOLD_ECO_SECOND_MARGIN = 12
+# Registers whose data and scan inputs come from the top's own registers
+# alone are timed the same in flat timing and in the top, so they keep the
+# 5 ps of the other levels. The repaired station's lanes (SLVT trees) moved
+# the map wires of lane 0, whose repeaters grew by 537 cells; 403 of the
+# top's 874 hold cells stood in front of scan inputs alone.
+export HOLD_ECO_INTERNAL_MARGIN = 5

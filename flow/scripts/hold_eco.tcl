@@ -30,6 +30,45 @@ if {[info exists ::env(HOLD_ECO_REFERENCE_EXTRACTED)] && $::env(HOLD_ECO_REFEREN
 # The margin is taken as extra hold uncertainty, since a repair margin of 0
 # or more also pads ends that already meet it.
 set_clock_uncertainty -hold [expr {8 + $::env(ROUTE_HOLD_ECO_MARGIN)}] [all_clocks]
+
+# INTERNAL ENDS
+# A large margin serves the ends that ports or partitions feed, whose
+# reference moves between the level alone and flat timing. A register whose
+# data and scan inputs come only from this level's own registers is timed
+# the same way in both, so with HOLD_ECO_INTERNAL_MARGIN its clock pin gets
+# that smaller margin. The scan enable, held by case analysis at sign-off,
+# and the test mode are left out of the sources.
+set internal_clock_pins {}
+if {[info exists ::env(HOLD_ECO_INTERNAL_MARGIN)] && $::env(HOLD_ECO_INTERNAL_MARGIN) ne ""} {
+  set sources {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_en* [get_full_name $port]] && ![string match test_mode* [get_full_name $port]]} {
+      lappend sources $port
+    }
+  }
+  set blocks [get_cells -quiet -filter "ref_name =~ hamal_*"]
+  if {$blocks ne ""} {
+    foreach pin [get_pins -of_objects $blocks -filter "direction == output"] {
+      lappend sources $pin
+    }
+  }
+  set boundary [dict create]
+  foreach end [get_fanout -from $sources -endpoints_only -flat] {
+    if {[get_property $end is_port]} {
+      continue
+    }
+    dict set boundary [get_full_name [get_cells -of_objects $end]] 1
+  }
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    if {![dict exists $boundary [get_full_name $cell]]
+        && ![string match hamal_* [get_property $cell ref_name]]} {
+      lappend internal_clock_pins $pin
+    }
+  }
+  utl::info FLW 1042 "[llength $internal_clock_pins] registers fed by this level's registers alone keep $::env(HOLD_ECO_INTERNAL_MARGIN) ps, [dict size $boundary] cells fed across the boundary keep $::env(ROUTE_HOLD_ECO_MARGIN) ps"
+  set_clock_uncertainty -hold [expr {8 + $::env(HOLD_ECO_INTERNAL_MARGIN)}] $internal_clock_pins
+}
 set report $::env(REPORTS_DIR)/6_hold_eco.rpt
 report_worst_slack -min > $report
 report_checks -path_delay min -group_path_count 10 -format end >> $report
@@ -70,6 +109,10 @@ repair_timing -hold -hold_margin -0.01 -setup_margin $::env(HOLD_ECO_SETUP_MARGI
 # pay for.
 if {[info exists ::env(HOLD_ECO_SECOND_MARGIN)] && $::env(HOLD_ECO_SECOND_MARGIN) ne ""} {
   set_clock_uncertainty -hold [expr {8 + $::env(HOLD_ECO_SECOND_MARGIN)}] [all_clocks]
+  if {[llength $internal_clock_pins] > 0
+      && $::env(HOLD_ECO_INTERNAL_MARGIN) < $::env(HOLD_ECO_SECOND_MARGIN)} {
+    set_clock_uncertainty -hold [expr {8 + $::env(HOLD_ECO_INTERNAL_MARGIN)}] $internal_clock_pins
+  }
   report_worst_slack -min >> $report
   repair_timing -hold -hold_margin -0.01 -setup_margin $::env(HOLD_ECO_SETUP_MARGIN) \
     -skip_gate_cloning -skip_pin_swap -skip_last_gasp
