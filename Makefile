@@ -146,11 +146,12 @@ shared-masks:
 
 # LAYOUTS AGAINST A RELEASE
 # The final DEF (SHA-256) and GDS (SHA-256 with the stream dates zeroed) of
-# every level, against a release's list. runs/release-1.2.sums was written by
-# this target from the release 1.2 build, and runs/release-1.3.sums with its
-# digests from the release 1.3 build of the g1150 grade.
+# every level, against a release's list. runs/release-1.2.sums and
+# runs/release-1.5.sums were written with this target's digests from the
+# release 1.2 and 1.5 builds, and runs/release-1.3.sums from the release 1.3
+# build of the g1150 grade. The 1.06 GHz levels compare with release 1.5.
 SUMS_LEVELS = $(LEVELS) $(ECO_LEVELS_SIGNOFF)
-SUMS_REFERENCE ?= $(if $(filter g1150,$(GRADE)),runs/release-1.3.sums,runs/release-1.2.sums)
+SUMS_REFERENCE ?= $(if $(filter g1150,$(GRADE)),runs/release-1.3.sums,runs/release-1.5.sums)
 
 .PHONY: layout-sums
 layout-sums:

@@ -994,6 +994,15 @@ flow's own reports. Area is the die area.
      - 0
      - 0
      - 23,291; 26,706; 151,042; 23,291
+   * - release-1.5
+     - all six levels, both revisions
+     - SIGNOFF PASS (release bars), one call
+     - +26.7, +29.1, +28.0, +27.7, +29.1, +28.0
+     - 0
+     - +9.7, +6.0, +10.1, +9.6, +6.0, +10.1
+     - 0
+     - 0
+     - 23,291; 26,706; 151,042; 23,291; 26,706; 151,042
 
 The records:
 
@@ -1040,3 +1049,4 @@ The records:
 - station-release-1.rst
 - w6-station-closure.rst
 - g1150-station.rst
+- release-1.5.rst

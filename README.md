@@ -20,50 +20,49 @@ dispatcher and egress strips along the west and east edges (drawn by
 shows one lane with its wiring, and `doc/lane_eco_routed.png` the delimiter
 lane with the spare cells that the change takes in red.
 
-**Status: the ring station is repaired (commit 7a9ca19), and every level of
-both revisions at 1.06 GHz was laid out again and signed off, each in a
-whole run of its own, and every own check of both revisions passes. This is
-not a release: the clean-checkout release call rebuilt the same layouts and
-passed four of the six levels and every own check, and the two delimiter
-runs were stopped by the machine (`runs/station-release-1.rst`).** Releases 1.0 to 1.3
-carry a ring station that answers a register read cut by a core
-reset with data 0, and makes a configuration write cut by a core reset a
-second time after the reset, which leaves hold set (the design review,
-'Review of the ring station under a core reset'). The repaired station
-completes such an access during the reset, once. The g1150 grade and the w6
+**Status: release 1.5, both revisions at 1.06 GHz signed off on the
+repaired ring station.** Release 1.5 is commit d6ef511. `make signoff
+SIGNOFF_FLAGS=--release`, run end to end from a clean checkout of it with an
+empty build folder (run record `runs/release-1.5.rst`), rebuilt both
+revisions and gave SIGNOFF PASS at all six levels in one call, and every own
+check of both revisions passed. `make handoff` then wrote both revisions'
+views from that build: all 36 hand-off SDCs read back within 0.001 ps of
+sign-off, and the rebuilt final DEFs equal the signed-off ones. The layouts'
+digests are in `runs/release-1.5.sums` (`make layout-sums` compares a build
+with them). DRC seeds 2 to 5 passed at both tops; with the release run's
+own draw they judged 828 of each top's 1,550 windows. The commits after
+d6ef511 change the g1150 grade's settings, the README's figures of the w6
+part, and records.
+
+Releases 1.0 to 1.3 carry a ring station that answers a register read cut
+by a core reset with data 0, and makes a configuration write cut by a core
+reset a second time after the reset, which leaves hold set (the design
+review, 'Review of the ring station under a core reset'). The repaired
+station (commit 7a9ca19) completes such an access during the reset, once;
+the testbench's ring runs pass on every level's RTL and on its synthesized
+and final netlists in the release run. The g1150 grade and the w6
 derivative were laid out again on the repaired RTL; their sections below say
 which of their levels are signed off so far.
 
 The block is delivered in two revisions: the base, and the
 delimiter revision, whose lanes carry the delimiter reset (`doc/handoff.rst`
-says which to choose). In release 1.2 every level carries planned spare
+says which to choose). Since release 1.2 every level carries planned spare
 cells (the plan, spare cells), and the delimiter revision is made from the
 base lane's spares by a change of connections and wires alone: no cell is
 added, removed, resized or moved, the fill stays, and the two revisions'
 merged top GDS files are identical on every layer below M1. The delimiter
 revision can therefore share every base-layer mask with the base.
 
-The station repair layouts were built in the working build from commit
+The release 1.5 layouts were first built in the working build from commit
 cbdb036 (record `runs/station-reset.rst`), the composer and the top again
-from commit 36c7131 (record `runs/flat-closure.rst`). The composer's routed
-setup step, which judges a threshold swap on the path it works on, works
-400 paths an end and may swap the flop at the end too; it took 1,313 cells
-to a faster flavour and moved none. The top's tree reaches the four lanes'
-clock pins within 1.6 ps of each other. The six sign-off runs gave
-hamal_lane 28 passed, hamal_composer 28, hamal_sfm 29, hamal_lane_eco 29,
-hamal_composer_eco 29 and hamal_sfm_eco 30, and wrote their figures to
-`runs/signoff.csv`. Every own check of both revisions passed: flat setup at
-SS is +22.86 ps against the 20 ps reserve, flat hold at FF +10.09 ps, and
-the worst reference skew between a lane and the composer -15.47 ps against
-the -25 ps floor. A release call (`make signoff SIGNOFF_FLAGS=--release`)
-from a clean clone of commit 7218060 rebuilt all six levels with the same
-final DEFs, gave SIGNOFF PASS at the lane, the composer, the top and the
-delimiter lane and passed every own check of both revisions; the delimiter
-composer's and top's runs were stopped by the machine running out of memory
-with other runs beside them (`runs/station-release-1.rst`). DRC seeds 2 to
-5 passed at the base top: with the release call's draw they judged 828 of
-its 1,550 windows; seeds 2 and 3 passed at the delimiter top (489 windows).
-No hand-off or checksum file was made from these layouts.
+from commit 36c7131 (record `runs/flat-closure.rst`), and each level was
+signed off there in a whole run of its own that wrote its figures to
+`runs/signoff.csv`; the release run rebuilt the same final DEFs. The
+composer's routed setup step, which judges a threshold swap on the path it
+works on, works 400 paths an end and may swap the flop at the end too; it
+took 1,313 cells to a faster flavour and moved none. The top's tree reaches
+the four lanes' clock pins within 1.6 ps of each other. Earlier release
+calls of these layouts did not end (record `runs/station-release-1.rst`).
 
 Release 1.2 is commit 8a2fefb. `make signoff SIGNOFF_FLAGS=--release`, run
 end to end from a clean checkout of it with an empty build folder (run record
@@ -84,7 +83,7 @@ Release 1.2 is rebuilt the same way from 8a2fefb; the 1.06 GHz layouts
 built from release 1.3 (8e59c08) equal release 1.2's at all six levels
 (`make layout-sums`, `runs/release-1.3.rst`).
 
-| target | limit | station repair, base | station repair, delimiter | release 1.2, base / delimiter | run |
+| target | limit | release 1.5, base | release 1.5, delimiter | release 1.2, base / delimiter | run |
 |---|---|---|---|---|---|
 | setup at SS in func, lane / composer / top | at least +20 ps | +26.7 / +29.1 / +28.0 ps | +27.7 / +29.1 / +28.0 ps | +32.8 / +27.6 / +43.3 ps; +32.2 / +27.6 / +43.3 ps | station-reset, flat-closure |
 | hold at FF, lane / composer / top | at least 0 | +9.7 / +6.0 / +10.1 ps | +9.6 / +6.0 / +10.1 ps | +6.9 / +6.5 / +8.5 ps; +7.2 / +6.5 / +8.5 ps | station-reset, flat-closure |
@@ -106,7 +105,7 @@ built from release 1.3 (8e59c08) equal release 1.2's at all six levels
 | mutants caught, lane / composer / top | 85% of 30, 70% of 20 in control | 93%, 90% / 93%, 100% / 93%, 95% (the design's own bench alone) | 93%, 90% / 93%, 100% / 93%, 95% | 93%, 90% / 93%, 100% / 93%, 95% | station-reset |
 | line and branch coverage | 90% | 100% at every level | same | 100% at every level | station-reset |
 | routing at the SRAM pins | no router marker | every pin reached, 0 router markers | every pin reached, 0 router markers | every pin reached, 0 router markers (lane 2,136, composer 1,159, top 2,799 pins) | SRAM pin check, station-reset |
-| DRC at both tops, seeds 2 to 5 | no marker | the sign-off's own draw only: 0 judged markers | the same at `hamal_sfm_eco` | seeds 2 to 5 and the release's draw: 0 judged markers, 310 of 1,550 windows each; the same at `hamal_sfm_eco` | station-reset |
+| DRC at both tops, seeds 2 to 5 | no marker | the release run's draw and seeds 2 to 5: 0 judged markers, 310 of 1,550 windows each, 828 together | the same at `hamal_sfm_eco`, 828 together | seeds 2 to 5 and the release's draw: 0 judged markers, 310 of 1,550 windows each; the same at `hamal_sfm_eco` | station-reset |
 
 What is open:
 
@@ -119,11 +118,6 @@ What is open:
   and all six w6 levels are signed off in whole runs; the rest
   is listed in the two sections below (`runs/g1150-station.rst`,
   `runs/w6-station-closure.rst`).
-- No release call of the station repair layouts has ended: the delimiter
-  composer's and top's runs of the one that got furthest were stopped by
-  the machine. The hand-off, the checksum file and DRC seeds 4 and 5 at the
-  delimiter top are still to be made
-  (`runs/station-release-1.rst`).
 - The scan chains are stitched after the port buffers are put in, so a
   chain's first flop meets its `scan_in` port directly unless repair puts a
   cell there. The 1.06 GHz and g1150 composers pass the sign-off's port
