@@ -22,13 +22,24 @@ report_clocks 4_tree
 # clock, which may arrive well ahead of the port budgets' reference. Where the
 # paths out of it have setup to spare, buffers ahead of its clock pin move it
 # later. Each entry is PATTERN:BUFFERS, and a gate's pattern covers its copies.
+# PATTERN:BUFFERS:PIN names another clock pin, such as a partition's.
 if {[info exists ::env(LATE_CLOCK_CELLS)] && $::env(LATE_CLOCK_CELLS) ne ""} {
   set late_cells 0
   foreach entry $::env(LATE_CLOCK_CELLS) {
-    lassign [split $entry :] pattern count
+    lassign [split $entry :] pattern count pin_name
+    if {$pin_name eq ""} {
+      set pin_name CLK
+    }
     foreach cell [get_cells $pattern] {
-      set load [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-      set place [[[ord::get_db_block] findInst [get_full_name $cell]] getLocation]
+      set load [get_pins -of_objects $cell -filter "lib_pin_name == $pin_name"]
+      set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+      if {$pin_name eq "CLK"} {
+        set place [$inst getLocation]
+      } else {
+        # a partition's clock pin: the buffers stand at the pin
+        set box [[$inst findITerm $pin_name] getBBox]
+        set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
       set location [list [ord::dbu_to_microns [lindex $place 0]] [ord::dbu_to_microns [lindex $place 1]]]
       for {set step 0} {$step < $count} {incr step} {
         set buffer [insert_buffer -buffer_cell $::env(LATE_CLOCK_BUFFER) -load_pins $load -location $location \
