@@ -38,6 +38,10 @@ PART_TARGETS = {
         "spares": {"hamal_lane": 235, "hamal_composer": 572, "hamal_sfm": 170},
     },
 }
+# A speed grade's own spare plan, where it differs: the g1150 lane's
+# delimiter set adds two fan-out clusters of six BUFx4 and a tie cell each
+# (SPARE_FANOUT_KINDS in flow/hamal_lane/g1150.mk), 298 + 14.
+GRADE_SPARES = {"g1150": {"hamal_lane": 312}}
 SPARE_NAME = re.compile(r"^spare_")
 GENERAL_SPARE = re.compile(r"^spare_[gc][0-9]+_")
 EDGE_TOLERANCE = 1.0
@@ -329,6 +333,8 @@ def main():
     if args.grade:
         steps.append(("grade clocks", lambda: check_grade(report, args.constraints, args.grade, args.period)))
     planned = dict(PART_TARGETS[args.part]["spares"]) if args.part else {}
+    if args.grade:
+        planned.update(GRADE_SPARES.get(args.grade, {}))
     if args.part:
         steps.append((TOP, lambda: check_part(report, args.build, sizes, PART_TARGETS[args.part])))
     steps += [(level, lambda level=level: check_spares(report, args.build, level, planned.get(level)))
