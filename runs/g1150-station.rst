@@ -171,9 +171,220 @@ was not read before this record was written. The top's run wrote its rows
 to ``runs/signoff.csv`` too, since ``--record`` writes them on a fail; they
 were not taken into the project's copy, which keeps release 1.3's.
 
+The top within its cell goal (commit 912b552)
+---------------------------------------------
+
+``scripts/cell_kinds.py`` over the final DEF of the top above and that of a
+build of release 1.3's commit (8e59c08, same clone method, 4 threads), which
+gave 17,345 cells with its spares as the release did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - release 1.3
+     - repaired station (8eb53a3)
+   * - logic / flops
+     - 7,786 / 3,091
+     - 7,796 / 3,093
+   * - hold buffers and delay cells
+     - 816
+     - 874
+   * - repeaters
+     - 5,277
+     - 5,821
+   * - clock tree
+     - 192
+     - 186
+   * - placed cells with the 170 spares
+     - 17,345
+     - 17,953
+
+The repeaters grew in the repair after global routing (2,572 buffers in
+2,489 nets, against 2,146 in 2,059), which counted 2,506 nets into or over
+the partitions that needed faster edges (2,162 before). Walking each
+``u_composer/lane*_map_*`` pin back to its lane pin: lane 0's 266 map wires
+carry 1,643 repeaters (1,106 in release 1.3), lane 2's 1,163 (1,169); most
+of the new ones sit in the south strip under lane 1, where these wires now
+run or cross the lane above it. The lanes' views differ from release 1.3's
+in their SLVT tree (lane clock pins 238 to 267 ps at SS, against 285 before),
+which moved the top's placement and global routes.
+
+Of the 874 hold cells, 403 stood in front of scan inputs alone, on paths
+from one of the top's registers to the next in its chain. The routed hold
+step gave every end of the top 20 ps (``ROUTE_HOLD_ECO_MARGIN``), which the
+ready inputs into the egress queues need because flat timing reads ports
+against a reference that moves away from the top's own (record 'The
+1.15 GHz grade: flat hold and the composer's chain lengths'). A register
+whose data and scan inputs come from the top's own registers alone is timed
+the same way flat and in the top, so ``HOLD_ECO_INTERNAL_MARGIN`` (5 ps, the
+margin of the other levels) now serves those: 1,555 registers, while 1,549
+cells fed from ports or partitions keep 20 ps (``flow/scripts/hold_eco.tcl``).
+The top's last stage alone ran again on the same routed layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - hold cells added after routing
+     - 527
+     - 311
+   * - hold cells in all
+     - 874
+     - 658
+   * - placed cells with the 170 spares (at most 17,870)
+     - 17,953
+     - 17,737
+   * - flow setup
+     - +11.85
+     - +11.85
+   * - sign-off setup / hold
+     - +16.01 / +10.77
+     - +16.01 / +9.55
+
+A first rerun of the stage, started by hand outside the build's make, read
+the 1.06 GHz constraints; its hold cells went in front of
+``match_ready`` and ``rescan_ready`` and its layout missed sign-off setup by
+46.8 ps at 869 ps. It was discarded and the stage was run again through
+``make GRADE=g1150``, which gave the figures above.
+
+Sign-off runs of that top (commit 912b552)
+------------------------------------------
+
+On the build of commit 8eb53a3 with the top's last stage run again as
+above, and the delimiter levels carried over from it:
+
+.. code-block:: text
+
+   SIGNOFF PASS hamal_sfm-g1150: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+     setup +16.01 ps, hold +9.55 ps (FF), drop 1.276%, 285.91 mW, 17,737 cells
+   SIGNOFF PASS hamal_lane_eco-g1150: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+     setup +6.27 ps, hold +4.28 ps, drop 0.882%, 60.59 mW; cells added, removed, resized, moved
+     0, 0, 0, 0; 391 nets routed again; frozen: 0 changes in all seven items (base layers too)
+   SIGNOFF PASS hamal_composer_eco-g1150: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+     setup +6.18 ps, hold +2.16 ps, drop 0.578%, 36.61 mW; 0, 0, 0, 0 cells; 0 nets routed again
+
+``make GRADE=g1150 own-checks`` on these layouts failed flat timing:
+
+.. code-block:: text
+
+   func FF hold -4.49 ps (TNS -14.82 ps), func SS hold -4.42 ps; setup +16.51 ps at SS
+   reference skew: core_clk u_lane1 -> u_composer -26.97 ps (floor -25 ps), u_lane3 -> u_composer -24.41 ps
+   scan shift: FAIL hamal_composer and hamal_sfm, 29 faults each (the composer's chain lengths,
+               as in release 1.3); targets, four-state reset and SRAM pins passed
+
+The ten failing ends are registers of the match queue fed by
+``match_ready``. Flat timing takes that port's reference from a composer
+register at 294.8 ps (FF); the top's own reference register lies at
+308.6 ps, where the top read +10.9 ps on ``write_pointer[2]``. The routed
+hold step had repaired these ends towards its second margin (12 ps) alone,
+since their setup (+16 ps at SS) could not pay for 20 ps. The skew: the top's
+tree reached lanes 1 and 3 at 145 and 147 ps (FF), lanes 0 and 2 at 166 ps,
+and the composer at 132 ps (routed report of the top's clocks).
+
+The top from its tree on (commit 782c392)
+------------------------------------------
+
+- ``LATE_CLOCK_CELLS`` entries may name a partition's clock pin
+  (``PATTERN:BUFFERS:PIN``; ``flow/scripts/cts_finish.tcl``), the buffers
+  standing at that pin. The top puts one LVT ``BUFx2`` (about 14 ps at FF
+  with the lane's 3 fF pin, 27 ps at SS) ahead of lanes 1 and 3's
+  ``core_clk``.
+- The routed hold step's second margin is 18 ps (was 12).
+- The tree's hold repair aims at 5 ps (was 8): a first build with the late
+  lane clocks and 8 ps put 360 hold cells in at the tree (287 before) and
+  came out with 17,893 placed cells, over the goal; with 5 ps, 255.
+
+The top was built again from its tree on, on the same placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - commit 912b552
+     - commit 782c392
+   * - lane clock pins at FF, lanes 0 / 1 / 2 / 3, composer (ps, routed)
+     - 166 / 145 / 166 / 147, 132
+     - 166 / 158 / 166 / 160, 131
+   * - hold cells put in at the tree, at global route, after routing; in the final layout
+     - 287, 60, 311; 658
+     - 255, 62, 323; 627
+   * - placed cells with the 170 spares (at most 17,870)
+     - 17,737
+     - 17,803
+   * - flow setup
+     - +11.85
+     - +7.71
+   * - sign-off setup / hold (``--only slack``)
+     - +16.01 / +9.55
+     - +13.47 / +8.62
+   * - flat: setup at SS, hold at FF / SS
+     - +16.51, -4.49 / -4.42
+     - +36.99, +4.27 / +13.23
+   * - flat: worst reference skew
+     - -26.97 (lane 1 to the composer)
+     - -22.17 (the composer to lane 0)
+
+The flat figures of commit 782c392 come from ``make GRADE=g1150
+flat-timing`` with the top's parasitics of its ``--only slack`` run.
+
+Whole sign-off runs of the tops (commit 782c392)
+------------------------------------------------
+
+The delimiter top was carried over from this top (``make GRADE=g1150
+hamal_sfm_eco-final``), and both tops' runs went side by side, each with
+``--record``; they wrote the rows of ``runs/signoff.csv`` for the two tops,
+and the runs of the delimiter lane and composer above wrote theirs.
+
+.. code-block:: text
+
+   SIGNOFF PASS hamal_sfm-g1150: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+     setup +13.47 ps, hold +8.62 ps (FF), drop 1.274%, 285.94 mW, 17,803 cells
+   SIGNOFF PASS hamal_sfm_eco-g1150: 30 passed; not applicable: antenna, rebuilt, faults, record
+     setup +13.47 ps, hold +8.62 ps, drop 1.274%, 285.98 mW; cells added, removed, resized,
+     moved 0, 0, 0, 0
+
+Own checks (commit 782c392 and the targets check of the next commit)
+--------------------------------------------------------------------
+
+``make GRADE=g1150 own-checks`` and ``make GRADE=g1150 eco-own-checks`` on
+these layouts, side by side:
+
+.. code-block:: text
+
+   flat timing, base:  func SS setup +36.99 ps, hold +13.23 ps; func FF hold +4.27 ps;
+                       shift SS hold +13.23 ps, shift FF hold +4.27 ps; reference skew worst
+                       -22.17 ps (the composer to lane 0, floor -25 ps)
+   flat timing, delimiter: func SS setup +36.99 ps, hold +11.16 ps; func FF hold +4.27 ps;
+                       reference skew worst -22.28 ps (the composer to lane 0)
+   scan shift:         hamal_lane PASS 8 chains; hamal_composer FAIL 30 chains, 29 faults;
+                       hamal_sfm FAIL 72 chains, 29 faults, in both revisions (the composer's
+                       29 core_clk chains, 377 to 399 flops where 397 are planned, as in
+                       release 1.3; every chain shifts)
+   targets:            SLVT 23.7% / 30.3% / 12.6%, utilization 56.23% / 55.99%, drop 0.893% /
+                       0.578% / 1.274%, flat hold +4.27 ps FF, the top's 17,633 cells without its
+                       170 spares, grade clocks 869 ps; first FAIL on the lane's spares (312
+                       where the check planned 298), then all passed with the grade's plan of 312
+   four-state reset:   XCHECK PASS (base), XCHECK PASS (patched RTL)
+   SRAM pins:          PASS at every level of both revisions
+   grid and macros:    PASS, 0 faults
+   shared masks:       SHARED MASKS PASS
+   walker loop:        base worst pin +149.4 ps; the change takes at most 36.1 ps
+                       (g_walker[4] addr_in[4], 185.6 -> 149.5 ps), PASS
+   equivalence:        patched RTL to its synthesis, and that synthesis to the routed delimiter
+                       lane: the equivalence checker exited 0 on both
+
+The lane's 312 spare cells are the 298 of the plan and the delimiter set's
+two fan-out clusters of six ``BUFx4`` and a tie cell each (commit 7218060).
+The targets check knew only 298; it now takes the grade's count for the
+lane, and fails on release 1.3's lane (298 spares) with that plan.
+
 Not run
 -------
 
-- A top within its cell goal, the whole sign-off runs of the three
-  delimiter levels of the grade, the grade's own checks, its
-  clean-checkout release run, hand-off and DRC seeds.
+- The grade's clean-checkout release run, hand-off and DRC seeds.
+- The top's settings of commit 782c392 were laid out on the build of commit
+  8eb53a3 by running the top from its tree on; no clean clone of 782c392
+  has built the grade.

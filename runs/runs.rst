@@ -985,6 +985,33 @@ flow's own reports. Area is the die area.
      - 0
      - 0
      - 151,042
+   * - g1150-station
+     - g1150 top (commit 912b552)
+     - SIGNOFF PASS; own checks: flat hold FAIL
+     - +16.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 151,042
+   * - g1150-station
+     - g1150 top and delimiter top (commit 782c392)
+     - SIGNOFF PASS, both
+     - +13.5
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 151,042
+   * - g1150-station
+     - g1150 delimiter lane and composer
+     - SIGNOFF PASS, both
+     - +6.3, +6.2
+     - 0
+     - +4.3, +2.2
+     - 0
+     - 0
+     - 23,291; 26,706
    * - station-release-1
      - lane, composer, top, delimiter lane
      - SIGNOFF PASS (release bars); the delimiter composer and top stopped

@@ -76,19 +76,19 @@ hamal_composer_eco-g1150,bench_chain_cycles_per_map,1
 hamal_composer_eco-g1150,bench_compose_latency_cycles,12
 hamal_composer_eco-g1150,bench_cycles,12463
 hamal_composer_eco-g1150,bench_lane_cycles_1500,1504
-hamal_composer_eco-g1150,cell_area_um2,9747.82
+hamal_composer_eco-g1150,cell_area_um2,9786.11
 hamal_composer_eco-g1150,core_area_um2,26705.9
 hamal_composer_eco-g1150,die_area_um2,26705.9
-hamal_composer_eco-g1150,excepted_endpoints,192
+hamal_composer_eco-g1150,excepted_endpoints,196
 hamal_composer_eco-g1150,exceptions,34
-hamal_composer_eco-g1150,hold_slack_ns,0.004941
+hamal_composer_eco-g1150,hold_slack_ns,0.00216
 hamal_composer_eco-g1150,max_delays_ns,13.928
 hamal_composer_eco-g1150,period_ns,0.869
-hamal_composer_eco-g1150,power_mw,36.5708
-hamal_composer_eco-g1150,setup_slack_ns,0.003243
-hamal_composer_eco-g1150,synth_cells,46940
-hamal_composer_eco-g1150,timed_endpoints,50252
-hamal_composer_eco-g1150,wire_length_um,549459
+hamal_composer_eco-g1150,power_mw,36.606
+hamal_composer_eco-g1150,setup_slack_ns,0.006181
+hamal_composer_eco-g1150,synth_cells,47455
+hamal_composer_eco-g1150,timed_endpoints,50258
+hamal_composer_eco-g1150,wire_length_um,555319
 hamal_composer_eco-w6,bench_bytes_per_cycle,3.989
 hamal_composer_eco-w6,bench_chain_cycles_per_map,1
 hamal_composer_eco-w6,bench_compose_latency_cycles,12
@@ -184,19 +184,19 @@ hamal_lane_eco-g1150,bench_chain_cycles_per_map,1
 hamal_lane_eco-g1150,bench_compose_latency_cycles,12
 hamal_lane_eco-g1150,bench_cycles,12463
 hamal_lane_eco-g1150,bench_lane_cycles_1500,1504
-hamal_lane_eco-g1150,cell_area_um2,1734.57
+hamal_lane_eco-g1150,cell_area_um2,1759.19
 hamal_lane_eco-g1150,core_area_um2,23290.7
 hamal_lane_eco-g1150,die_area_um2,23290.7
-hamal_lane_eco-g1150,excepted_endpoints,512
+hamal_lane_eco-g1150,excepted_endpoints,516
 hamal_lane_eco-g1150,exceptions,34
-hamal_lane_eco-g1150,hold_slack_ns,0.002993
+hamal_lane_eco-g1150,hold_slack_ns,0.004276
 hamal_lane_eco-g1150,max_delays_ns,13.928
 hamal_lane_eco-g1150,period_ns,0.869
-hamal_lane_eco-g1150,power_mw,60.1728
-hamal_lane_eco-g1150,setup_slack_ns,0.005172
-hamal_lane_eco-g1150,synth_cells,7212
-hamal_lane_eco-g1150,timed_endpoints,13844
-hamal_lane_eco-g1150,wire_length_um,155502
+hamal_lane_eco-g1150,power_mw,60.5942
+hamal_lane_eco-g1150,setup_slack_ns,0.006267
+hamal_lane_eco-g1150,synth_cells,7236
+hamal_lane_eco-g1150,timed_endpoints,13850
+hamal_lane_eco-g1150,wire_length_um,159009
 hamal_lane_eco-w6,bench_bytes_per_cycle,3.989
 hamal_lane_eco-w6,bench_chain_cycles_per_map,1
 hamal_lane_eco-w6,bench_compose_latency_cycles,12
@@ -239,20 +239,20 @@ hamal_sfm-g1150,bench_chain_cycles_per_map,1
 hamal_sfm-g1150,bench_compose_latency_cycles,12
 hamal_sfm-g1150,bench_cycles,12463
 hamal_sfm-g1150,bench_lane_cycles_1500,1504
-hamal_sfm-g1150,cell_area_um2,2444.44
+hamal_sfm-g1150,cell_area_um2,2499.32
 hamal_sfm-g1150,core_area_um2,151042
 hamal_sfm-g1150,die_area_um2,151042
 hamal_sfm-g1150,die_aspect_ratio,1.62837
-hamal_sfm-g1150,excepted_endpoints,228
+hamal_sfm-g1150,excepted_endpoints,232
 hamal_sfm-g1150,exceptions,34
-hamal_sfm-g1150,hold_slack_ns,0.015005
+hamal_sfm-g1150,hold_slack_ns,0.008617
 hamal_sfm-g1150,max_delays_ns,14.096
 hamal_sfm-g1150,period_ns,0.869
-hamal_sfm-g1150,power_mw,284.238
-hamal_sfm-g1150,setup_slack_ns,0.00877
-hamal_sfm-g1150,synth_cells,10911
-hamal_sfm-g1150,timed_endpoints,15740
-hamal_sfm-g1150,wire_length_um,317212
+hamal_sfm-g1150,power_mw,285.937
+hamal_sfm-g1150,setup_slack_ns,0.013472
+hamal_sfm-g1150,synth_cells,10923
+hamal_sfm-g1150,timed_endpoints,15746
+hamal_sfm-g1150,wire_length_um,321805
 hamal_sfm-w6,bench_bytes_per_cycle,3.989
 hamal_sfm-w6,bench_chain_cycles_per_map,1
 hamal_sfm-w6,bench_compose_latency_cycles,12
@@ -296,20 +296,20 @@ hamal_sfm_eco-g1150,bench_chain_cycles_per_map,1
 hamal_sfm_eco-g1150,bench_compose_latency_cycles,12
 hamal_sfm_eco-g1150,bench_cycles,12463
 hamal_sfm_eco-g1150,bench_lane_cycles_1500,1504
-hamal_sfm_eco-g1150,cell_area_um2,2444.44
+hamal_sfm_eco-g1150,cell_area_um2,2499.32
 hamal_sfm_eco-g1150,core_area_um2,151042
 hamal_sfm_eco-g1150,die_area_um2,151042
 hamal_sfm_eco-g1150,die_aspect_ratio,1.62837
-hamal_sfm_eco-g1150,excepted_endpoints,228
+hamal_sfm_eco-g1150,excepted_endpoints,232
 hamal_sfm_eco-g1150,exceptions,34
-hamal_sfm_eco-g1150,hold_slack_ns,0.015005
+hamal_sfm_eco-g1150,hold_slack_ns,0.008617
 hamal_sfm_eco-g1150,max_delays_ns,14.096
 hamal_sfm_eco-g1150,period_ns,0.869
-hamal_sfm_eco-g1150,power_mw,284.274
-hamal_sfm_eco-g1150,setup_slack_ns,0.00877
-hamal_sfm_eco-g1150,synth_cells,10911
-hamal_sfm_eco-g1150,timed_endpoints,15740
-hamal_sfm_eco-g1150,wire_length_um,317212
+hamal_sfm_eco-g1150,power_mw,285.978
+hamal_sfm_eco-g1150,setup_slack_ns,0.013472
+hamal_sfm_eco-g1150,synth_cells,10923
+hamal_sfm_eco-g1150,timed_endpoints,15746
+hamal_sfm_eco-g1150,wire_length_um,321805
 hamal_sfm_eco-w6,bench_bytes_per_cycle,3.989
 hamal_sfm_eco-w6,bench_chain_cycles_per_map,1
 hamal_sfm_eco-w6,bench_compose_latency_cycles,12

@@ -31,8 +31,11 @@ sign-off, and the rebuilt final DEFs equal the signed-off ones. The layouts'
 digests are in `runs/release-1.5.sums` (`make layout-sums` compares a build
 with them). DRC seeds 2 to 5 passed at both tops; with the release run's
 own draw they judged 828 of each top's 1,550 windows. The commits after
-d6ef511 change the g1150 grade's settings, the README's figures of the w6
-part, and records.
+d6ef511 change the g1150 top's settings, add two options to flow scripts
+that only those settings use (a late clock at a partition's clock pin, and
+a smaller hold margin after routing for registers fed by the level's own
+registers alone), point `make layout-sums` at release 1.5, and change
+documents and records; no 1.06 GHz level was built from them.
 
 Releases 1.0 to 1.3 carry a ring station that answers a register read cut
 by a core reset with data 0, and makes a configuration write cut by a core
@@ -112,11 +115,12 @@ What is open:
 - No flow step holds the partitions' clock pins together at the top: the
   present tree reaches them within 1.6 ps of each other, and the
   flat-timing check is what shows a tree that does not
-  (`runs/flat-closure.rst`).
-- The g1150 grade's release in force (1.3) carries the station before the
-  repair. On the repaired station the g1150 lane and composer
-  and all six w6 levels are signed off in whole runs; the rest
-  is listed in the two sections below (`runs/g1150-station.rst`,
+  (`runs/flat-closure.rst`). The g1150 top needed a buffer set by hand
+  ahead of two lanes' clock pins (`runs/g1150-station.rst`).
+- The g1150 grade's release in force (1.3) and the w6 part's records carry
+  or describe layouts as the two sections below say: on the repaired
+  station every level of both is signed off in whole runs, and neither has
+  a release run of these layouts (`runs/g1150-station.rst`,
   `runs/w6-station-closure.rst`).
 - The scan chains are stitched after the port buffers are put in, so a
   chain's first flop meets its `scan_in` port directly unless repair puts a
@@ -185,22 +189,30 @@ The grade's routed top from the release run's build (M4 to M6, drawn by
 `scripts/layout_picture.py` from the merged GDS): the same floorplan as at
 1.06 GHz.
 
-**Status: release 1.3, both revisions of the grade signed off, with the ring
-station before its repair; the layouts on the repaired station are not yet
-signed off.** The grade's levels were laid out again on the repaired RTL
-(record `runs/g1150-station.rst`). The lane now builds its tree of SLVT
-buffers, spaced six sites apart, takes SLVT hold cells only and swaps end
-flops after routing; its delimiter set has two fan-out clusters for the
-class bits; and the composer's hold step after routing keeps 8 ps of
-setup. From a clean clone of commit 8eb53a3 the lane and the composer gave
-SIGNOFF PASS in whole runs that wrote their record rows (lane setup
-+6.34 ps, hold +4.28 ps, drop 0.893%; composer +6.18 ps, +2.16 ps,
-0.578%). The top built on their views failed its whole run on one goal:
-17,953 placed cells where 17,870 are allowed (setup +16.01 ps, hold
-+10.77 ps). The delimiter levels, the grade's own checks, its release run,
-hand-off and DRC seeds were not run on these layouts. Release
-1.3 is described below. Release
-1.3 is commit 8e59c08. `make GRADE=g1150 signoff SIGNOFF_FLAGS=--release`,
+**Status: release 1.3 is the grade's release in force, with the ring
+station before its repair. On the repaired station every level of both
+revisions is signed off in a whole run of its own; no release run of these
+layouts has been made.** The grade's levels were laid out again on the
+repaired RTL (record `runs/g1150-station.rst`). The lane now builds its tree
+of SLVT buffers, spaced six sites apart, takes SLVT hold cells only and
+swaps end flops after routing; its delimiter set has two fan-out clusters
+for the class bits; and the composer's hold step after routing keeps 8 ps
+of setup. At the top, the hold step after routing keeps 20 ps only at ends
+that ports or partitions feed and 5 ps at registers fed by the top's own
+registers alone, its tree repairs hold to 5 ps, and one buffer ahead of
+lanes 1 and 3's `core_clk` pins brings them to lanes 0 and 2. The lane and
+the composer were built from a clean clone of commit 8eb53a3; the top and
+the delimiter top on their views with the top's settings of commit 782c392.
+The six whole sign-off runs wrote their record rows: lane setup +6.34 ps,
+hold +4.28 ps, drop 0.893%; composer +6.18 ps, +2.16 ps, 0.578%; top
++13.47 ps, +8.62 ps, 1.274%, 17,803 placed cells against 17,870; the
+delimiter levels with 0 cells added, removed, resized or moved. The grade's
+own checks on these layouts: flat setup at SS +36.99 ps, flat hold at FF
++4.27 ps, worst reference skew -22.17 ps; the scan-shift check fails at the
+composer and the top on the composer's chain lengths, as in release 1.3
+(below); the delimiter revision's own checks are given in the record.
+
+Release 1.3 is commit 8e59c08. `make GRADE=g1150 signoff SIGNOFF_FLAGS=--release`,
 run end to end from a clean checkout of it with an empty build folder (run
 record `runs/release-1.3.rst`), built both revisions of the grade and gave
 SIGNOFF PASS at all six levels of the grade in one call; every own check
@@ -258,21 +270,21 @@ What is open for the grade:
   passes both.
 - The grade keeps no setup guard band (its target is 0 ps), and the margins
   are thin: lane +4.4 ps, composer +3.2 ps, top +8.8 ps at sign-off; flat
-  hold +4.89 ps at FF. On the repaired station the lane gives +6.34 ps and
-  the composer +6.18 ps, with the composer's scan inputs at +2.16 ps of
-  hold.
-- Release 1.3 carries the station before its repair. On the repaired
-  station the top has 83 cells over its goal, not yet traced to their
-  cause; then the three delimiter levels need their whole sign-off runs, the grade's own checks, then a clean-checkout
-  release run, hand-off and DRC seeds (`runs/g1150-station.rst`).
+  hold +4.89 ps at FF. On the repaired station the lane gives +6.34 ps, the
+  composer +6.18 ps with its scan inputs at +2.16 ps of hold, and flat hold
+  at FF is +4.27 ps.
+- Release 1.3 carries the station before its repair. The repaired
+  station's layouts of the grade are signed off level by level; their
+  clean-checkout release run, hand-off and DRC seeds have not been run
+  (`runs/g1150-station.rst`). Its top keeps 67 cells below its cell goal
+  (17,803 of 17,870 with the spares).
 - DRC: each draw judges 310 of the 1,550 windows of a top; the grade's three
   draws covered 643 windows of the base top together (643 of
   the delimiter top), so 907 were never judged at the grade.
-- The record rows of both tops' cell area and wire length, and the base
-  top's power, come from the grade's first sign-off, on the top before its
-  new hold step (within 2% of the release run's, which the record check
-  compared); their slack rows and the delimiter top's power were renewed on
-  the released layouts.
+- The record rows of the grade (`runs/signoff.csv`) are those of the
+  repaired station's whole runs, while release 1.3's figures stand in the
+  table above; a release run of the repaired layouts compares with those
+  rows.
 
 ## The six-walker derivative (w6)
 
