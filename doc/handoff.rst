@@ -101,8 +101,8 @@ Scan chains
 -----------
 
 The delimiter change uses ten spare flops that stand in the base's chains,
-so both revisions have the same chains: in each lane 367, 367, 367, 368, 367,
-367 and 368 flops on ``core_clk`` and 133 on ``ring_clk``. The spare flops
+so both revisions have the same chains: in each lane 367, 367, 368, 367, 368,
+367 and 368 flops on ``core_clk`` and 133 on ``ring_clk`` (release 1.5). The spare flops
 that the change takes now load functional logic, and their D inputs leave the
 tie cells, so test patterns must still be generated again for the delimiter
 revision.
@@ -120,39 +120,39 @@ Figures
    * - sign-off
      - SIGNOFF PASS at every level, release bars
      - SIGNOFF PASS at every level, release bars
-     - release-1.2
+     - release-1.5
    * - setup slack at SS, lane / composer / top
-     - +32.8 / +27.6 / +43.3 ps
-     - +32.2 / +27.6 / +43.3 ps
-     - release-1.2
+     - +26.7 / +29.1 / +28.0 ps
+     - +27.7 / +29.1 / +28.0 ps
+     - release-1.5
    * - hold slack at FF, lane / composer / top
-     - +6.9 / +6.5 / +8.5 ps
-     - +7.2 / +6.5 / +8.5 ps
-     - release-1.2
+     - +9.7 / +6.0 / +10.1 ps
+     - +9.6 / +6.0 / +10.1 ps
+     - release-1.5
    * - flat timing across the top, func SS setup / FF hold
-     - +37.7 / +8.5 ps
-     - +36.9 / +8.5 ps
-     - release-1.2
+     - +22.86 / +10.09 ps
+     - +23.91 / +10.09 ps
+     - release-1.5
    * - walker-loop setup slack at SS, worst address pin
-     - +149.6 ps
-     - at most 37.7 ps less at any pin
-     - metal-eco
+     - +152.0 ps
+     - at most 41.2 ps less at any pin
+     - release-1.5
    * - cells added, removed, resized, moved by the change
      -
-     - 0, 0, 0, 0 (157 spares taken)
-     - release-1.2
+     - 0, 0, 0, 0 (162 spares taken)
+     - release-1.5
    * - static IR drop, lane / composer / top
-     - 0.82% / 0.56% / 0.92%
-     - 0.82% / 0.56% / 0.92%
-     - release-1.2
+     - 0.68% / 0.56% / 0.88%
+     - 0.68% / 0.56% / 0.88%
+     - release-1.5
    * - power, lane / top
-     - 58.1 / 272.8 mW
-     - 58.1 / 272.8 mW
-     - release-1.2
+     - 58.3 / 274.7 mW
+     - 58.3 / 274.7 mW
+     - release-1.5
    * - spare cells, lane / composer / top
      - 298 / 572 / 170
-     - the lane's 157 of 265 (tie cells not counted) taken, the rest free
-     - spares-1, metal-eco
+     - the lane's 162 of 265 (tie cells not counted) taken, the rest free
+     - release-1.5
 
 Routing at the SRAM pins
 ------------------------
@@ -173,8 +173,8 @@ What is open and what was not run
   corner.
 - DRC runs on the windows that the sign-off command samples, not on the
   whole die: a fifth of them in each run. Each top had five draws in
-  release 1.2 (the release run's and seeds 2 to 5, DRC seed record), and
-  which windows they covered together was not counted.
+  release 1.5 (the release run's and seeds 2 to 5), which judged 828 of its
+  1,550 windows together; 722 were never judged (release 1.5 record).
 - The mutation runs leave survivors, listed in ``runs/bench-closure.rst``.
 - The top's drop analysis takes each partition as one load spread over its
   supply pins.
