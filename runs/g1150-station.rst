@@ -381,10 +381,19 @@ two fan-out clusters of six ``BUFx4`` and a tie cell each (commit 7218060).
 The targets check knew only 298; it now takes the grade's count for the
 lane, and fails on release 1.3's lane (298 spares) with that plan.
 
+Clean-clone rebuild (commit 445ab40)
+------------------------------------
+
+The top's settings of commit 782c392 were laid out on the build of commit
+8eb53a3 by running the top from its tree on. A clean clone of commit
+445ab40 with an empty build folder then built every level of the grade
+(``make GRADE=g1150`` for the partitions' views, the top, the delimiter
+sources and levels; 4 threads, no sign-off): all six final DEFs equal
+those of the signed-off build by SHA-256, and all six merged GDS by the
+digest of ``make layout-sums``. The first attempt stopped in the delimiter
+lane when the disk filled, and was continued in the same build.
+
 Not run
 -------
 
 - The grade's clean-checkout release run, hand-off and DRC seeds.
-- The top's settings of commit 782c392 were laid out on the build of commit
-  8eb53a3 by running the top from its tree on; no clean clone of 782c392
-  has built the grade.

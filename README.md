@@ -203,6 +203,8 @@ registers alone, its tree repairs hold to 5 ps, and one buffer ahead of
 lanes 1 and 3's `core_clk` pins brings them to lanes 0 and 2. The lane and
 the composer were built from a clean clone of commit 8eb53a3; the top and
 the delimiter top on their views with the top's settings of commit 782c392.
+A clean clone of commit 445ab40 with an empty build folder rebuilt all six
+levels with the same final DEFs and GDS digests.
 The six whole sign-off runs wrote their record rows: lane setup +6.34 ps,
 hold +4.28 ps, drop 0.893%; composer +6.18 ps, +2.16 ps, 0.578%; top
 +13.47 ps, +8.62 ps, 1.274%, 17,803 placed cells against 17,870; the
