@@ -393,7 +393,17 @@ those of the signed-off build by SHA-256, and all six merged GDS by the
 digest of ``make layout-sums``. The first attempt stopped in the delimiter
 lane when the disk filled, and was continued in the same build.
 
+DRC seeds at the base top
+-------------------------
+
+``signoff run signoff/hamal_sfm-g1150.toml --only drc --seed N -j 3``
+(N = 2, 3, each with its own ``--out``) on the signed-off build: PASS drc,
+3 of 3 items, 3,526 and 3,601 s. ``scripts/drc_windows.py`` over the top's
+whole run and the two seeds: 631 of the 1,550 windows (40.7%) judged
+together, 919 never. The delimiter top had its whole run's draw alone.
+
 Not run
 -------
 
-- The grade's clean-checkout release run, hand-off and DRC seeds.
+- The grade's clean-checkout release run, its hand-off and checksum file,
+  and DRC seeds at the delimiter top.

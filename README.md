@@ -277,8 +277,9 @@ What is open for the grade:
   at FF is +4.27 ps.
 - Release 1.3 carries the station before its repair. The repaired
   station's layouts of the grade are signed off level by level; their
-  clean-checkout release run, hand-off and DRC seeds have not been run
-  (`runs/g1150-station.rst`). Its top keeps 67 cells below its cell goal
+  clean-checkout release run and hand-off have not been run, and DRC seeds
+  2 and 3 ran at the base top alone (631 of 1,550 windows judged with its
+  own draw; `runs/g1150-station.rst`). Its top keeps 67 cells below its cell goal
   (17,803 of 17,870 with the spares).
 - DRC: each draw judges 310 of the 1,550 windows of a top; the grade's three
   draws covered 643 windows of the base top together (643 of
